@@ -1,0 +1,172 @@
+Apalis-ILF specification
+========================
+
+Apalis-ILF is the in-loop filter partition of one VVC Main 10 decode pipe.
+It deblocks, applies SAO, and runs ALF with CC-ALF on 4:2:0 10-bit pictures
+up to 4,096 samples wide, in 64x64 units, at 1.0625 GHz in ASAP7. What the
+ports and registers show is in the interface specification. This page is the
+plan behind it: the filters, the processing order, the memories, the clocks,
+the floorplan and the timing.
+
+Sections marked *to be completed* are filled in as the units are built.
+
+Filters
+-------
+
+Every filter is bit-exact to the integer definitions of ITU-T H.266
+(clause 8.8): deblocking in 8.8.3, SAO in 8.8.4, ALF with its fixed filter
+sets, classification, clipping and virtual boundaries in 8.8.5, and CC-ALF
+in 8.8.5.7. The reference model in ``model/`` implements them on whole
+pictures, and the vectors under ``tests/cases/`` come from it.
+
+*Filter details to be completed: decisions, tC and beta tables, long
+filters, CTU-boundary limits, SAO categories, ALF classes and padding.*
+
+Lanes and throughput
+--------------------
+
+``LUMA_LANES`` is 2. Every stage moves two luma samples and one chroma sample
+a cycle, so an interior unit takes about 2,048 cycles when the input comes
+back to back. One lane would take 4,096 cycles and, more to the point, could
+not meet the latency limit: after a unit's last beat, about ten output luma
+stripes still depend on it (the 7+7 edge case in the design review), which
+is more than 1,024 cycles at one sample a cycle.
+
+Processing order
+----------------
+
+Samples move west to east through three groups of units.
+
+========================  ======================================================
+group                     units
+========================  ======================================================
+front (``ilf_front``)     ``ilf_in_seq``, ``ilf_dbf_ver``, ``ilf_dbf_tbuf``,
+                          ``ilf_dbf_hor``, ``ilf_lb_ctrl``, the lag store and
+                          ``u_side_above``
+back (``ilf_back``)       ``ilf_sao``, ``ilf_alf_cls``, ``ilf_alf_luma``,
+                          ``ilf_alf_chroma``, ``ilf_ccalf``, ``ilf_out`` and
+                          ``u_alf_sets``
+control                   ``ilf_regs``, ``ilf_progress``, reset synchronizers
+========================  ======================================================
+
+Each stage emits every sample it produces once, unit by unit. A stage's
+footprint in a unit is the set of samples that become final there. It is the
+unit's own area moved up and left by the reach of the stages before it, and
+widened at the picture's right and bottom edges.
+
+Deblocked footprint of unit (r, c), emitted by the front in row-major order:
+
+========  =================================  =================================
+          luma                               each chroma component
+========  =================================  =================================
+left      0 if c = 0, else 64c-8             0 if c = 0, else 32c-4
+right     W-1 if c = C-1, else 64c+55        W/2-1 if c = C-1, else 32c+27
+top       0 if r = 0, else 64r-5             0 if r = 0, else 32r-3
+bottom    H-1 if r = R-1, else 64r+60        H/2-1 if r = R-1, else 32r+30
+========  =================================  =================================
+
+The left edge leaves the columns that the next unit's left edge can still
+change (up to seven luma and three chroma) for the next unit. The top rows
+(luma 64r-5 and 64r-4, chroma 32r-3 and 32r-2) were final in the CTU row
+above and come back from the line buffer, because SAO needs them as upper
+neighbours. They are therefore emitted twice, once in each CTU row. The
+bottom row is the last one that the CTU-row boundary edge below cannot
+change, since its P side moves at most three luma rows and one chroma row.
+
+The back keeps its own lag of columns and rows and emits the output region
+of the interface specification.
+
+Front to back
+-------------
+
+=====================  =====  ==========================================================
+signal                 width  meaning
+=====================  =====  ==========================================================
+unit_valid             1      one cycle per unit, no later than the unit's first
+                              deblocked sample
+unit_width             13     picture width W
+unit_height            13     picture height H
+unit_row               6      CTU row r
+unit_col               6      CTU column c
+unit_ctb_cur           192    header words H2, H1, H0 of CTB (r, c), H0 in bits 63:0
+unit_ctb_left          192    the same for CTB (r, c-1), zero if c = 0
+unit_ctb_above         192    the same for CTB (r-1, c), zero if r = 0
+unit_ctb_above_left    192    the same for CTB (r-1, c-1), zero if r = 0 or c = 0
+dbl_valid              1      a pair of deblocked luma samples
+dbl_data               20     samples x and x+1 (x even) in bits 9:0 and 19:10
+dbl_last               1      last pair of the unit's luma footprint
+dbc_valid              1      one deblocked chroma sample
+dbc_data               10     the sample
+dbc_last               1      last sample of the unit's chroma footprint
+=====================  =====  ==========================================================
+
+Luma pairs run through the footprint row by row, left to right. Chroma
+samples run row by row too, each footprint row as a Cb row followed by the Cr
+row of the same index. The back never stalls the front: it takes at most one
+pair and one chroma sample in every cycle.
+
+The back stores the finished Cb and Cr rows 28 and 29 of every CTU row in the
+line buffer, and reads them back for the next CTU row's output region,
+through this port of ``ilf_lb_ctrl``:
+
+=====================  =====  ==========================================================
+signal                 width  meaning
+=====================  =====  ==========================================================
+fin_req                1      request, held until fin_ack
+fin_write              1      1 write, 0 read
+fin_col                11     chroma column (0 to 2047)
+fin_wdata              40     Cb row 28, Cb row 29, Cr row 28, Cr row 29, low bits first
+fin_ack                1      one cycle, the access is done
+fin_rdata              40     read data, valid with fin_ack
+=====================  =====  ==========================================================
+
+A write merges the 40 bits into the word and keeps its other fields.
+
+The back also owns the write port of the filter-set memory, fed by
+``ilf_regs``: ``alf_commit`` (one cycle), ``alf_commit_index`` (8 bits) and
+``alf_commit_data`` (120 bits). It writes the entry in a cycle in which the
+filter does not read and answers with ``alf_commit_done``. The chroma ALF
+alternatives (8 x 64 bits) and CC-ALF filters (8 x 64 bits) reach it as
+register buses, in the layout of the interface specification.
+
+Line buffer
+-----------
+
+Eight fakeram7_256x256 banks hold the rows above the CTU-row boundary. A word
+covers luma columns 2j and 2j+1 and chroma column j. Bank ``b`` holds words
+256b to 256b+255, so a unit touches at most two banks, and the others are
+neither clocked nor enabled.
+
+*Word layout, read and write schedule to be completed.*
+
+Latency
+-------
+
+*L and its derivation to be completed.*
+
+Clock gating
+------------
+
+Every pipeline stage has its own clock gate, instantiated through
+``ilf_clock_gate``. Its enable is decoded in one cycle from registered
+flags: the stage's valid and the filter enables in the tag of the block the
+stage is working on, ORed with the synchronized core reset, so that a
+synchronous reset reaches flops behind a closed gate. The test enable of
+every gate is ``scan_en``.
+
+Resets
+------
+
+``rst_n`` and ``reg_rst_n`` each pass through an ``ilf_sync`` two-flop
+synchronizer of their own clock. All flops use synchronous resets. The
+synchronized core reset is active high inside the block (``core_reset``).
+
+Control signals between groups
+------------------------------
+
+``picture_start`` is a one-cycle pulse from ``ilf_front``. In that cycle and
+after it, ``cur_width``, ``cur_height`` and ``cur_reach`` hold the values
+copied from the next-picture registers, and ``ilf_regs`` clears NEXT_VALID.
+``picture_done`` is a one-cycle pulse from ``ilf_back`` with the last beat of
+a picture's last unit. The error outputs of ``ilf_front`` are one-cycle
+pulses that set the STATUS bits.
