@@ -84,6 +84,8 @@ signal                 width  meaning
 =====================  =====  ==========================================================
 unit_valid             1      one cycle per unit, no later than the unit's first
                               deblocked sample
+unit_last_taken        1      one cycle, in the cycle in which the unit's last input
+                              beat is taken (the start of its latency)
 unit_width             13     picture width W
 unit_height            13     picture height H
 unit_row               6      CTU row r
@@ -142,7 +144,17 @@ neither clocked nor enabled.
 Latency
 -------
 
-*L and its derivation to be completed.*
+The front makes its part of a unit's tail deterministic: it takes the last
+beat only when everything before it in the unit has been processed as far as
+the input allows, and after that beat it emits the rest of the unit's
+footprint on a fixed schedule that depends only on the unit's place in the
+picture. The back's output stage then sends the region's last beat exactly
+``L`` cycles after ``unit_last_taken``, holding it (and any beats behind it)
+if the region is ready earlier. ``L`` is the parameter ``LATENCY`` of
+``ilf_back``, chosen above the longest natural tail, that of the bottom-right
+unit or of an interior unit with a long edge.
+
+*The tail figures and the value of L to be completed.*
 
 Clock gating
 ------------

@@ -82,6 +82,7 @@ module ilf_top (
 
     // front to back
     wire         unit_valid;
+    wire         unit_last_taken;
     wire [12:0]  unit_width;
     wire [12:0]  unit_height;
     wire [5:0]   unit_row;
@@ -163,6 +164,7 @@ module ilf_top (
         .err_rec_first       (err_rec_first),
         .err_side_first      (err_side_first),
         .unit_valid          (unit_valid),
+        .unit_last_taken     (unit_last_taken),
         .unit_width          (unit_width),
         .unit_height         (unit_height),
         .unit_row            (unit_row),
@@ -190,6 +192,7 @@ module ilf_top (
         .core_reset          (core_reset),
         .scan_en             (scan_en),
         .unit_valid          (unit_valid),
+        .unit_last_taken     (unit_last_taken),
         .unit_width          (unit_width),
         .unit_height         (unit_height),
         .unit_row            (unit_row),

@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below is a concrete case that broke
+the plan, with the change that answers it and the test or run that covers
+it. Findings D1 to D5 come from a second reading of the plan, taken up after
+the interface was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The unit's last beat queues behind earlier beats when input is back to
+       back, but is used on arrival after a 600-cycle gap, so the time to
+       ``flt_last`` moves with the queueing.
+     - high
+     - The sequencer takes a unit's last beat only when everything before it
+       has been processed, and the output stage sends the region's last beat
+       exactly L cycles after it.
+     - Latency check on every unit in every run, and the 600-cycle gap in
+       ``test=stalls``.
+   * - R2
+     - 32 luma beats then 16 chroma beats per band starve one lane with
+       two-beat FIFOs (7,072 cycles a unit).
+     - high
+     - Beats come at the lanes' ratio, two luma to one chroma.
+     - ``FIGURE unit_cycles`` of ``test=workload`` against the limit.
+   * - R3
+     - Right-edge columns and bottom rows flushed in separate regions give
+       those regions their own latency.
+     - high
+     - The last unit of a row and the units of the last CTU row carry them.
+       L is chosen above the longest tail.
+     - ``test=edges`` (width 200, last CTU row of 48 lines) with the latency
+       check.
+   * - R4
+     - Deblocked columns 44 to 63 and the above-side parameters of CTU (r, c)
+       are needed one unit after the plan dropped them.
+     - high
+     - Lag store, one extra unit of above-side words, line-buffer words
+       written after their last read.
+     - Bit-exact comparison over every unit and CTU-row edge in every run.
+   * - R5
+     - Unit-wide filter flags filter samples of CTB (r+1, c) with the
+       settings of CTB (r+1, c+1).
+     - high
+     - Each 4x4 block carries its CTB's parameters. Decisions, gates and
+       isolation follow the tag.
+     - ``test=ctb_mix``.
+   * - R6
+     - A two-row chroma lag makes half blocks at the picture's top and bottom.
+     - high
+     - Chroma lags four rows. Finished rows 28 and 29 wait in the line buffer.
+     - ``test=edges``, first and last rows of each component.
+   * - R7
+     - Size, reach and ALF sets have no switch point between back-to-back
+       pictures, and a four-word set write can be read half old.
+     - high
+     - Next-picture registers copied at a picture start, per-picture copies
+       in row progress, ALF entries staged and written in one cycle.
+     - ``test=sizes``.
+   * - R8
+     - Beats lost around a reset, a restart in mid-picture, and a register
+       handshake cut by a one-sided reset.
+     - medium
+     - Ready and acknowledge gated by the synchronized reset, input discarded
+       until a picture start, framing checks with padding, a handshake that
+       never applies an access twice.
+     - ``test=core_reset``, ``test=reg_reset``, ``test=framing``.
+   * - R9
+     - Storage alone used up the plan's cell area.
+     - medium
+     - Storage table and area derivation in the specification, shared write
+       staging for the line buffer, outline from the first synthesis.
+     - First synthesis cell count and the floorplan utilization check.
+   * - R10
+     - Half load at 55% of full leaves idle power room only near 10%.
+     - medium
+     - Idle power aimed at 10%, with every stage gate off when idle.
+     - Power-ratio script on the workload windows (not built yet).
+   * - D1
+     - After a core reset alone, the side stream finds a picture start while
+       the sample stream is still in the old picture, and every later unit
+       is one position off. A side word could also carry a false start flag.
+     - high
+     - ``rec_first`` and ``side_first`` ports. After a core reset each
+       stream is discarded on its own until its own first flag.
+     - ``test=core_reset``.
+   * - D2
+     - Acknowledges outstanding at a core reset are counted for the next
+       picture, so row progress runs early.
+     - high
+     - The interface forbids a core reset with acknowledges outstanding.
+       Write-back drains or cancels them first.
+     - ``test=core_reset`` drains its write-back model, which is never
+       reset, before the reset.
+   * - D3
+     - With one lane, an interior unit with a 7+7 horizontal edge at row 32
+       leaves about ten output stripes after its last beat, over 1,024
+       cycles.
+     - high
+     - Two luma lanes, and L derived from the longest tail.
+     - Latency check on every unit. A case with a 7+7 edge at row 32 is not
+       in the vectors yet.
+   * - D4
+     - A synchronous reset does not reach flops behind a closed clock gate,
+       so a counter keeps its value through a reset in an input gap.
+     - high
+     - Every gate enable is ORed with the synchronized core reset.
+     - ``test=core_reset`` resets during an input gap.
+   * - D5
+     - The host cannot tell when the next-picture registers are free, so a
+       picture can start with the following picture's size and reach.
+     - high
+     - NEXT_VALID: the host sets it after programming, a picture start waits
+       for it and clears it.
+     - ``test=sizes`` programs each picture only after NEXT_VALID reads 0.
