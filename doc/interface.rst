@@ -146,7 +146,11 @@ Edge words. Each edge segment is four samples long and is described by a
 and ``qp`` (bits 13:8, the edge's QP, already averaged over both sides and,
 for chroma, mapped to QpC). The decoder derives these from the standard's
 rules (ITU-T H.266, clause 8.8.3). The block filters a luma segment when
-``bs`` is nonzero and a chroma segment when ``bs`` is 2. Luma edges lie on the
+``bs`` is nonzero. It filters a chroma segment when ``bs`` is 2, or when
+``bs`` is 1 and ``len_q`` is 3 (both sides at least 8 chroma samples across
+the edge), as in ITU-T H.266 clause 8.8.3.6. Chroma lengths are 1 or 3. On a
+horizontal CTU-row boundary the decoder gives a luma ``len_p`` of at most 3
+and a chroma ``len_p`` of 1. Luma edges lie on the
 4-sample grid and chroma edges on the 8-sample grid of their component.
 Segments off the grid, and segments on the picture's left and top edges, must
 have ``bs`` zero.

@@ -19,8 +19,9 @@ sets, classification, clipping and virtual boundaries in 8.8.5, and CC-ALF
 in 8.8.5.7. The reference model in ``model/`` implements them on whole
 pictures, and the vectors under ``tests/cases/`` come from it.
 
-*Filter details to be completed: decisions, tC and beta tables, long
-filters, CTU-boundary limits, SAO categories, ALF classes and padding.*
+The filter definitions, the CTU-boundary limits and the rules decided where
+the side info leaves a choice are in the filter definitions document
+(``doc/filters.rst``).
 
 Lanes and throughput
 --------------------

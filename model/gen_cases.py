@@ -1,0 +1,448 @@
+#!/usr/bin/env python3
+"""Write the vector cases under tests/cases/ from the reference model."""
+
+import argparse
+import sys
+import textwrap
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+    __package__ = "model"
+
+from . import content, stream
+from .chain import run_chain
+from .fields import CtbParams
+from .registers import (ADDR_CCALF, ADDR_CHROMA_ALT, ADDR_CONTROL, ADDR_NEXT_REACH,
+                        ADDR_NEXT_SIZE, CLASSES, RegisterFile, luma_entry_writes,
+                        pack_ccalf, pack_chroma_alt)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+KIND_START = 1
+KIND_PICTURE = 2
+KIND_RACE = 3
+
+
+@dataclass
+class Case:
+    name: str
+    frames: list = field(default_factory=list)
+    writes: list = field(default_factory=list)
+    framing: dict = field(default_factory=dict)
+    note: str = ""
+
+    def write(self, kind, picture, address, data):
+        self.writes.append((kind, picture, address, data))
+
+
+# register programming
+
+def program_luma_set(case, rng, set_index, kind=KIND_START, picture=0):
+    for class_index in range(CLASSES):
+        coeffs, clips = content.random_luma_filter(rng)
+        for address, data in luma_entry_writes(set_index, class_index, coeffs, clips):
+            case.write(kind, picture, address, data)
+
+
+def program_chroma(case, rng):
+    for alternative in range(8):
+        words = pack_chroma_alt(*content.random_chroma_filter(rng))
+        for i, word in enumerate(words):
+            case.write(KIND_START, 0, ADDR_CHROMA_ALT + 2 * alternative + i, word)
+    for index in range(8):
+        words = pack_ccalf(content.random_ccalf_filter(rng))
+        for i, word in enumerate(words):
+            case.write(KIND_START, 0, ADDR_CCALF + 2 * index + i, word)
+
+
+def program_pictures(case):
+    for picture, frame in enumerate(case.frames):
+        case.write(KIND_PICTURE, picture, ADDR_NEXT_SIZE, frame.width | (frame.height << 16))
+        case.write(KIND_PICTURE, picture, ADDR_NEXT_REACH, frame.reach)
+        case.write(KIND_PICTURE, picture, ADDR_CONTROL, 1)
+
+
+def finish(case):
+    """Put the writes in the order the bench performs them: kind 1, then by picture."""
+    start = [w for w in case.writes if w[0] == KIND_START]
+    later = [w for w in case.writes if w[0] != KIND_START]
+    later.sort(key=lambda w: (w[1], w[0]))
+    case.writes = start + later
+    return case
+
+
+def fixed_and(sets, rng, count=3):
+    return list(rng.integers(0, 16, count)) + [16 + s for s in sets]
+
+
+# case definitions
+
+def case_basic(seed=11):
+    rng = np.random.default_rng(seed)
+    case = Case("basic", note="One 128x128 picture with every filter on in every CTB")
+    frame = content.make_frame(rng, 128, 128)
+    content.set_ctbs(rng, frame, fixed_and([0, 1], rng), lambda r, c: {
+        **content.ALL_ON, "sao_luma": 1 + (r + c) % 2, "sao_chroma": 2 - (r + c) % 2})
+    case.frames.append(frame)
+    program_luma_set(case, rng, 0)
+    program_luma_set(case, rng, 1)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+def case_filters_off():
+    basic = case_basic()
+    case = Case("filters_off", note="The picture of basic with every filter off, so the output equals the input")
+    frame = basic.frames[0].copy()
+    frame.ctbs = [[CtbParams() for _ in row] for row in frame.ctbs]
+    for grid in (frame.ver_luma, frame.hor_luma, frame.ver_chroma, frame.hor_chroma):
+        grid[...] = 0
+    case.frames.append(frame)
+    program_pictures(case)
+    return finish(case)
+
+
+def case_workload(seed=21):
+    rng = np.random.default_rng(seed)
+    case = Case("workload", note="A 512x128 picture with every filter on, then a 512x128 picture with ALF and "
+                          "CC-ALF on in every other unit (checkerboard). The bench sends the second "
+                          "picture at half rate and then idles for 8 unit times")
+    sets = fixed_and([0, 1, 2], rng)
+
+    full = content.make_frame(rng, 512, 128)
+    content.set_ctbs(rng, full, sets, lambda r, c: {
+        **content.ALL_ON, "sao_luma": 1 + (r + c) % 2, "sao_chroma": 1 + (r + c + 1) % 2})
+    case.frames.append(full)
+
+    def half_load(row, col):
+        alf = int((row + col) % 2 == 0)
+        return {"sao_luma": 1 + col % 2, "sao_chroma": 2 - col % 2, "alf_luma": alf,
+                "alf_cb": alf, "alf_cr": alf, "ccalf_cb": alf, "ccalf_cr": alf}
+
+    half = content.make_frame(rng, 512, 128)
+    content.set_ctbs(rng, half, sets, half_load)
+    case.frames.append(half)
+
+    for set_index in range(3):
+        program_luma_set(case, rng, set_index)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+ENABLE_NAMES = ("alf_luma", "alf_cb", "alf_cr", "ccalf_cb", "ccalf_cr")
+
+
+def case_ctb_mix(seed=31):
+    rng = np.random.default_rng(seed)
+    case = Case("ctb_mix", note="A 256x128 picture whose CTBs alternate between every filter on and every "
+                         "filter off, then a 512x256 picture whose 32 CTBs take each combination of "
+                         "the five ALF and CC-ALF enables once, with random SAO types")
+    sets = fixed_and([0, 1], rng)
+
+    checker = content.make_frame(rng, 256, 128)
+
+    def checkerboard(row, col):
+        on = (row + col) % 2 == 0
+        enables = {name: int(on) for name in ENABLE_NAMES}
+        enables.update(sao_luma=2 * on, sao_chroma=1 * on)
+        return enables
+
+    content.set_ctbs(rng, checker, sets, checkerboard)
+    case.frames.append(checker)
+
+    mixed = content.make_frame(rng, 512, 256)
+    patterns = rng.permutation(32)
+
+    def every_pattern(row, col):
+        pattern = int(patterns[row * mixed.ctu_cols + col])
+        enables = {name: (pattern >> bit) & 1 for bit, name in enumerate(ENABLE_NAMES)}
+        enables.update(sao_luma=int(rng.integers(0, 3)), sao_chroma=int(rng.integers(0, 3)))
+        return enables
+
+    content.set_ctbs(rng, mixed, sets, every_pattern)
+    case.frames.append(mixed)
+
+    program_luma_set(case, rng, 0)
+    program_luma_set(case, rng, 1)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+def case_edges(seed=41):
+    rng = np.random.default_rng(seed)
+    case = Case("edges", note="A 200x176 picture, so the last CTU column is 8 samples wide and the last "
+                       "CTU row has 48 lines")
+    frame = content.make_frame(rng, 200, 176)
+    content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
+    case.frames.append(frame)
+    program_luma_set(case, rng, 0)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+def case_sizes(seed=51):
+    rng = np.random.default_rng(seed)
+    case = Case("sizes", note="Pictures of 256x128, 128x192 and 200x176 back to back. Register set 2 is "
+                       "committed while the first picture runs and is first used by the third, and "
+                       "set 5 is committed while the second picture runs and is never used")
+    shapes = ((256, 128, [0, 1]), (128, 192, [0, 1]), (200, 176, [2]))
+    for width, height, register_sets in shapes:
+        frame = content.make_frame(rng, width, height, reach=int(rng.integers(16, 200)))
+        content.set_ctbs(rng, frame, fixed_and(register_sets, rng))
+        case.frames.append(frame)
+
+    program_luma_set(case, rng, 0)
+    program_luma_set(case, rng, 1)
+    program_chroma(case, rng)
+    program_pictures(case)
+
+    # set 2 lands while picture 0 runs and is first used by picture 2, set 5 is never used
+    program_luma_set(case, rng, 2, KIND_RACE, 0)
+    program_luma_set(case, rng, 5, KIND_RACE, 1)
+    return finish(case)
+
+
+def case_framing(seed=61):
+    rng = np.random.default_rng(seed)
+    case = Case("framing", note="A 128x128 picture in which unit 1 ends after 300 of its 384 beats, "
+                                "unit 2 carries 12 extra beats before its rec_last, and the side "
+                                "info of unit 3 ends after 150 of its 196 words. The block pads "
+                                "units 1 and 3 with zeros and drops the extra beats of unit 2")
+    frame = content.make_frame(rng, 128, 128)
+    content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
+    case.frames.append(frame)
+    case.framing = {"rec_early": (1, 300), "rec_late": (2, 12), "side_early": (3, 150)}
+    program_luma_set(case, rng, 0)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+BUILDERS = {
+    "basic": case_basic,
+    "filters_off": case_filters_off,
+    "workload": case_workload,
+    "ctb_mix": case_ctb_mix,
+    "edges": case_edges,
+    "sizes": case_sizes,
+    "framing": case_framing,
+}
+
+
+# streams and expected output
+
+def frame_streams(case):
+    """Sample and side items of every picture, with the case's framing faults applied."""
+    rec_items, side_items = [], []
+    for picture, frame in enumerate(case.frames):
+        rec_units, side_units = stream.encode_picture(frame)
+        rec_flags = [[0, len(unit) - 1] for unit in rec_units]
+        side_flags = [[0, len(unit) - 1] for unit in side_units]
+        if picture == 0:
+            if "rec_early" in case.framing:
+                unit, keep = case.framing["rec_early"]
+                rec_units[unit] = rec_units[unit][:keep]
+                rec_flags[unit] = [0, keep - 1]
+            if "rec_late" in case.framing:
+                unit, extra = case.framing["rec_late"]
+                junk = [int(v) for v in rng_junk(extra)]
+                rec_units[unit] = rec_units[unit] + junk
+                rec_flags[unit] = [0, len(rec_units[unit]) - 1]
+            if "side_early" in case.framing:
+                unit, keep = case.framing["side_early"]
+                side_units[unit] = side_units[unit][:keep]
+                side_flags[unit] = [0, keep - 1]
+        rec_items += flag_stream(rec_units, rec_flags)
+        side_items += flag_stream(side_units, side_flags)
+    return rec_items, side_items
+
+
+def rng_junk(count):
+    rng = np.random.default_rng(count)
+    return [int.from_bytes(rng.bytes(20), "little") for _ in range(count)]
+
+
+def flag_stream(units, flags):
+    items = []
+    for index, (unit, (_, last)) in enumerate(zip(units, flags)):
+        for position, payload in enumerate(unit):
+            items.append(stream.Item(int(index == 0 and position == 0), int(position == last),
+                                     payload))
+    return items
+
+
+def register_states(case):
+    """Register contents that each picture filters with."""
+    registers = RegisterFile()
+    states = []
+    for kind, picture, address, data in case.writes:
+        if kind == KIND_START:
+            registers.write(address, data)
+    for picture in range(len(case.frames)):
+        for kind, owner, address, data in case.writes:
+            if kind == KIND_PICTURE and owner == picture:
+                registers.write(address, data)
+        states.append(registers.copy())
+        for kind, owner, address, data in case.writes:
+            if kind == KIND_RACE and owner == picture:
+                registers.write(address, data)
+    return states
+
+
+def check_races(case):
+    for kind, picture, address, data in case.writes:
+        if kind != KIND_RACE or address != 0x14:
+            continue
+        raced = 16 + (data & 0xFF) // CLASSES
+        used = {ctb.alf_luma_set for row in case.frames[picture].ctbs for ctb in row if ctb.alf_luma}
+        if raced in used:
+            raise ValueError(f"{case.name}: picture {picture} uses set {raced - 16} that a race rewrites")
+
+
+def simulate(case):
+    """Everything the vector files hold, plus the stages of every picture."""
+    rec_items, side_items = frame_streams(case)
+    rec_counts, side_counts = [], []
+    for frame in case.frames:
+        for row, col in stream.units_of(frame):
+            counts = stream.unit_counts(frame, row, col)
+            rec_counts.append(counts[0])
+            side_counts.append(counts[1])
+    rec_taken, rec_end = stream.take_units(rec_items, rec_counts)
+    side_taken, side_end = stream.take_units(side_items, side_counts)
+    assert rec_end == len(rec_items) and side_end == len(side_items)
+
+    check_races(case)
+    states = register_states(case)
+    received, results, flt, units = [], [], [], []
+    unit = 0
+    for picture, frame in enumerate(case.frames):
+        count = frame.ctu_rows * frame.ctu_cols
+        rec_units = [payloads for payloads, _, _ in rec_taken[unit:unit + count]]
+        side_units = [payloads for payloads, _, _ in side_taken[unit:unit + count]]
+        seen = stream.decode_units(frame.width, frame.height, rec_units, side_units, frame.reach)
+        if not case.framing:
+            assert stream.planes_equal(seen.planes, frame.planes)
+            assert all(np.array_equal(a, b) for a, b in (
+                (seen.ver_luma, frame.ver_luma), (seen.hor_luma, frame.hor_luma),
+                (seen.ver_chroma, frame.ver_chroma), (seen.hor_chroma, frame.hor_chroma)))
+        stages = run_chain(seen, states[picture])
+        received.append(seen)
+        results.append(stages)
+        for offset, (row, col) in enumerate(stream.units_of(seen)):
+            beats = stream.region_beats(seen, stages["alf"], row, col)
+            for position, (comp, data) in enumerate(beats):
+                flt.append(stream.flt_line(comp, int(position == len(beats) - 1), data))
+            _, last_index, rec_bad = rec_taken[unit + offset]
+            _, _, side_bad = side_taken[unit + offset]
+            units.append((last_index, rec_bad or side_bad))
+        unit += count
+    return {
+        "rec": rec_items,
+        "side": side_items,
+        "flt": flt,
+        "units": units,
+        "received": received,
+        "stages": results,
+        "states": states,
+    }
+
+
+def write_case(case, result, root=CASES):
+    folder = root / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    stream.write_hex(folder / "rec.hex", [stream.rec_line(i) for i in result["rec"]], 41, "8" + "0" * 40)
+    stream.write_hex(folder / "side.hex", [stream.side_line(i) for i in result["side"]], 17, "8" + "0" * 16)
+    stream.write_hex(folder / "flt.hex", result["flt"], 41, "8" + "0" * 40)
+    stream.write_hex(folder / "regs.hex", [stream.reg_line(*w) for w in case.writes], 14, "8" + "0" * 13)
+    stream.write_hex(folder / "units.hex", [stream.unit_line(*u) for u in result["units"]], 8, "FFFFFFFF")
+
+
+def summary_row(case, result):
+    sizes = " then ".join(f"{f.width}x{f.height}" for f in case.frames)
+    return (case.name, sizes, str(len(result["units"])), str(len(result["rec"])),
+            str(len(result["side"])), str(len(result["flt"])), str(len(case.writes)))
+
+
+README_HEAD = """\
+.. Generated by model/gen_cases.py from the reference model. Edit the generator, not this file.
+
+Test vectors
+============
+
+Each folder holds one case for the testbench, written by ``python3 model/gen_cases.py``.
+The files are plain ``$readmemh`` files with one value per line, hex digits only, and each
+ends with a terminator line. Bit fields are given from the most significant end.
+
+=============  ======  =========================================================================
+file           digits  line
+=============  ======  =========================================================================
+rec.hex        41      input sample beat: bit 161 rec_first, bit 160 rec_last, bits 159:0 rec_data
+side.hex       17      side-info word: bit 65 side_first, bit 64 side_last, bits 63:0 side_data
+flt.hex        41      expected output beat: bits 162:161 flt_comp, bit 160 flt_last,
+                       bits 159:0 flt_data
+regs.hex       14      register write: bits 55:52 kind, 51:40 picture, 39:32 address, 31:0 data
+units.hex      8       one line per unit in input order: bits 23:0 index in rec.hex of the beat
+                       taken as the unit's last beat, bit 31 set for a malformed unit
+=============  ======  =========================================================================
+
+The terminators are ``8`` followed by zeros (bit 163 of rec.hex and flt.hex, bit 67 of side.hex,
+bit 55 of regs.hex) and ``FFFFFFFF`` for units.hex.
+
+Register writes of kind 1 are made before any input. Kind 2 lines of picture p are made, in
+order, once CONTROL.NEXT_VALID reads 0 before picture p starts, and they end with the CONTROL
+write that sets NEXT_VALID. Kind 3 lines of picture p are made once half of the sample beats of
+picture p have been taken. A kind 3 write never touches a filter set that picture p uses.
+
+Line n of units.hex belongs to the n-th flt_last beat. The latency of a unit is checked only
+when bit 31 is clear. For a unit whose rec_last comes early, the index is that of the early
+beat. For a unit whose rec_last comes late, it is the index of the beat at the expected count,
+and the extra beats up to the late flag are dropped by the block.
+
+Cases
+-----
+
+"""
+
+
+def write_readme(rows, notes, root=CASES):
+    header = ("case", "pictures", "units", "rec beats", "side words", "flt beats", "reg writes")
+    widths = [max(len(r[i]) for r in rows + [header]) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    text = README_HEAD + "\n".join(lines) + "\n\n" + "\n\n".join(notes) + "\n"
+    (root / "README.rst").write_text(text)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    args = parser.parse_args()
+    names = args.names or list(BUILDERS)
+    rows, notes = [], []
+    for name in names:
+        case = BUILDERS[name]()
+        notes.append(textwrap.fill(f"``{name}``: {case.note}.", 96))
+        result = simulate(case)
+        write_case(case, result, args.out)
+        row = summary_row(case, result)
+        rows.append(row)
+        print("  ".join(row))
+    if not args.names:
+        write_readme(rows, notes, args.out)
+
+
+if __name__ == "__main__":
+    main()

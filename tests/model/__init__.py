@@ -1,0 +1,1 @@
+"""Checks of the reference model against hand-worked cases."""
