@@ -1,0 +1,671 @@
+// Horizontal deblocking. Every stripe from the vertical stage makes one pass round the
+// transpose buffer's ring, one block column a step. A luma column filters the edge at
+// the top of the stripe before, so a finished band of two stripes leaves on every odd
+// stripe. Chroma filters the top edge of each stripe and finishes the stripe above it.
+// The rows above the CTU-row boundary come from the line buffer on the first stripe and
+// go back to it in the flush pass that ends each unit.
+module ilf_dbf_hor (
+    input  wire         clk,
+    input  wire         core_reset,
+    input  wire         scan_en,
+
+    input  wire         luma_in_valid,
+    output reg          luma_in_pop,
+    input  wire [181:0] luma_in_block,
+    input  wire [21:0]  luma_in_info,
+    input  wire         chroma_in_valid,
+    output reg          chroma_in_pop,
+    input  wire [181:0] chroma_in_block,
+    input  wire [21:0]  chroma_in_info,
+
+    output reg          luma_rotate,
+    output reg  [523:0] luma_tail,
+    input  wire [523:0] luma_head,
+    output reg          chroma_rotate,
+    output reg  [363:0] chroma_tail,
+    input  wire [363:0] chroma_head,
+
+    output reg          luma_lb_request,
+    output reg          luma_lb_write,
+    output reg  [10:0]  luma_lb_word,
+    output reg  [255:0] luma_lb_data,
+    input  wire         luma_lb_ack,
+    input  wire [255:0] luma_lb_read,
+    output reg          chroma_lb_request,
+    output reg          chroma_lb_write,
+    output reg  [10:0]  chroma_lb_word,
+    output reg  [255:0] chroma_lb_data,
+    input  wire         chroma_lb_ack,
+    input  wire [255:0] chroma_lb_read,
+
+    input  wire         luma_fill_ready,
+    output reg          luma_fill_start,
+    output reg  [9:0]   luma_fill_first,
+    output reg  [9:0]   luma_fill_second,
+    output reg          luma_fill_shift,
+    output reg  [159:0] luma_fill_first_block,
+    output reg  [159:0] luma_fill_second_block,
+    output reg          luma_fill_end,
+
+    input  wire         chroma_fill_ready,
+    output reg          chroma_fill_start,
+    output reg  [8:0]   chroma_fill_descriptor,
+    output reg  [1:0]   chroma_fill_shift,
+    output reg  [159:0] chroma_fill_cb,
+    output reg  [159:0] chroma_fill_cr,
+    output reg          chroma_fill_end,
+
+    output reg          unit_start,
+    output wire         luma_idle,
+    output wire         chroma_idle
+);
+
+    function [159:0] transpose;
+        input [159:0] block;
+        integer r;
+        integer c;
+        begin
+            for (r = 0; r < 4; r = r + 1)
+                for (c = 0; c < 4; c = c + 1)
+                    transpose[40*r + 10*c +: 10] = block[40*c + 10*r +: 10];
+        end
+    endfunction
+
+    localparam PASS_FIRST = 2'd0;
+    localparam PASS_EVEN  = 2'd1;
+    localparam PASS_ODD   = 2'd2;
+    localparam PASS_FLUSH = 2'd3;
+
+    localparam S_IDLE  = 4'd0;
+    localparam S_SETUP = 4'd1;
+    localparam S_STEP  = 4'd2;
+    localparam S_READ  = 4'd3;
+    localparam S_EDGE  = 4'd4;
+    localparam S_WAIT  = 4'd5;
+    localparam S_WRITE = 4'd6;
+    localparam S_BACK  = 4'd7;
+    localparam S_END   = 4'd8;
+    localparam S_LOAD  = 4'd9;
+
+    // luma pass state
+    reg  [3:0]   luma_state;
+    reg  [1:0]   luma_pass;
+    reg  [4:0]   luma_column;
+    reg  [17:0]  luma_flags;
+    reg  [3:0]   luma_stripe;
+    reg          luma_filling;
+    reg  [181:0] luma_new;
+    reg  [255:0] luma_word_a;
+    reg  [1:0]   luma_word_count;
+
+    wire [4:0]  luma_blocks    = {luma_flags[7:4], 1'b0};
+    wire        luma_first_row = luma_flags[3];
+    wire        luma_first_col = luma_flags[2];
+    wire        luma_last_row  = luma_flags[1];
+    wire        luma_last_col  = luma_flags[0];
+    wire [4:0]  luma_stripes   = {luma_flags[11:8], 1'b0};
+    wire [5:0]  luma_col       = luma_flags[17:12];
+    wire [4:0]  luma_columns   = luma_first_col ? luma_blocks - 5'd2 : (luma_last_col ? luma_blocks + 5'd2 : luma_blocks);
+    wire [10:0] luma_base      = luma_first_col ? 11'd0 : {luma_col, 5'd0} - 11'd4;
+
+    wire [159:0] head_f0 = luma_head[159:0];
+    wire [181:0] head_f1 = luma_head[341:160];
+    wire [181:0] head_f2 = luma_head[523:342];
+
+    wire [4:0]  in_flags_blocks = {luma_in_info[11:8], 1'b0};
+
+    // luma edge filter, on transposed blocks
+    reg  [159:0] edge_block0, edge_block1, edge_block2, edge_block3;
+    reg  [13:0]  luma_edge;
+    reg  [7:0]   luma_offsets;
+    reg          luma_boundary;
+    reg          luma_short;
+    reg          luma_start;
+    wire         luma_done;
+    wire [639:0] luma_lines_out;
+    wire [639:0] luma_lines_in;
+    wire [159:0] transposed0 = transpose(edge_block0);
+    wire [159:0] transposed1 = transpose(edge_block1);
+    wire [159:0] transposed2 = transpose(edge_block2);
+    wire [159:0] transposed3 = transpose(edge_block3);
+
+    genvar row;
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_luma_lines
+            assign luma_lines_in[160*row +: 160] = {transposed3[40*row +: 40], transposed2[40*row +: 40],
+                                                     transposed1[40*row +: 40], transposed0[40*row +: 40]};
+        end
+    endgenerate
+
+    wire [159:0] filtered0_t, filtered1_t, filtered2_t, filtered3_t;
+
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_luma_results
+            assign filtered0_t[40*row +: 40] = luma_lines_out[160*row +: 40];
+            assign filtered1_t[40*row +: 40] = luma_lines_out[160*row + 40 +: 40];
+            assign filtered2_t[40*row +: 40] = luma_lines_out[160*row + 80 +: 40];
+            assign filtered3_t[40*row +: 40] = luma_lines_out[160*row + 120 +: 40];
+        end
+    endgenerate
+
+    wire [159:0] filtered0 = transpose(filtered0_t);
+    wire [159:0] filtered1 = transpose(filtered1_t);
+    wire [159:0] filtered2 = transpose(filtered2_t);
+    wire [159:0] filtered3 = transpose(filtered3_t);
+
+    ilf_dbf_luma_edge u_luma_edge (
+        .clk          (clk),
+        .core_reset   (core_reset),
+        .scan_en      (scan_en),
+        .start        (luma_start),
+        .lines_in     (luma_lines_in),
+        .edge_info    (luma_edge),
+        .beta_offset  (luma_offsets[3:0]),
+        .tc_offset    (luma_offsets[7:4]),
+        .ctu_boundary (luma_boundary),
+        .short_only   (luma_short),
+        .done         (luma_done),
+        .lines_out    (luma_lines_out)
+    );
+
+    // line-buffer rows 59 to 63 of one block column from two words
+    function [319:0] unpack_luma;
+        input [255:0] word_a;
+        input [255:0] word_b;
+        integer r;
+        reg [159:0] upper;
+        reg [159:0] lower;
+        begin
+            upper = 160'd0;
+            upper[159:120] = {word_b[19:10], word_b[9:0], word_a[19:10], word_a[9:0]};
+            for (r = 0; r < 4; r = r + 1)
+                lower[40*r +: 40] = {word_b[20*(r+1) + 10 +: 10], word_b[20*(r+1) +: 10],
+                                     word_a[20*(r+1) + 10 +: 10], word_a[20*(r+1) +: 10]};
+            unpack_luma = {lower, upper};
+        end
+    endfunction
+
+    function [255:0] pack_luma;
+        input [159:0] upper;
+        input [159:0] lower;
+        input         second;
+        integer r;
+        begin
+            pack_luma = 256'd0;
+            pack_luma[19:0] = second ? upper[159:140] : upper[139:120];
+            for (r = 0; r < 4; r = r + 1)
+                pack_luma[20*(r+1) +: 20] = second ? lower[40*r + 20 +: 20] : lower[40*r +: 20];
+        end
+    endfunction
+
+    reg [319:0] luma_from_lb;
+
+    wire luma_needs_block = luma_pass != PASS_FLUSH;
+    wire luma_real        = luma_column < luma_columns;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            luma_state      <= S_IDLE;
+            luma_in_pop     <= 1'b0;
+            luma_rotate     <= 1'b0;
+            luma_lb_request <= 1'b0;
+            luma_fill_start <= 1'b0;
+            luma_fill_shift <= 1'b0;
+            luma_fill_end   <= 1'b0;
+            luma_start      <= 1'b0;
+            unit_start      <= 1'b0;
+            luma_filling    <= 1'b0;
+            luma_column     <= 5'd0;
+            luma_pass       <= PASS_FIRST;
+        end else begin
+            luma_in_pop     <= 1'b0;
+            luma_rotate     <= 1'b0;
+            luma_fill_start <= 1'b0;
+            luma_fill_shift <= 1'b0;
+            luma_fill_end   <= 1'b0;
+            luma_start      <= 1'b0;
+            unit_start      <= 1'b0;
+
+            case (luma_state)
+                S_IDLE: begin
+                    if (luma_in_valid && !luma_in_pop) begin
+                        luma_flags  <= luma_in_info[21:4];
+                        luma_stripe <= luma_in_info[3:0];
+                        luma_column <= 5'd0;
+                        if (luma_in_info[0])
+                            luma_pass <= PASS_ODD;
+                        else if (luma_in_info[3:0] == 4'd0)
+                            luma_pass <= PASS_FIRST;
+                        else
+                            luma_pass <= PASS_EVEN;
+                        luma_filling <= luma_in_info[0] && !(luma_in_info[3:0] == 4'd1 && luma_in_info[7]);
+                        luma_state   <= S_SETUP;
+                    end
+                end
+                S_SETUP: begin
+                    if (!luma_filling || luma_fill_ready) begin
+                        if (luma_filling) begin
+                            luma_fill_start <= 1'b1;
+                            if (luma_pass == PASS_FLUSH) begin
+                                luma_fill_first  <= {1'b0, 2'd3, 2'd0, luma_columns};
+                                luma_fill_second <= {1'b1, luma_last_row ? 2'd3 : 2'd0, 2'd0, luma_columns};
+                            end else begin
+                                luma_fill_first  <= {1'b0, 2'd3, (luma_stripe == 4'd1) ? 2'd3 : 2'd0, luma_columns};
+                                luma_fill_second <= {1'b0, 2'd3, 2'd0, luma_columns};
+                            end
+                        end
+                        if (luma_pass == PASS_FIRST)
+                            unit_start <= 1'b1;
+                        luma_state <= S_STEP;
+                    end
+                end
+                S_STEP: begin
+                    if (luma_column == 5'd18) begin
+                        luma_state <= S_END;
+                    end else if (!luma_real) begin
+                        luma_rotate     <= 1'b1;
+                        luma_tail       <= luma_head;
+                        luma_fill_shift <= luma_filling;
+                        luma_column     <= luma_column + 5'd1;
+                    end else if (!luma_rotate && (!luma_needs_block || (luma_in_valid && !luma_in_pop))) begin
+                        if (luma_needs_block) begin
+                            luma_new    <= luma_in_block;
+                            luma_in_pop <= 1'b1;
+                        end
+                        luma_word_count <= 2'd0;
+                        case (luma_pass)
+                            PASS_FIRST: begin
+                                if (luma_first_row) begin
+                                    luma_from_lb <= 320'd0;
+                                    luma_state   <= S_BACK;
+                                end else begin
+                                    luma_lb_request <= 1'b1;
+                                    luma_lb_write   <= 1'b0;
+                                    luma_lb_word    <= luma_base + {luma_column, 1'b0};
+                                    luma_state      <= S_READ;
+                                end
+                            end
+                            PASS_EVEN: begin
+                                edge_block0   <= 160'd0;
+                                edge_block1   <= head_f0;
+                                edge_block2   <= head_f1[159:0];
+                                edge_block3   <= 160'd0;
+                                luma_edge     <= head_f1[173:160];
+                                luma_offsets  <= head_f1[181:174];
+                                luma_boundary <= 1'b0;
+                                luma_short    <= 1'b1;
+                                luma_state    <= S_EDGE;
+                            end
+                            PASS_ODD: begin
+                                edge_block0   <= head_f0;
+                                edge_block1   <= head_f1[159:0];
+                                edge_block2   <= head_f2[159:0];
+                                edge_block3   <= luma_in_block[159:0];
+                                luma_edge     <= (luma_stripe == 4'd1 && luma_first_row) ? 14'd0 : head_f2[173:160];
+                                luma_offsets  <= head_f2[181:174];
+                                luma_boundary <= luma_stripe == 4'd1;
+                                luma_short    <= 1'b0;
+                                luma_state    <= S_EDGE;
+                            end
+                            default: begin
+                                edge_block0   <= 160'd0;
+                                edge_block1   <= head_f0;
+                                edge_block2   <= head_f1[159:0];
+                                edge_block3   <= 160'd0;
+                                luma_edge     <= head_f1[173:160];
+                                luma_offsets  <= head_f1[181:174];
+                                luma_boundary <= 1'b0;
+                                luma_short    <= 1'b1;
+                                luma_state    <= S_EDGE;
+                            end
+                        endcase
+                    end
+                end
+                S_READ: begin
+                    if (luma_lb_ack) begin
+                        luma_word_count <= luma_word_count + 2'd1;
+                        if (luma_word_count == 2'd0) begin
+                            luma_word_a  <= luma_lb_read;
+                            luma_lb_word <= luma_lb_word + 11'd1;
+                        end else begin
+                            luma_lb_request <= 1'b0;
+                            luma_from_lb    <= unpack_luma(luma_word_a, luma_lb_read);
+                            luma_state      <= S_BACK;
+                        end
+                    end
+                end
+                S_EDGE: begin
+                    luma_start <= 1'b1;
+                    luma_state <= S_WAIT;
+                end
+                S_WAIT: begin
+                    if (luma_done) begin
+                        edge_block0 <= filtered0;
+                        edge_block1 <= filtered1;
+                        edge_block2 <= filtered2;
+                        edge_block3 <= filtered3;
+                        if (luma_pass == PASS_FLUSH && !luma_last_row) begin
+                            luma_lb_request <= 1'b1;
+                            luma_lb_write   <= 1'b1;
+                            luma_lb_word    <= luma_base + {luma_column, 1'b0};
+                            luma_lb_data    <= pack_luma(filtered1, filtered2, 1'b0);
+                            luma_state      <= S_WRITE;
+                        end else begin
+                            luma_state <= S_BACK;
+                        end
+                    end
+                end
+                S_WRITE: begin
+                    if (luma_lb_ack) begin
+                        luma_word_count <= luma_word_count + 2'd1;
+                        if (luma_word_count == 2'd0) begin
+                            luma_lb_word <= luma_lb_word + 11'd1;
+                            luma_lb_data <= pack_luma(edge_block1, edge_block2, 1'b1);
+                        end else begin
+                            luma_lb_request <= 1'b0;
+                            luma_state      <= S_BACK;
+                        end
+                    end
+                end
+                S_BACK: begin
+                    luma_rotate <= 1'b1;
+                    luma_column <= luma_column + 5'd1;
+                    case (luma_pass)
+                        PASS_FIRST: luma_tail <= {luma_new, {22'd0, luma_from_lb[319:160]}, luma_from_lb[159:0]};
+                        PASS_EVEN:  luma_tail <= {luma_new, head_f1[181:160], edge_block2, edge_block1};
+                        PASS_ODD:   luma_tail <= {182'd0, luma_new[181:160], edge_block3, edge_block2};
+                        default:    luma_tail <= luma_head;
+                    endcase
+                    if (luma_filling) begin
+                        luma_fill_shift        <= 1'b1;
+                        luma_fill_first_block  <= (luma_pass == PASS_ODD) ? edge_block0 : edge_block1;
+                        luma_fill_second_block <= (luma_pass == PASS_ODD) ? edge_block1 : edge_block2;
+                    end
+                    luma_state <= S_STEP;
+                end
+                S_END: begin
+                    if (luma_filling)
+                        luma_fill_end <= 1'b1;
+                    luma_column <= 5'd0;
+                    if (luma_pass == PASS_ODD && {1'b0, luma_stripe} == luma_stripes - 5'd1) begin
+                        luma_pass    <= PASS_FLUSH;
+                        luma_filling <= 1'b1;
+                        luma_state   <= S_SETUP;
+                    end else begin
+                        luma_state <= S_IDLE;
+                    end
+                end
+                default: luma_state <= S_IDLE;
+            endcase
+        end
+    end
+
+    assign luma_idle = !luma_in_valid && (luma_state == S_IDLE
+                     || (luma_state == S_STEP && luma_column != 5'd18 && luma_real && luma_needs_block));
+
+    // chroma pass state
+    localparam C_FIRST = 2'd0;
+    localparam C_NEXT  = 2'd1;
+    localparam C_FLUSH = 2'd3;
+
+    reg  [3:0]   chroma_state;
+    reg  [1:0]   chroma_pass;
+    reg  [3:0]   chroma_column;
+    reg  [17:0]  chroma_flags;
+    reg  [2:0]   chroma_band;
+    reg          chroma_comp;
+    reg          chroma_filling;
+    reg  [181:0] chroma_new;
+    reg  [2:0]   chroma_word_count;
+    reg  [159:0] chroma_from_lb;
+    reg  [159:0] chroma_p;
+    reg  [159:0] chroma_q;
+    reg  [13:0]  chroma_edge;
+    reg  [7:0]   chroma_offsets;
+    reg          chroma_boundary;
+    reg          chroma_start;
+    wire         chroma_done;
+    wire [319:0] chroma_lines_out;
+    wire [319:0] chroma_lines_in;
+
+    wire [3:0]  chroma_blocks    = chroma_flags[7:4];
+    wire        chroma_first_row = chroma_flags[3];
+    wire        chroma_first_col = chroma_flags[2];
+    wire        chroma_last_row  = chroma_flags[1];
+    wire        chroma_last_col  = chroma_flags[0];
+    wire [3:0]  chroma_bands     = chroma_flags[11:8];
+    wire [5:0]  chroma_col       = chroma_flags[17:12];
+    wire [3:0]  chroma_columns   = chroma_first_col ? chroma_blocks - 4'd1 : (chroma_last_col ? chroma_blocks + 4'd1 : chroma_blocks);
+    wire [10:0] chroma_base      = chroma_first_col ? 11'd0 : {chroma_col, 5'd0} - 11'd4;
+    wire [181:0] head_cb = chroma_head[181:0];
+    wire [181:0] head_cr = chroma_head[363:182];
+    wire [181:0] head_own = chroma_comp ? head_cr : head_cb;
+
+    wire [159:0] chroma_p_t = transpose(chroma_p);
+    wire [159:0] chroma_q_t = transpose(chroma_q);
+
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_chroma_lines
+            assign chroma_lines_in[80*row +: 80] = {chroma_q_t[40*row +: 40], chroma_p_t[40*row +: 40]};
+        end
+    endgenerate
+
+    wire [159:0] chroma_p_out_t, chroma_q_out_t;
+
+    generate
+        for (row = 0; row < 4; row = row + 1) begin : g_chroma_results
+            assign chroma_p_out_t[40*row +: 40] = chroma_lines_out[80*row +: 40];
+            assign chroma_q_out_t[40*row +: 40] = chroma_lines_out[80*row + 40 +: 40];
+        end
+    endgenerate
+
+    ilf_dbf_chroma_edge u_chroma_edge (
+        .clk          (clk),
+        .core_reset   (core_reset),
+        .scan_en      (scan_en),
+        .start        (chroma_start),
+        .lines_in     (chroma_lines_in),
+        .edge_info    (chroma_edge),
+        .beta_offset  (chroma_offsets[3:0]),
+        .tc_offset    (chroma_offsets[7:4]),
+        .ctu_boundary (chroma_boundary),
+        .done         (chroma_done),
+        .lines_out    (chroma_lines_out)
+    );
+
+    // rows 29 to 31 of one component sit in slots 10 to 12 (Cb) or 13 to 15 (Cr)
+    wire [5:0] chroma_slot = chroma_comp ? 6'd13 : 6'd10;
+
+    wire chroma_needs_block = chroma_pass != C_FLUSH;
+    wire chroma_real        = chroma_column < chroma_columns;
+    wire chroma_output      = !(chroma_pass == C_FIRST && chroma_first_row);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            chroma_state      <= S_IDLE;
+            chroma_in_pop     <= 1'b0;
+            chroma_rotate     <= 1'b0;
+            chroma_lb_request <= 1'b0;
+            chroma_fill_start <= 1'b0;
+            chroma_fill_shift <= 2'd0;
+            chroma_fill_end   <= 1'b0;
+            chroma_start      <= 1'b0;
+            chroma_filling    <= 1'b0;
+            chroma_column     <= 4'd0;
+            chroma_pass       <= C_FIRST;
+        end else begin
+            chroma_in_pop     <= 1'b0;
+            chroma_rotate     <= 1'b0;
+            chroma_fill_start <= 1'b0;
+            chroma_fill_shift <= 2'd0;
+            chroma_fill_end   <= 1'b0;
+            chroma_start      <= 1'b0;
+
+            case (chroma_state)
+                S_IDLE: begin
+                    if (chroma_in_valid && !chroma_in_pop) begin
+                        chroma_flags   <= chroma_in_info[21:4];
+                        chroma_band    <= chroma_in_info[3:1];
+                        chroma_comp    <= chroma_in_info[0];
+                        chroma_column  <= 4'd0;
+                        chroma_pass    <= (chroma_in_info[3:1] == 3'd0) ? C_FIRST : C_NEXT;
+                        chroma_filling <= !(chroma_in_info[3:1] == 3'd0 && chroma_in_info[7]);
+                        chroma_state   <= S_SETUP;
+                    end
+                end
+                S_SETUP: begin
+                    if (!chroma_filling || (chroma_comp && chroma_pass != C_FLUSH) || chroma_fill_ready) begin
+                        if (chroma_filling && !(chroma_comp && chroma_pass != C_FLUSH)) begin
+                            chroma_fill_start <= 1'b1;
+                            if (chroma_pass == C_FLUSH)
+                                chroma_fill_descriptor <= {1'b1, chroma_last_row ? 2'd3 : 2'd2, 2'd0, chroma_columns};
+                            else
+                                chroma_fill_descriptor <= {1'b0, 2'd3, (chroma_pass == C_FIRST) ? 2'd1 : 2'd0, chroma_columns};
+                        end
+                        chroma_state <= S_STEP;
+                    end
+                end
+                S_STEP: begin
+                    if (chroma_column == 4'd9) begin
+                        chroma_state <= S_END;
+                    end else if (!chroma_real) begin
+                        chroma_rotate     <= 1'b1;
+                        chroma_tail       <= chroma_head;
+                        chroma_fill_shift <= chroma_filling ? ((chroma_pass == C_FLUSH) ? 2'd3 : (chroma_comp ? 2'd2 : 2'd1)) : 2'd0;
+                        chroma_column     <= chroma_column + 4'd1;
+                    end else if (!chroma_rotate && (!chroma_needs_block || (chroma_in_valid && !chroma_in_pop))) begin
+                        chroma_word_count <= 3'd0;
+                        if (chroma_needs_block) begin
+                            chroma_new    <= chroma_in_block;
+                            chroma_in_pop <= 1'b1;
+                            chroma_q      <= chroma_in_block[159:0];
+                            chroma_offsets <= chroma_in_block[181:174];
+                        end
+                        case (chroma_pass)
+                            C_FIRST: begin
+                                chroma_edge     <= chroma_first_row ? 14'd0 : chroma_in_block[173:160];
+                                chroma_boundary <= 1'b1;
+                                chroma_from_lb  <= 160'd0;
+                                if (chroma_first_row) begin
+                                    chroma_p     <= 160'd0;
+                                    chroma_state <= S_EDGE;
+                                end else begin
+                                    chroma_lb_request <= 1'b1;
+                                    chroma_lb_write   <= 1'b0;
+                                    chroma_lb_word    <= chroma_base + {chroma_column, 2'b00};
+                                    chroma_state      <= S_READ;
+                                end
+                            end
+                            C_NEXT: begin
+                                chroma_p        <= head_own[159:0];
+                                chroma_edge     <= chroma_band[0] ? 14'd0 : chroma_in_block[173:160];
+                                chroma_boundary <= 1'b0;
+                                chroma_state    <= S_EDGE;
+                            end
+                            default: begin
+                                chroma_p     <= head_cb[159:0];
+                                chroma_q     <= head_cr[159:0];
+                                if (chroma_last_row) begin
+                                    chroma_state <= S_BACK;
+                                end else begin
+                                    chroma_lb_request <= 1'b1;
+                                    chroma_lb_write   <= 1'b1;
+                                    chroma_lb_word    <= chroma_base + {chroma_column, 2'b00};
+                                    chroma_lb_data    <= pack_chroma(head_cb[159:0], head_cr[159:0], 2'd0);
+                                    chroma_state      <= S_WRITE;
+                                end
+                            end
+                        endcase
+                    end
+                end
+                S_READ: begin
+                    if (chroma_lb_ack) begin
+                        chroma_word_count <= chroma_word_count + 3'd1;
+                        chroma_lb_word    <= chroma_lb_word + 11'd1;
+                        chroma_from_lb[40 + 10*chroma_word_count[1:0] +: 10]  <= chroma_lb_read[10*chroma_slot +: 10];
+                        chroma_from_lb[80 + 10*chroma_word_count[1:0] +: 10]  <= chroma_lb_read[10*(chroma_slot + 6'd1) +: 10];
+                        chroma_from_lb[120 + 10*chroma_word_count[1:0] +: 10] <= chroma_lb_read[10*(chroma_slot + 6'd2) +: 10];
+                        if (chroma_word_count == 3'd3) begin
+                            chroma_lb_request <= 1'b0;
+                            chroma_state      <= S_LOAD;
+                        end
+                    end
+                end
+                S_LOAD: begin
+                    chroma_p     <= chroma_from_lb;
+                    chroma_state <= S_EDGE;
+                end
+                S_EDGE: begin
+                    chroma_start <= 1'b1;
+                    chroma_state <= S_WAIT;
+                end
+                S_WAIT: begin
+                    if (chroma_done) begin
+                        chroma_p     <= transpose(chroma_p_out_t);
+                        chroma_q     <= transpose(chroma_q_out_t);
+                        chroma_state <= S_BACK;
+                    end
+                end
+                S_WRITE: begin
+                    if (chroma_lb_ack) begin
+                        chroma_word_count <= chroma_word_count + 3'd1;
+                        chroma_lb_word    <= chroma_lb_word + 11'd1;
+                        chroma_lb_data    <= pack_chroma(chroma_p, chroma_q, chroma_word_count[1:0] + 2'd1);
+                        if (chroma_word_count == 3'd3) begin
+                            chroma_lb_request <= 1'b0;
+                            chroma_state      <= S_BACK;
+                        end
+                    end
+                end
+                S_BACK: begin
+                    chroma_rotate <= 1'b1;
+                    chroma_column <= chroma_column + 4'd1;
+                    if (chroma_pass == C_FLUSH)
+                        chroma_tail <= chroma_head;
+                    else if (chroma_comp)
+                        chroma_tail <= {chroma_new[181:160], chroma_q, head_cb};
+                    else
+                        chroma_tail <= {head_cr, chroma_new[181:160], chroma_q};
+                    if (chroma_filling) begin
+                        chroma_fill_shift <= (chroma_pass == C_FLUSH) ? 2'd3 : (chroma_comp ? 2'd2 : 2'd1);
+                        chroma_fill_cb    <= chroma_p;
+                        chroma_fill_cr    <= (chroma_pass == C_FLUSH) ? chroma_q : chroma_p;
+                    end
+                    chroma_state <= S_STEP;
+                end
+                S_END: begin
+                    if (chroma_filling && (chroma_comp || chroma_pass == C_FLUSH))
+                        chroma_fill_end <= 1'b1;
+                    chroma_column <= 4'd0;
+                    if (chroma_pass != C_FLUSH && chroma_comp && {1'b0, chroma_band} == chroma_bands - 4'd1) begin
+                        chroma_pass    <= C_FLUSH;
+                        chroma_filling <= 1'b1;
+                        chroma_state   <= S_SETUP;
+                    end else begin
+                        chroma_state <= S_IDLE;
+                    end
+                end
+                default: chroma_state <= S_IDLE;
+            endcase
+        end
+    end
+
+    function [255:0] pack_chroma;
+        input [159:0] cb;
+        input [159:0] cr;
+        input [1:0]   column;
+        begin
+            pack_chroma = 256'd0;
+            pack_chroma[100 +: 10] = cb[40 + 10*column +: 10];
+            pack_chroma[110 +: 10] = cb[80 + 10*column +: 10];
+            pack_chroma[120 +: 10] = cb[120 + 10*column +: 10];
+            pack_chroma[130 +: 10] = cr[40 + 10*column +: 10];
+            pack_chroma[140 +: 10] = cr[80 + 10*column +: 10];
+            pack_chroma[150 +: 10] = cr[120 + 10*column +: 10];
+        end
+    endfunction
+
+    assign chroma_idle = !chroma_in_valid && (chroma_state == S_IDLE
+                       || (chroma_state == S_STEP && chroma_column != 4'd9 && chroma_real && chroma_needs_block));
+
+endmodule
