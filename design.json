@@ -1,27 +1,83 @@
 {
   "top": "ilf_top",
-  "files": ["rtl/*.v"],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.941, "target_ns": 0.941},
-    {"port": "reg_clk", "period_ns": 4.0, "target_ns": 4.0}
+  "files": [
+    "rtl/*.v"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": true}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ilf_tb",
-    "files": ["tb/ilf_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "files": [
+      "tb/ilf_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=basic"]
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=ctb_mix",
+      "+test=edges",
+      "+test=sizes",
+      "+test=filters_off",
+      "+test=framing",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset",
+      "+test=reg_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ilf_model.py",
-  "macros": ["fakeram7_256x256", "fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ilf_func.sdc", "constraints/ilf_shift.sdc"]},
-  "goal": {"figure": "bench_unit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ilf_func.sdc",
+      "constraints/ilf_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_unit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
