@@ -310,7 +310,10 @@ after ``rst_n`` rises         Each input stream is discarded separately until it
                               ``side_first``. The picture then starts as usual.
 ``rst_n`` during a register   The access is not applied after the reset. A request that
 access                        is still high when the reset ends is acknowledged without
-                              effect (a read returns zero). An access is never applied
+                              effect (a read returns zero). The core judges this by its
+                              synchronized copy of ``reg_req``, so a request raised in
+                              the last ``reg_clk`` cycle before the reset ends may be
+                              applied as a new access. An access is never applied
                               twice. The host reprograms the block after a core reset.
 ``reg_rst_n`` low             The register port's front end is cleared and ``reg_ack``
                               is low. The core keeps filtering with the registers it

@@ -34,3 +34,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
+
+# register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_port.xfer_req", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_port.hold_we", "u_regs.u_port.hold_addr", "u_regs.u_port.hold_wdata"]
+reason = "access held stable until acknowledged, taken when the request synchronizer says so"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_rdata"]
+reason = "read data changes only as the acknowledge rises, taken when the acknowledge synchronizer says so"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "reset pins enter through a two-flop synchronizer of their own clock"

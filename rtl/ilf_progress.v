@@ -1,0 +1,211 @@
+// Row-progress publisher
+//
+// Every picture start pushes the picture's size and reach into a queue of
+// four, because the acknowledges of one picture still arrive after the next
+// has started. We count wack_valid pulses of the picture at the head of the
+// queue in units of one block row (W/4 beats), and a CTU row is complete
+// after 22, 24 or, for the last CTU row, 3*Hu/8+2 block rows. Each complete
+// row is published two cycles later.
+module ilf_progress (
+    input  wire        clk,
+    input  wire        core_reset,
+    input  wire        scan_en,
+
+    input  wire        picture_start,
+    input  wire [12:0] cur_width,
+    input  wire [12:0] cur_height,
+    input  wire [9:0]  cur_reach,
+
+    input  wire        wack_valid,
+
+    output reg         prog_valid,
+    output reg  [12:0] prog_rows_final,
+    output reg  [6:0]  prog_start_ctu_row
+);
+
+    // block rows in the first and the middle CTU rows, less one
+    localparam [4:0] FIRST_ROW_LAST_BLOCK_ROW  = 5'd21;
+    localparam [4:0] MIDDLE_ROW_LAST_BLOCK_ROW = 5'd23;
+
+    // queue pointers
+    reg  [1:0] head;
+    reg  [1:0] tail;
+    reg  [2:0] count;
+    reg  [3:0] entry_load;
+
+    wire queue_full = count[2];
+    wire push       = |entry_load;
+
+    // Entries are written in the cycle after picture_start from cur_*,
+    // which hold their values from the start onwards. A start that finds the
+    // queue full is not recorded.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            entry_load <= 4'd0;
+        end else begin
+            entry_load[0] <= picture_start & ~queue_full & (tail == 2'd0);
+            entry_load[1] <= picture_start & ~queue_full & (tail == 2'd1);
+            entry_load[2] <= picture_start & ~queue_full & (tail == 2'd2);
+            entry_load[3] <= picture_start & ~queue_full & (tail == 2'd3);
+        end
+    end
+
+    // picture parameters
+    // A width of 4096 wraps to the right value, W/4-1 = 1023.
+    wire [9:0]  last_beat      = cur_width[11:2] - 10'd1;
+    wire        whole_rows     = (cur_height[5:0] == 6'd0);
+    wire [5:0]  last_ctu_row   = cur_height[11:6] - {5'd0, whole_rows};
+    wire [3:0]  last_unit_rows = (cur_height[5:3] == 3'd0) ? 4'd8 : {1'b0, cur_height[5:3]};
+    wire [4:0]  last_block_row = {last_unit_rows, 1'b0} + {1'b0, last_unit_rows} + 5'd1;
+
+    reg  [9:0]  entry_last_beat      [0:3];
+    reg  [12:0] entry_height         [0:3];
+    reg  [9:0]  entry_reach          [0:3];
+    reg  [5:0]  entry_last_ctu_row   [0:3];
+    reg  [4:0]  entry_last_block_row [0:3];
+
+    genvar slot;
+
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
+            wire gated_clk;
+
+            ilf_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (entry_load[slot] | core_reset),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always @(posedge gated_clk) begin
+                if (core_reset) begin
+                    entry_last_beat[slot]      <= 10'd0;
+                    entry_height[slot]         <= 13'd0;
+                    entry_reach[slot]          <= 10'd0;
+                    entry_last_ctu_row[slot]   <= 6'd0;
+                    entry_last_block_row[slot] <= 5'd0;
+                end else begin
+                    entry_last_beat[slot]      <= last_beat;
+                    entry_height[slot]         <= cur_height;
+                    entry_reach[slot]          <= cur_reach;
+                    entry_last_ctu_row[slot]   <= last_ctu_row;
+                    entry_last_block_row[slot] <= last_block_row;
+                end
+            end
+        end
+    endgenerate
+
+    // head picture
+    wire [9:0]  head_last_beat      = entry_last_beat[head];
+    wire [12:0] head_height         = entry_height[head];
+    wire [9:0]  head_reach          = entry_reach[head];
+    wire [5:0]  head_last_ctu_row   = entry_last_ctu_row[head];
+    wire [4:0]  head_last_block_row = entry_last_block_row[head];
+
+    // acknowledge counting
+    reg  [9:0] beat_count;
+    reg  [4:0] block_row_count;
+    reg  [5:0] ctu_row;
+
+    wire       count_beat     = wack_valid & (count != 3'd0);
+    wire       beat_wrap      = (beat_count == head_last_beat);
+    wire       last_row       = (ctu_row == head_last_ctu_row);
+    wire [4:0] block_row_end  = last_row ? head_last_block_row :
+                                (ctu_row == 6'd0) ? FIRST_ROW_LAST_BLOCK_ROW :
+                                MIDDLE_ROW_LAST_BLOCK_ROW;
+    wire       block_row_wrap = (block_row_count == block_row_end);
+    wire       next_block_row = count_beat & beat_wrap;
+    wire       row_done       = next_block_row & block_row_wrap;
+    wire       pop            = row_done & last_row;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            beat_count <= 10'd0;
+        end else if (next_block_row) begin
+            beat_count <= 10'd0;
+        end else if (count_beat) begin
+            beat_count <= beat_count + 10'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            block_row_count <= 5'd0;
+        end else if (row_done) begin
+            block_row_count <= 5'd0;
+        end else if (next_block_row) begin
+            block_row_count <= block_row_count + 5'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            ctu_row <= 6'd0;
+        end else if (pop) begin
+            ctu_row <= 6'd0;
+        end else if (row_done) begin
+            ctu_row <= ctu_row + 6'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            head  <= 2'd0;
+            tail  <= 2'd0;
+            count <= 3'd0;
+        end else begin
+            if (pop) begin
+                head <= head + 2'd1;
+            end
+            if (push) begin
+                tail <= tail + 2'd1;
+            end
+            count <= count + {2'd0, push} - {2'd0, pop};
+        end
+    end
+
+    // completed row
+    reg        done_valid;
+    reg        done_last;
+    reg [5:0]  done_ctu_row;
+    reg [12:0] done_height;
+    reg [9:0]  done_reach;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            done_valid   <= 1'b0;
+            done_last    <= 1'b0;
+            done_ctu_row <= 6'd0;
+            done_height  <= 13'd0;
+            done_reach   <= 10'd0;
+        end else begin
+            done_valid <= row_done;
+            if (row_done) begin
+                done_last    <= last_row;
+                done_ctu_row <= ctu_row;
+                done_height  <= head_height;
+                done_reach   <= head_reach;
+            end
+        end
+    end
+
+    // publish
+    wire [12:0] inner_rows_final = {1'b0, done_ctu_row, 6'd60};
+    wire [13:0] margin           = {1'b0, inner_rows_final} - {4'd0, done_reach};
+    wire [6:0]  inner_start      = margin[13] ? 7'd0 : {1'b0, margin[11:6]};
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            prog_valid         <= 1'b0;
+            prog_rows_final    <= 13'd0;
+            prog_start_ctu_row <= 7'd0;
+        end else begin
+            prog_valid <= done_valid;
+            if (done_valid) begin
+                prog_rows_final    <= done_last ? done_height : inner_rows_final;
+                prog_start_ctu_row <= done_last ? ({1'b0, done_ctu_row} + 7'd1) : inner_start;
+            end
+        end
+    end
+
+endmodule
