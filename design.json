@@ -51,8 +51,9 @@
       "+test=sizes",
       "+test=filters_off",
       "+test=framing",
+      "+test=long_edge",
+      "+test=first_flags",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=core_reset",
       "+test=reg_reset"
     ]

@@ -107,8 +107,8 @@ the interface was fixed.
        cycles.
      - high
      - Two luma lanes, and L derived from the longest tail.
-     - Latency check on every unit. A case with a 7+7 edge at row 32 is not
-       in the vectors yet.
+     - Latency check on every unit, and ``test=long_edge`` (an interior unit
+       whose edges are all 7+7).
    * - D4
      - A synchronous reset does not reach flops behind a closed clock gate,
        so a counter keeps its value through a reset in an input gap.

@@ -44,11 +44,19 @@ def split_block(rng, x, y, width, height, blocks, leaf_chance=FINE):
         blocks.append((x, y, width, height))
 
 
-def partition(rng, width, height, coarse):
-    """Block index per 4x4 luma block and the list of (x, y, w, h) clipped to the picture."""
+def partition(rng, width, height, coarse, layouts=None):
+    """Block index per 4x4 luma block and the list of (x, y, w, h) clipped to the picture.
+
+    layouts maps (CTU row, CTU column) to a fixed list of blocks inside that CTU.
+    """
+    layouts = layouts or {}
     blocks = []
     for y0 in range(0, height, CTU):
         for x0 in range(0, width, CTU):
+            layout = layouts.get((y0 // CTU, x0 // CTU))
+            if layout:
+                blocks += [(x0 + x, y0 + y, w, h) for x, y, w, h in layout]
+                continue
             leaf_chance = COARSE if coarse[y0 // CTU, x0 // CTU] else FINE
             split_block(rng, x0, y0, CTU, CTU, blocks, leaf_chance)
     clipped = []
@@ -197,6 +205,34 @@ def make_frame(rng, width, height, deblocking=True, reach=64):
     fill_samples(rng, frame, index, blocks, coarse)
     if deblocking:
         fill_edges(frame, index, blocks, attributes)
+    return frame
+
+
+def make_long_edge_frame(rng, width, height, layouts, qp_range=(38, 44)):
+    """A picture whose CTUs in layouts have fixed blocks, intra edges and nearly flat luma,
+    so that the long luma filters fire on their block edges."""
+    frame = Frame(width, height)
+    coarse = rng.random((frame.ctu_rows, frame.ctu_cols)) < 0.35
+    for key in layouts:
+        coarse[key] = True
+    index, blocks = partition(rng, width, height, coarse, layouts)
+    attributes = block_attributes(rng, blocks)
+    fill_samples(rng, frame, index, blocks, coarse)
+
+    luma = frame.planes[0]
+    for number, (x, y, w, h) in enumerate(blocks):
+        if (y // CTU, x // CTU) not in layouts:
+            continue
+        qp = int(rng.integers(qp_range[0], qp_range[1] + 1))
+        attributes[number].update(intra=True, qp=qp, qp_chroma=qp - max(0, (qp - 30) // 3))
+
+        # The ramp is kept gentle and the level steps under 2.5 tC so that the long-filter tests pass.
+        ys, xs = np.mgrid[y:y + h, x:x + w]
+        level = 460 + int(rng.integers(-20, 21))
+        samples = level + 0.15 * xs + 0.1 * ys + rng.normal(0, 0.5, (h, w))
+        luma[y:y + h, x:x + w] = np.clip(np.rint(samples), 0, 1023).astype(np.int64)
+
+    fill_edges(frame, index, blocks, attributes)
     return frame
 
 

@@ -251,11 +251,13 @@ def filter_chroma_segment(lines, edge, beta_offset, tc_offset, ctu_row_boundary)
 
 # whole picture
 
-def deblock(frame, reverse=False):
+def deblock(frame, reverse=False, decisions=None):
     """Vertical edges of the whole picture, then horizontal edges. Returns new planes.
 
     With standard-consistent side info no segment reads what another segment of the same
     direction writes, so the order inside a direction does not matter; reverse checks that.
+    A list passed as decisions receives (comp, vertical, x, y, decision) for every segment
+    with a nonzero bs.
     """
     work = [np.pad(plane, PAD, mode="edge") for plane in frame.planes]
     edges = [
@@ -288,9 +290,11 @@ def deblock(frame, reverse=False):
                     lines = window.T.tolist()
                 boundary = (not vertical) and y % ctu_size == 0
                 if comp == 0:
-                    filter_luma_segment(lines, edge, beta_offset, tc_offset, boundary)
+                    decision = filter_luma_segment(lines, edge, beta_offset, tc_offset, boundary)
                 else:
-                    filter_chroma_segment(lines, edge, beta_offset, tc_offset, boundary)
+                    decision = filter_chroma_segment(lines, edge, beta_offset, tc_offset, boundary)
+                if decisions is not None:
+                    decisions.append((comp, vertical, x, y, decision))
                 result = np.array(lines, np.int64)
                 if vertical:
                     window[:, :] = result

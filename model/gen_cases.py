@@ -4,6 +4,7 @@
 import argparse
 import sys
 import textwrap
+from collections import Counter
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -15,6 +16,7 @@ if __package__ in (None, ""):
 
 from . import content, stream
 from .chain import run_chain
+from .deblock import deblock
 from .fields import CtbParams
 from .registers import (ADDR_CCALF, ADDR_CHROMA_ALT, ADDR_CONTROL, ADDR_NEXT_REACH,
                         ADDR_NEXT_SIZE, CLASSES, RegisterFile, luma_entry_writes,
@@ -34,6 +36,8 @@ class Case:
     frames: list = field(default_factory=list)
     writes: list = field(default_factory=list)
     framing: dict = field(default_factory=dict)
+    stray_first: dict = field(default_factory=dict)
+    report: object = None
     note: str = ""
 
     def write(self, kind, picture, address, data):
@@ -227,6 +231,89 @@ def case_framing(seed=61):
     return finish(case)
 
 
+# CTU (1, 1) is cut into four 32x32 blocks, so both edges through its centre are 7+7. Its
+# neighbours are cut in halves across the shared edges, which makes every edge of the CTU long.
+LONG_EDGE_LAYOUTS = {
+    (0, 1): [(0, 0, 64, 32), (0, 32, 64, 32)],
+    (1, 0): [(0, 0, 32, 64), (32, 0, 32, 64)],
+    (1, 1): [(0, 0, 32, 32), (32, 0, 32, 32), (0, 32, 32, 32), (32, 32, 32, 32)],
+    (1, 2): [(0, 0, 32, 64), (32, 0, 32, 64)],
+    (2, 1): [(0, 0, 64, 32), (0, 32, 64, 32)],
+}
+
+# (name, vertical, luma row or column); each edge spans x or y 64 to 127
+LONG_EDGES = (
+    ("row 96, 7+7", False, 96),
+    ("column 96, 7+7", True, 96),
+    ("column 64, 7+7", True, 64),
+    ("column 128, 7+7", True, 128),
+    ("row 64, 3+7 at the CTU-row boundary", False, 64),
+    ("row 128, 3+7 at the CTU-row boundary", False, 128),
+)
+
+DECISIONS = ("long", "strong", "weak", "none")
+
+
+def long_edge_report(case, result):
+    """Luma decisions around CTU (1, 1). Every segment of the edges above must take the long filter."""
+    log = []
+    deblock(result["received"][0], decisions=log)
+    luma = [entry for entry in log if entry[0] == 0]
+    lines = []
+    for name, vertical, position in LONG_EDGES:
+        taken = Counter(decision for _, edge_vertical, x, y, decision in luma
+                        if edge_vertical == vertical and (x if vertical else y) == position
+                        and 64 <= (y if vertical else x) < 128)
+        if taken != Counter(long=16):
+            raise ValueError(f"{case.name}: the edge at {name} took {dict(taken)}, "
+                             "expected the long filter on all 16 segments")
+        lines.append(f"  {name}: long {taken['long']}")
+    total = Counter(decision for *_, decision in luma)
+    lines.append("  whole picture: " + ", ".join(f"{name} {total[name]}" for name in DECISIONS))
+    return [f"{case.name} luma segments around CTU (1, 1):"] + lines
+
+
+def case_long_edge(seed=71):
+    rng = np.random.default_rng(seed)
+    case = Case("long_edge", report=long_edge_report,
+                note="A 192x192 picture whose interior CTU (1, 1) is cut into four 32x32 blocks. "
+                     "Its edges at row 96 and column 96 and its left and right edges are 7+7, "
+                     "its top and bottom edges are CTU-row boundaries with len_p 3 and len_q 7, "
+                     "and every luma segment of these edges takes the long filter. Unit 4 is "
+                     "the interior unit with long edges whose tail L must cover")
+    frame = content.make_long_edge_frame(rng, 192, 192, LONG_EDGE_LAYOUTS)
+    content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
+
+    # negative luma offsets would shrink tC below the level steps
+    for row, col in LONG_EDGE_LAYOUTS:
+        ctb = frame.ctbs[row][col]
+        ctb.beta_offset = (int(rng.integers(0, 4)),) + ctb.beta_offset[1:]
+        ctb.tc_offset = (int(rng.integers(0, 4)),) + ctb.tc_offset[1:]
+
+    case.frames.append(frame)
+    program_luma_set(case, rng, 0)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
+def case_first_flags(seed=81):
+    rng = np.random.default_rng(seed)
+    case = Case("first_flags", note="Two 128x128 pictures. In the first, rec_first is also high on "
+                                    "beat 200 of unit 1 and side_first on word H0 of unit 2. Both "
+                                    "are ignored apart from STATUS bits 2 and 3, so the output is "
+                                    "that of the same streams without them")
+    for reach in (64, 120):
+        frame = content.make_frame(rng, 128, 128, reach=reach)
+        content.set_ctbs(rng, frame, fixed_and([0], rng))
+        case.frames.append(frame)
+    case.stray_first = {"rec": (1, 200), "side": (2, 0)}
+    program_luma_set(case, rng, 0)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
 BUILDERS = {
     "basic": case_basic,
     "filters_off": case_filters_off,
@@ -235,6 +322,8 @@ BUILDERS = {
     "edges": case_edges,
     "sizes": case_sizes,
     "framing": case_framing,
+    "long_edge": case_long_edge,
+    "first_flags": case_first_flags,
 }
 
 
@@ -261,8 +350,16 @@ def frame_streams(case):
                 unit, keep = case.framing["side_early"]
                 side_units[unit] = side_units[unit][:keep]
                 side_flags[unit] = [0, keep - 1]
-        rec_items += flag_stream(rec_units, rec_flags)
-        side_items += flag_stream(side_units, side_flags)
+        rec_picture = flag_stream(rec_units, rec_flags)
+        side_picture = flag_stream(side_units, side_flags)
+        # extra first flags, picture 0 only
+        if picture == 0:
+            for items, units, key in ((rec_picture, rec_units, "rec"), (side_picture, side_units, "side")):
+                if key in case.stray_first:
+                    unit, position = case.stray_first[key]
+                    items[sum(len(u) for u in units[:unit]) + position].first = 1
+        rec_items += rec_picture
+        side_items += side_picture
     return rec_items, side_items
 
 
@@ -298,6 +395,19 @@ def register_states(case):
     return states
 
 
+def picture_status(rec_items, side_items, rec_taken, side_taken, rec_end, side_end, first, stop):
+    """STATUS bits raised by units first to stop - 1, which make up one picture."""
+    status = 0
+    streams = ((rec_items, rec_taken, rec_end, 1, 4), (side_items, side_taken, side_end, 2, 8))
+    for items, taken, end, last_bit, first_bit in streams:
+        if any(malformed for _, _, malformed, _ in taken[first:stop]):
+            status |= last_bit
+        span_end = taken[stop][3] if stop < len(taken) else end
+        if any(item.first for item in items[taken[first][3] + 1:span_end]):
+            status |= first_bit
+    return status
+
+
 def check_races(case):
     for kind, picture, address, data in case.writes:
         if kind != KIND_RACE or address != 0x14:
@@ -323,12 +433,12 @@ def simulate(case):
 
     check_races(case)
     states = register_states(case)
-    received, results, flt, units = [], [], [], []
+    received, results, flt, units, status = [], [], [], [], []
     unit = 0
     for picture, frame in enumerate(case.frames):
         count = frame.ctu_rows * frame.ctu_cols
-        rec_units = [payloads for payloads, _, _ in rec_taken[unit:unit + count]]
-        side_units = [payloads for payloads, _, _ in side_taken[unit:unit + count]]
+        rec_units = [taken[0] for taken in rec_taken[unit:unit + count]]
+        side_units = [taken[0] for taken in side_taken[unit:unit + count]]
         seen = stream.decode_units(frame.width, frame.height, rec_units, side_units, frame.reach)
         if not case.framing:
             assert stream.planes_equal(seen.planes, frame.planes)
@@ -342,15 +452,18 @@ def simulate(case):
             beats = stream.region_beats(seen, stages["alf"], row, col)
             for position, (comp, data) in enumerate(beats):
                 flt.append(stream.flt_line(comp, int(position == len(beats) - 1), data))
-            _, last_index, rec_bad = rec_taken[unit + offset]
-            _, _, side_bad = side_taken[unit + offset]
+            _, last_index, rec_bad, _ = rec_taken[unit + offset]
+            _, _, side_bad, _ = side_taken[unit + offset]
             units.append((last_index, rec_bad or side_bad))
+        status.append(picture_status(rec_items, side_items, rec_taken, side_taken,
+                                     rec_end, side_end, unit, unit + count))
         unit += count
     return {
         "rec": rec_items,
         "side": side_items,
         "flt": flt,
         "units": units,
+        "status": status,
         "received": received,
         "stages": results,
         "states": states,
@@ -369,8 +482,11 @@ def write_case(case, result, root=CASES):
 
 def summary_row(case, result):
     sizes = " then ".join(f"{f.width}x{f.height}" for f in case.frames)
+    status = 0
+    for bits in result["status"]:
+        status |= bits
     return (case.name, sizes, str(len(result["units"])), str(len(result["rec"])),
-            str(len(result["side"])), str(len(result["flt"])), str(len(case.writes)))
+            str(len(result["side"])), str(len(result["flt"])), str(len(case.writes)), f"{status:X}")
 
 
 README_HEAD = """\
@@ -408,6 +524,10 @@ when bit 31 is clear. For a unit whose rec_last comes early, the index is that o
 beat. For a unit whose rec_last comes late, it is the index of the beat at the expected count,
 and the extra beats up to the late flag are dropped by the block.
 
+The STATUS column gives the value that STATUS reads once the case has been sent, the bits of
+all its pictures together. A rec_first or side_first on any beat or word but a picture's first
+sets bit 2 or 3 and changes neither flt.hex nor units.hex.
+
 Cases
 -----
 
@@ -415,7 +535,8 @@ Cases
 
 
 def write_readme(rows, notes, root=CASES):
-    header = ("case", "pictures", "units", "rec beats", "side words", "flt beats", "reg writes")
+    header = ("case", "pictures", "units", "rec beats", "side words", "flt beats", "reg writes",
+              "STATUS")
     widths = [max(len(r[i]) for r in rows + [header]) for i in range(len(header))]
     rule = "  ".join("=" * w for w in widths)
     lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
@@ -440,6 +561,8 @@ def main():
         row = summary_row(case, result)
         rows.append(row)
         print("  ".join(row))
+        if case.report:
+            print("\n".join(case.report(case, result)))
     if not args.names:
         write_readme(rows, notes, args.out)
 

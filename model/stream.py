@@ -92,11 +92,13 @@ def encode_picture(frame):
 def take_units(items, counts):
     """Cut a stream into units by the expected counts, padding or dropping as the block does.
 
-    Returns (payloads, index of the item taken as the unit's last, malformed) per unit.
+    Returns (payloads, index of the item taken as the unit's last, malformed, index of the
+    unit's first item) per unit.
     """
     result = []
     position = 0
     for count in counts:
+        start = position
         payloads = []
         malformed = False
         while True:
@@ -115,7 +117,7 @@ def take_units(items, counts):
                 malformed = True
                 payloads += [0] * (count - len(payloads))
                 break
-        result.append((payloads, index, malformed))
+        result.append((payloads, index, malformed, start))
     return result, position
 
 

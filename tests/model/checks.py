@@ -135,7 +135,7 @@ def check_alf_virtual_boundary():
 
 
 def check_deblocking_order():
-    for name in ("basic", "edges"):
+    for name in ("basic", "edges", "long_edge"):
         frame = gen_cases.BUILDERS[name]().frames[0]
         if not stream.planes_equal(deblock.deblock(frame), deblock.deblock(frame, reverse=True)):
             return f"{name}: filtering order changes the deblocked picture"
@@ -259,6 +259,41 @@ def check_filters_off_identity():
         return "output differs from input with every filter off"
 
 
+# STATUS bits per picture
+EXPECTED_STATUS = {
+    "basic": [0],
+    "framing": [3],
+    "first_flags": [0xC, 0],
+}
+
+
+def check_status():
+    for name, expected in EXPECTED_STATUS.items():
+        got = gen_cases.simulate(gen_cases.BUILDERS[name]())["status"]
+        if got != expected:
+            return f"{name}: STATUS per picture {got}, expected {expected}"
+
+
+def check_stray_first_ignored():
+    case = gen_cases.BUILDERS["first_flags"]()
+    result = gen_cases.simulate(case)
+    strays = [sum(item.first for item in result[key]) - len(case.frames) for key in ("rec", "side")]
+    if strays != [1, 1]:
+        return f"{strays} extra rec_first and side_first flags, expected one of each"
+    case.stray_first = {}
+    clean = gen_cases.simulate(case)
+    if result["flt"] != clean["flt"] or result["units"] != clean["units"]:
+        return "the extra first flags change the expected output"
+
+
+def check_long_edge_decisions():
+    case = gen_cases.BUILDERS["long_edge"]()
+    try:
+        case.report(case, gen_cases.simulate(case))
+    except ValueError as error:
+        return str(error)
+
+
 CHECKS = [
     check_thresholds,
     check_weak_filter,
@@ -277,6 +312,9 @@ CHECKS = [
     check_output_region,
     check_filters_off_identity,
     check_deblocking_order,
+    check_status,
+    check_stray_first_ignored,
+    check_long_edge_decisions,
     check_vectors_current,
 ]
 

@@ -5,6 +5,10 @@ module tb_front;
 
     parameter CASE_DIR = "build/front/basic";
     parameter STALL    = 0;
+    // A core reset at RESET_AT, or GAP_AT starts an input gap of 3,000 cycles that ends in
+    // a core reset. Either way both streams then start again from the case's first beat.
+    parameter RESET_AT = 0;
+    parameter GAP_AT   = 0;
 
     reg clk = 1'b0;
     always #0.5 clk = ~clk;
@@ -38,10 +42,13 @@ module tb_front;
 
     reg          rec_stall = 1'b0;
     reg          side_stall = 1'b0;
+    reg          gap = 1'b0;
+    integer      resets = 0;
     wire         rec_ready;
     wire         side_ready;
-    wire         rec_valid  = !rec_mem[rec_index][163] && !rec_stall;
-    wire         side_valid = !side_mem[side_index][67] && !side_stall;
+    wire         rec_valid  = !rec_mem[rec_index][163] && !rec_stall && !gap;
+    wire         side_valid = !side_mem[side_index][67] && !side_stall && !gap;
+    wire         restart    = (RESET_AT != 0 && cycle == RESET_AT) || (GAP_AT != 0 && cycle == GAP_AT + 3000);
 
     reg          next_valid = 1'b0;
     reg  [12:0]  next_width = 13'd0;
@@ -131,6 +138,19 @@ module tb_front;
         if (cycle == 10)
             core_reset <= 1'b0;
 
+        // mid-traffic reset: hold it four cycles, then send the case again from the start
+        if (GAP_AT != 0 && cycle == GAP_AT)
+            gap <= 1'b1;
+        if (restart) begin
+            core_reset <= 1'b1;
+            resets     <= resets + 1;
+            $display("core reset at cycle %0d after %0d luma pairs and %0d chroma samples", cycle, luma_index, chroma_index);
+        end
+        if (resets != 0 && core_reset && cycle > 10 && (cycle == RESET_AT + 4 || cycle == GAP_AT + 3004)) begin
+            core_reset <= 1'b0;
+            gap        <= 1'b0;
+        end
+
         if (STALL != 0) begin
             seed = seed * 32'd1664525 + 32'd1013904223;
             rec_stall  <= seed[31:28] < STALL;
@@ -155,15 +175,18 @@ module tb_front;
         if (err_rec_last || err_side_last || err_rec_first || err_side_first)
             $display("framing error pulse at cycle %0d: %b%b%b%b", cycle, err_rec_last, err_side_last, err_rec_first, err_side_first);
 
-        if (unit_valid)
+        if (unit_valid && !core_reset)
             valid_count <= valid_count + 1;
 
-        if (unit_last_taken) begin
+        if (unit_last_taken && !core_reset) begin
             taken_cycle[taken_count] = cycle;
+            if (taken_count > 0)
+                $display("unit %0d place %0d taken %0d after %0d", taken_count, place_mem[taken_count], cycle,
+                         cycle - taken_cycle[taken_count - 1]);
             taken_count = taken_count + 1;
         end
 
-        if (dbl_valid) begin
+        if (dbl_valid && !core_reset) begin
             $fwrite(luma_file, "%05x\n", dbl_data);
             if (dbl_mem[luma_index][23] || dbl_mem[luma_index][19:0] !== dbl_data || dbl_mem[luma_index][20] !== dbl_last) begin
                 if (errors < 20)
@@ -178,7 +201,7 @@ module tb_front;
             end
         end
 
-        if (dbc_valid) begin
+        if (dbc_valid && !core_reset) begin
             $fwrite(chroma_file, "%03x\n", dbc_data);
             if (dbc_mem[chroma_index][15] || dbc_mem[chroma_index][9:0] !== dbc_data || dbc_mem[chroma_index][10] !== dbc_last) begin
                 if (errors < 20)
@@ -193,12 +216,25 @@ module tb_front;
             end
         end
 
-        if (!core_reset && dbl_mem[luma_index][23] && dbc_mem[chroma_index][15] && cycle > 100) begin
+        if (restart) begin
+            rec_index     <= 0;
+            side_index    <= 0;
+            picture_index <= 0;
+            next_valid    <= 1'b0;
+            luma_index    <= 0;
+            chroma_index  <= 0;
+            luma_units    <= 0;
+            chroma_units  <= 0;
+            valid_count   <= 0;
+            taken_count = 0;
+        end
+
+        if (!core_reset && !restart && dbl_mem[luma_index][23] && dbc_mem[chroma_index][15] && cycle > 100) begin
             $display("units taken %0d, unit_valid %0d, luma pairs %0d, chroma samples %0d, cycles %0d",
                      taken_count, valid_count, luma_index, chroma_index, cycle);
             if (taken_count > 1)
                 $display("cycles per unit %0d", (taken_cycle[taken_count - 1] - taken_cycle[0]) / (taken_count - 1));
-            if (errors == 0 && valid_count == taken_count)
+            if (errors == 0 && valid_count == taken_count && resets == ((RESET_AT != 0 || GAP_AT != 0) ? 1 : 0))
                 $display("PASS");
             else
                 $display("FAIL: %0d mismatches", errors);

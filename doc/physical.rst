@@ -1,0 +1,230 @@
+Physical design
+===============
+
+Apalis-ILF is hardened as one flat ASAP7 block. The samples enter on the west
+edge, pass the line buffer in the middle and leave on the east edge, so the
+floorplan is a wide strip of logic under a row of SRAMs, with the data flowing
+from west to east. This page explains the outline, the macro row, the pins, the
+power grid, the clocks and the timing budgets, and how ``make`` builds each of
+them. Figures of the runs are in ``runs/``.
+
+Flow
+----
+
+Every stage is a Tcl script in ``flow/`` that reads the database of the stage
+before it and writes its own. Settings are in ``flow/config.mk``, grouped by
+stage. The tools behind each step are listed in ``tools/README.rst``.
+
+========================  =========================  ==============================
+target                    stages                     result
+========================  =========================  ==============================
+``make synth``            synthesis                  ``results/synth.v``
+``make floorplan``        floorplan, macros, pins,   ``results/scan_swap.odb``
+                          power grid, taps, scan
+                          swap
+``make place``            global placement, scan     ``results/detail_place.odb``
+                          stitch, detailed
+                          placement
+``make report``           timing and area            ``reports/``
+``make picture``          picture of the placement   ``reports/placed.png``
+``make ci-flow``          synthesis to scan stitch,  fails on any check below
+                          checks, equivalence
+========================  =========================  ==============================
+
+All results go to ``build/flow``. A stage is run again only when the content
+of what it reads changes: its scripts, the constraints, its settings, the tool
+versions or the key of the stage before it. Each stage keeps a hash of these
+in ``build/flow/keys``, and ``make`` compares hashes rather than dates, so a
+checkout or a touched file costs nothing. For example, a change of
+``PLACE_DENSITY`` reruns global placement and the stages after it, and leaves
+synthesis and the floorplan as they are. Every tool runs on six threads, so
+two runs of the same inputs give the same database.
+
+Synthesis runs at the slow corner (SS, 0.63 V, 100 C) with the LVT and RVT
+libraries, the SRAM views last. Every register of the RTL is kept under its own
+name and polarity, and the clock gates of ``ilf_clock_gate`` stay as
+instantiated. Flops without a scan twin are barred, so that every flop is a
+``DFFHQNx1`` to ``x3`` and can become the ``SDFHx1`` to ``x3`` of the same
+size.
+
+Outline
+-------
+
+The core is sized for 54% utilization, counting standard cells and macros.
+We count every flop at the size of its scan twin, because the swap follows
+right after the floorplan and the outline should not shrink under it. The core
+is twice as wide as it is tall:
+
+.. code-block:: text
+
+   core area = (cell area with scan flops + macro area) / 0.54
+   width     = sqrt(2 * core area),   height = width / 2
+
+With the first synthesis of the complete RTL (55,467 um2 of cells, 24,451 um2
+of macros) that gives 148,000 um2, or 544.1 x 272.2 um, with a 2.16 um margin
+to the die on every side. The width is rounded to an even number of sites and
+the height to an even number of rows. The outline joins the limits at RTL
+freeze.
+
+The bank row sets the least width. Four pairs of 2 x 33.25 um banks with a
+14 um channel are 322 um, and the filter-set memory adds 16.7 um, so a core
+under about 355 um wide cannot hold the row with its halos. The floorplan
+script stops with an error in that case rather than overlap the macros.
+
+Macros
+------
+
+The macros are found by their masters, so the script does not depend on the
+RTL's instance names beyond their order.
+
+===================  =====  ====================  ======  ====================================
+macro                count  instances             orient  place
+===================  =====  ====================  ======  ====================================
+fakeram7_256x256     8      ``*u_lb_bank0`` to 7  R180,   north edge, four facing pairs, bank 0
+                                                  MX      in the west
+fakeram_256x128      1      ``*u_alf_sets``       R0      north-east corner, pins to the west
+fakeram_256x64       1      ``*u_side_above``     R0      south edge, east edge 6 um short of
+                                                          the middle
+===================  =====  ====================  ======  ====================================
+
+All SRAM pins are on the left edge of the macro, with clock, enable and address
+at the top. The left bank of each pair is turned R180 and the right one
+mirrored MX, so both pin edges face the 14 um channel between them and the
+control pins come to the channel's south end, next to the logic strip. The
+pairs sit flush with the north edge and the space that is left is shared out
+between the pairs. ``u_side_above`` stops short of the middle of the south
+edge so that the clock pin there has a free column above it.
+
+Each macro has a 2 um halo, which is both a hard placement blockage and the
+distance at which the rows are cut. Each bank channel is under a soft
+blockage. Global placement then keeps logic out of the channel, while the
+legalizer can still put the hold buffers of the SRAM inputs there (about five
+for each input pin).
+
+The logic fills the strip under the banks. At the first synthesis the strip is
+186 um tall. Placement is free inside it, and the pins pull the input
+sequencer to the west and the output stage to the east.
+
+Pins
+----
+
+=============================================  ======  =====  =============================
+ports                                          edge    layer  span
+=============================================  ======  =====  =============================
+``rec_*``, ``side_*``                          west    M4     logic strip, 4 um inside it
+``flt_*``, ``wack_valid``, ``prog_*``          east    M4     logic strip, 4 um inside it
+``clk``                                        south   M5     middle of the edge
+``rst_n``, ``reg_clk``, ``reg_rst_n``          south   M5     24 um either side of ``clk``
+``reg_*``                                      south   M5     west of the middle
+``scan_en``, ``scan_in``, ``scan_out``         south   M5     whole edge
+=============================================  ======  =====  =============================
+
+The pin placer chooses the order inside each span by wire length.
+
+Power grid
+----------
+
+==========  ==========  ========  =========  ========================================
+layer       direction   width     pitch      use
+==========  ==========  ========  =========  ========================================
+M1, M2      rails       0.018 um  0.54 um    follow the rows
+M4          horizontal                       SRAM supply pins, joined to M5
+M5          vertical    0.12 um   5.4 um     straps over cells and macros
+M6          horizontal  0.288 um  5.4 um     straps over cells and macros
+M7          vertical    0.544 um  30 um      bridges from M6 to M8 under each M9 strap
+M8          horizontal  1.6 um    30 um      mesh
+M9          vertical    1.6 um    30 um      mesh, the block's supply pins
+==========  ==========  ========  =========  ========================================
+
+Signals route on M1 to M7, and M8 and M9 carry power only. M6 and M8 both run
+horizontally, so the mesh reaches M6 through short M7 straps under the M9
+straps. They take about 3.6% of the M7 tracks. The vias above M6 use wider cut
+pitches than pdngen's default (0.078 um from M6 to M7, 0.114 um above), because
+the default arrays break the kit's cut spacing. The technology LEF gives M8 and
+M9 no resistance, so an IR analysis must set their resistance first (8.4e-3 and
+8.9e-3 ohm per square, from the extraction rules).
+
+Clocking
+--------
+
+``clk`` enters at the middle of the south edge, so its tree starts at the
+centre of the strip, and ``reg_clk`` enters beside it. Every pipeline stage has
+its own ``ICGx1`` clock gate, with its test enable on ``scan_en``. The clock
+tree is not built yet. When it is, the SRAM clock pins will hang on the
+register tree, and the tree will be built on M5 and above.
+
+Scan
+----
+
+After the floorplan every flop becomes its scan twin, with SE on ``scan_en``.
+After the first global placement the flops are stitched by location into 16
+chains:
+
+- chains 0 to 14 hold the ``clk`` flops in equal shares (the lengths differ by
+  one at most). The flops are cut into 15 strips from west to east, each chain
+  runs up the west half of its strip and down the east half, and the strips
+  are matched to the scan pins by their place on the south edge,
+- chain 15 holds the ``reg_clk`` flops, in the same order.
+
+SDFH has only a QN output, so every chain inverts at each flop. No chain ends
+on the first stage of a synchronizer. We take a flop to be a first stage when
+its D comes from an input port, or from a flop of the other clock, through
+nothing but buffers and inverters. That also catches plain input registers,
+which costs nothing, since the end of a chain is simply moved to another flop.
+``scan_en`` gets its own buffer tree in detailed placement.
+
+Timing budgets
+--------------
+
+Timing is checked at the slow corner with 5% derates early and late on cells
+and nets, 10% on the SRAMs (which have a typical view only), and 28 ps of setup
+and 8 ps of hold uncertainty. The constraints are ``constraints/ilf_func.sdc``
+and ``constraints/ilf_shift.sdc``.
+
+A register-to-register path on ``clk`` has 941 - 28 = 913 ps, and under the
+5% late derate that is about 870 ps of nominal delay, or some 30 gate levels.
+The port budgets count from the mean clock arrival at the registers, so the
+logic inside gets the rest of the period:
+
+========================  ==========  =============  =======================
+ports                     clock       outside delay  left inside (nominal)
+========================  ==========  =============  =======================
+``rec_*``, ``side_*`` in  clk         376 ps         about 510 ps
+``rec_ready`` and         clk         518 ps         about 375 ps
+``side_ready`` out
+``wack_valid`` in         clk         470 ps         about 420 ps
+``flt_*`` out             clk         424 ps         about 465 ps
+``prog_*`` out            clk         518 ps         about 375 ps
+``reg_*`` in and out      reg_clk     2.0 ns         about 1.88 ns
+other ports               clk         470 / 518 ps   as above
+========================  ==========  =============  =======================
+
+Paths between ``clk`` and ``reg_clk`` are bounded by ``set_max_delay`` of one
+core period (941 ps, not counting clock latency) and have no hold check. The
+constraints find them by query, from the register-port flops: the flops that a
+``reg_clk`` flop reaches on ``clk``, and the ``clk`` flops that reach a
+``reg_clk`` flop. They are the synchronizers and the held address, data and
+read-data registers, and no other path may cross. In scan shift both clocks run
+at 10 ns and every port has 4.0 ns each way.
+
+After detailed placement the worst setup slack must be no worse than -47 ps,
+which is 5% of the period.
+
+Checks
+------
+
+``make ci-flow`` stops on:
+
+- an endpoint without a timing constraint, or a constraint that matches
+  nothing in any stage,
+- a supply pin on no net, or a supply grid that is not whole or misses a
+  macro,
+- any rule of ``scripts/check_floorplan.py`` on the stitched placement:
+  utilization between 53 and 62%, the outline's aspect, macro orientation,
+  position, overlap and manufacturing grid, the halos, channel blockages and
+  rows, the pin sides and the clock pin at the middle, signal pins and wires
+  up to M7 and supply pins on M9, and the scan chains (every scan flop on
+  exactly one chain from its ``scan_in`` to its ``scan_out``, one clock to a
+  chain, balanced ``clk`` chains and no chain ending on a synchronizer's first
+  stage),
+- the equivalence of the stitched netlist with the RTL.
