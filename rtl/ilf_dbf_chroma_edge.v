@@ -1,7 +1,8 @@
 // Chroma edge filter for one 4-line segment, taken as two halves of two lines.
 // A line holds p3..p0 in samples 0..3 and q0..q3 in samples 4..7. Each half has its own
-// strong_line_on-filter decision, and the one-sided filter is used when the P side is short,
-// which is always the case at a horizontal CTU-row boundary.
+// strong-filter decision, and the one-sided filter is used when the P side is short, which
+// is always the case at a horizontal CTU-row boundary. The segment starts in the cycle of
+// start and reads lines_in until it is out, in the sixth cycle.
 module ilf_dbf_chroma_edge (
     input  wire         clk,
     input  wire         core_reset,
@@ -12,8 +13,8 @@ module ilf_dbf_chroma_edge (
     input  wire [3:0]   beta_offset,
     input  wire [3:0]   tc_offset,
     input  wire         ctu_boundary,
-    output reg          done,
-    output reg  [319:0] lines_out
+    output wire         finish,
+    output wire [319:0] lines_out
 );
 
     function [8:0] tc_table;
@@ -111,33 +112,28 @@ module ilf_dbf_chroma_edge (
         end
     endfunction
 
-    reg [319:0] window;
     reg [1:0]   bs;
-    reg [2:0]   length_p;
     reg [2:0]   length_q;
-    reg [5:0]   qp;
-    reg [3:0]   beta_offset_reg;
-    reg [3:0]   tc_offset_reg;
-    reg [2:0]   phase;
+    reg [2:0]   step;
     reg         busy;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            busy  <= 1'b0;
-            phase <= 3'd0;
-            done  <= 1'b0;
+            busy <= 1'b0;
+            step <= 3'd0;
         end else begin
-            done <= busy && (phase == 3'd5);
             if (start) begin
-                busy  <= 1'b1;
-                phase <= 3'd0;
+                busy <= 1'b1;
+                step <= 3'd1;
             end else if (busy) begin
-                phase <= phase + 3'd1;
-                if (phase == 3'd5)
+                step <= step + 3'd1;
+                if (step == 3'd5)
                     busy <= 1'b0;
             end
         end
     end
+
+    assign finish = busy && (step == 3'd5);
 
     wire segment_gate_clk;
 
@@ -149,26 +145,24 @@ module ilf_dbf_chroma_edge (
     );
 
     always @(posedge segment_gate_clk) begin
-        window          <= lines_in;
-        bs              <= edge_info[1:0];
-        length_p        <= (ctu_boundary && edge_info[4:2] > 1) ? 3'd1 : edge_info[4:2];
-        length_q        <= edge_info[7:5];
-        qp              <= edge_info[13:8];
-        beta_offset_reg <= beta_offset;
-        tc_offset_reg   <= tc_offset;
+        bs       <= edge_info[1:0];
+        length_q <= edge_info[7:5];
     end
 
+    wire [2:0] start_length_p = (ctu_boundary && edge_info[4:2] > 1) ? 3'd1 : edge_info[4:2];
+
     wire large_side     = length_q >= 3;
-    wire one_sided = length_p < 3;
+    wire one_sided = start_length_p < 3;
     wire active    = (bs == 2'd2) || (bs == 2'd1 && large_side);
 
-    wire signed [8:0] tc_sum   = $signed({3'b0, qp}) + $signed({6'b0, bs, 1'b0}) - 9'sd2
-                               + $signed({{4{tc_offset_reg[3]}}, tc_offset_reg, 1'b0});
-    wire signed [8:0] beta_sum = $signed({3'b0, qp}) + $signed({{4{beta_offset_reg[3]}}, beta_offset_reg, 1'b0});
+    wire signed [8:0] tc_sum   = $signed({3'b0, edge_info[13:8]}) + $signed({6'b0, edge_info[1:0], 1'b0}) - 9'sd2
+                               + $signed({{4{tc_offset[3]}}, tc_offset, 1'b0});
+    wire signed [8:0] beta_sum = $signed({3'b0, edge_info[13:8]}) + $signed({{4{beta_offset[3]}}, beta_offset, 1'b0});
     wire [6:0] tc_index   = tc_sum < 0 ? 7'd0 : (tc_sum > 65 ? 7'd65 : tc_sum[6:0]);
     wire [5:0] beta_index = beta_sum < 0 ? 6'd0 : (beta_sum > 63 ? 6'd63 : beta_sum[5:0]);
 
     // decisions, both halves
+    reg         one_sided_reg;
     reg  [8:0]  tc;
     reg  [8:0]  beta;
     reg  [11:0] d_line [0:3];
@@ -180,19 +174,20 @@ module ilf_dbf_chroma_edge (
 
     ilf_clock_gate u_decision_gate (
         .clk         (clk),
-        .enable      ((busy && phase < 3'd2) | core_reset),
+        .enable      (start | (busy && step == 3'd1) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (decision_gate_clk)
     );
 
     always @(posedge decision_gate_clk) begin
-        if (phase == 3'd0) begin
+        if (start) begin
+            one_sided_reg <= one_sided;
             tc   <= tc_table(tc_index);
             beta <= {beta_table(beta_index), 2'b00};
             for (i = 0; i < 4; i = i + 1) begin
-                d_line[i]    <= second_p(window[80*i +: 80], one_sided) + second_q(window[80*i +: 80]);
-                side_line[i] <= sides(window[80*i +: 80], one_sided);
-                step_line[i] <= abs_diff($signed({3'b0, sample(window[80*i +: 80], 3)}) - $signed({3'b0, sample(window[80*i +: 80], 4)}));
+                d_line[i]    <= second_p(lines_in[80*i +: 80], one_sided) + second_q(lines_in[80*i +: 80]);
+                side_line[i] <= sides(lines_in[80*i +: 80], one_sided);
+                step_line[i] <= abs_diff($signed({3'b0, sample(lines_in[80*i +: 80], 3)}) - $signed({3'b0, sample(lines_in[80*i +: 80], 4)}));
             end
         end
     end
@@ -215,12 +210,10 @@ module ilf_dbf_chroma_edge (
     reg strong_half0;
     reg strong_half1;
     reg filter_on;
-    reg one_sided_reg;
 
     always @(posedge decision_gate_clk) begin
-        if (phase == 3'd1) begin
+        if (busy && step == 3'd1) begin
             filter_on     <= active;
-            one_sided_reg <= one_sided;
             strong_half0       <= large_side && (d_half0 < beta)
                            && line_strong(d_line[0], side_line[0], step_line[0], beta, tc_step)
                            && line_strong(d_line[1], side_line[1], step_line[1], beta, tc_step);
@@ -231,8 +224,8 @@ module ilf_dbf_chroma_edge (
     end
 
     // one line a cycle
-    wire [1:0]  line_select = phase[1:0] - 2'd2;
-    wire [79:0] line = window[80*line_select +: 80];
+    wire [1:0]  line_select = step[1:0] - 2'd2;
+    wire [79:0] line = lines_in[80*line_select +: 80];
     wire        strong_line_on = line_select[1] ? strong_half1 : strong_half0;
 
     wire [9:0] p3 = sample(line, 0);
@@ -283,18 +276,23 @@ module ilf_dbf_chroma_edge (
         end
     end
 
+    // lines 0 to 2 wait for line 3, which leaves straight from the filter
+    reg [239:0] lines_held;
+
     wire line_gate_clk;
 
     ilf_clock_gate u_line_gate (
         .clk         (clk),
-        .enable      ((busy && phase >= 3'd2) | core_reset),
+        .enable      ((busy && step >= 3'd2 && step <= 3'd4) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (line_gate_clk)
     );
 
     always @(posedge line_gate_clk) begin
-        if (busy && phase >= 3'd2)
-            lines_out[80*line_select +: 80] <= line_result;
+        if (busy && step >= 3'd2 && step <= 3'd4)
+            lines_held[80*line_select +: 80] <= line_result;
     end
+
+    assign lines_out = {line_result, lines_held};
 
 endmodule

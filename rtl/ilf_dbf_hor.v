@@ -3,40 +3,45 @@
 // the top of the stripe before, so a finished band of two stripes leaves on every odd
 // stripe. Chroma filters the top edge of each stripe and finishes the stripe above it.
 // The rows above the CTU-row boundary come from the line buffer on the first stripe and
-// go back to it in the flush pass that ends each unit.
+// go back to it in the flush pass that ends each unit. A column's step starts the segment
+// filter at once on the ring's head and rotates the ring in the filter's last cycle.
 module ilf_dbf_hor (
     input  wire         clk,
     input  wire         core_reset,
     input  wire         scan_en,
 
     input  wire         luma_in_valid,
-    output reg          luma_in_pop,
+    output wire         luma_in_pop,
     input  wire [181:0] luma_in_block,
     input  wire [21:0]  luma_in_info,
     input  wire         chroma_in_valid,
-    output reg          chroma_in_pop,
+    output wire         chroma_in_pop,
     input  wire [181:0] chroma_in_block,
     input  wire [21:0]  chroma_in_info,
 
-    output reg          luma_rotate,
+    output wire         luma_rotate,
     output reg  [523:0] luma_tail,
     input  wire [523:0] luma_head,
-    output reg          chroma_rotate,
+    output wire         chroma_rotate,
     output reg  [363:0] chroma_tail,
     input  wire [363:0] chroma_head,
 
     output reg          luma_lb_request,
     output reg          luma_lb_write,
     output reg  [10:0]  luma_lb_word,
-    output reg  [255:0] luma_lb_data,
+    output wire [255:0] luma_lb_data,
     input  wire         luma_lb_ack,
-    input  wire [255:0] luma_lb_read,
+    input  wire         luma_lb_serving,
     output reg          chroma_lb_request,
     output reg          chroma_lb_write,
     output reg  [10:0]  chroma_lb_word,
-    output reg  [255:0] chroma_lb_data,
+    output wire [255:0] chroma_lb_data,
     input  wire         chroma_lb_ack,
-    input  wire [255:0] chroma_lb_read,
+    input  wire [255:0] lb_read_data,
+    input  wire         luma_lb_read_valid,
+    input  wire         chroma_lb_read_valid,
+    input  wire [1:0]   lb_read_index,
+    input  wire [1:0]   lb_write_index,
 
     input  wire         luma_fill_ready,
     output reg          luma_fill_start,
@@ -56,7 +61,6 @@ module ilf_dbf_hor (
     output reg          chroma_fill_end,
 
     output reg          unit_start,
-    output wire         luma_idle,
     output wire         chroma_idle
 );
 
@@ -76,27 +80,25 @@ module ilf_dbf_hor (
     localparam PASS_ODD   = 2'd2;
     localparam PASS_FLUSH = 2'd3;
 
-    localparam S_IDLE  = 4'd0;
-    localparam S_SETUP = 4'd1;
-    localparam S_STEP  = 4'd2;
-    localparam S_READ  = 4'd3;
-    localparam S_EDGE  = 4'd4;
-    localparam S_WAIT  = 4'd5;
-    localparam S_WRITE = 4'd6;
-    localparam S_BACK  = 4'd7;
-    localparam S_END   = 4'd8;
-    localparam S_LOAD  = 4'd9;
+    localparam S_IDLE  = 3'd0;
+    localparam S_SETUP = 3'd1;
+    localparam S_STEP  = 3'd2;
+    localparam S_READ  = 3'd3;
+    localparam S_GO    = 3'd4;
+    localparam S_RUN   = 3'd5;
+    localparam S_BACK  = 3'd6;
+    localparam S_END   = 3'd7;
 
     // luma pass state
-    reg  [3:0]   luma_state;
+    reg  [2:0]   luma_state;
     reg  [1:0]   luma_pass;
     reg  [4:0]   luma_column;
     reg  [17:0]  luma_flags;
     reg  [3:0]   luma_stripe;
     reg          luma_filling;
-    reg  [181:0] luma_new;
     reg  [255:0] luma_word_a;
-    reg  [1:0]   luma_word_count;
+    reg  [159:0] flush_upper;
+    reg  [159:0] flush_lower;
 
     wire [4:0]  luma_blocks    = {luma_flags[7:4], 1'b0};
     wire        luma_first_row = luma_flags[3];
@@ -112,16 +114,19 @@ module ilf_dbf_hor (
     wire [181:0] head_f1 = luma_head[341:160];
     wire [181:0] head_f2 = luma_head[523:342];
 
-    wire [4:0]  in_flags_blocks = {luma_in_info[11:8], 1'b0};
-
-    // luma edge filter, on transposed blocks
-    reg  [159:0] edge_block0, edge_block1, edge_block2, edge_block3;
-    reg  [13:0]  luma_edge;
-    reg  [7:0]   luma_offsets;
-    reg          luma_boundary;
-    reg          luma_short;
-    reg          luma_start;
-    wire         luma_done;
+    // luma edge filter, on transposed blocks of the ring's head and the new block
+    wire         luma_odd = luma_pass == PASS_ODD;
+    wire [159:0] edge_block0 = luma_odd ? head_f0 : 160'd0;
+    wire [159:0] edge_block1 = luma_odd ? head_f1[159:0] : head_f0;
+    wire [159:0] edge_block2 = luma_odd ? head_f2[159:0] : head_f1[159:0];
+    wire [159:0] edge_block3 = luma_odd ? luma_in_block[159:0] : 160'd0;
+    wire [13:0]  luma_edge     = luma_odd ? ((luma_stripe == 4'd1 && luma_first_row) ? 14'd0 : head_f2[173:160])
+                                          : head_f1[173:160];
+    wire [7:0]   luma_offsets  = luma_odd ? head_f2[181:174] : head_f1[181:174];
+    wire         luma_boundary = luma_odd && luma_stripe == 4'd1;
+    wire         luma_short    = !luma_odd;
+    wire         luma_start;
+    wire         luma_finish;
     wire [639:0] luma_lines_out;
     wire [639:0] luma_lines_in;
     wire [159:0] transposed0 = transpose(edge_block0);
@@ -164,7 +169,7 @@ module ilf_dbf_hor (
         .tc_offset    (luma_offsets[7:4]),
         .ctu_boundary (luma_boundary),
         .short_only   (luma_short),
-        .done         (luma_done),
+        .finish       (luma_finish),
         .lines_out    (luma_lines_out)
     );
 
@@ -202,29 +207,51 @@ module ilf_dbf_hor (
 
     wire luma_needs_block = luma_pass != PASS_FLUSH;
     wire luma_real        = luma_column < luma_columns;
+    wire luma_block_ready = !luma_needs_block || (luma_in_valid && !luma_in_pop);
+    // A flush write that the line buffer has taken ends within six cycles, before the next
+    // column's filter is out, so the next column need not wait for it.
+    wire luma_can_step    = luma_state == S_STEP && luma_column != 5'd18 && luma_real
+                         && luma_block_ready && (!luma_lb_request || (luma_pass == PASS_FLUSH && luma_lb_serving));
+
+    assign luma_start   = luma_can_step && luma_pass != PASS_FIRST;
+
+    // The ring turns and the block leaves the vertical stage's queue at the clock edge that
+    // ends the step, so the next column is at the head for the very next cycle.
+    wire luma_skip   = luma_state == S_STEP && luma_column != 5'd18 && !luma_real;
+    wire luma_stored = (luma_state == S_RUN && luma_finish) || luma_state == S_BACK;
+
+    assign luma_rotate = luma_skip || luma_stored;
+    assign luma_in_pop = (luma_state == S_RUN && luma_finish && luma_needs_block) || luma_state == S_BACK;
+
+    always @(*) begin
+        case (luma_state == S_BACK ? PASS_FIRST : (luma_skip ? PASS_FLUSH : luma_pass))
+            PASS_FIRST: luma_tail = {luma_in_block, {22'd0, luma_from_lb[319:160]}, luma_from_lb[159:0]};
+            PASS_EVEN:  luma_tail = {luma_in_block, head_f1[181:160], filtered2, filtered1};
+            PASS_ODD:   luma_tail = {182'd0, luma_in_block[181:160], filtered3, filtered2};
+            default:    luma_tail = luma_head;
+        endcase
+    end
+    assign luma_lb_data = pack_luma(flush_upper, flush_lower, lb_write_index[0]);
 
     always @(posedge clk) begin
         if (core_reset) begin
             luma_state      <= S_IDLE;
-            luma_in_pop     <= 1'b0;
-            luma_rotate     <= 1'b0;
             luma_lb_request <= 1'b0;
             luma_fill_start <= 1'b0;
             luma_fill_shift <= 1'b0;
             luma_fill_end   <= 1'b0;
-            luma_start      <= 1'b0;
             unit_start      <= 1'b0;
             luma_filling    <= 1'b0;
             luma_column     <= 5'd0;
             luma_pass       <= PASS_FIRST;
         end else begin
-            luma_in_pop     <= 1'b0;
-            luma_rotate     <= 1'b0;
             luma_fill_start <= 1'b0;
             luma_fill_shift <= 1'b0;
             luma_fill_end   <= 1'b0;
-            luma_start      <= 1'b0;
             unit_start      <= 1'b0;
+
+            if (luma_lb_ack)
+                luma_lb_request <= 1'b0;
 
             case (luma_state)
                 S_IDLE: begin
@@ -261,127 +288,54 @@ module ilf_dbf_hor (
                 end
                 S_STEP: begin
                     if (luma_column == 5'd18) begin
-                        luma_state <= S_END;
+                        if (!luma_lb_request)
+                            luma_state <= S_END;
                     end else if (!luma_real) begin
-                        luma_rotate     <= 1'b1;
-                        luma_tail       <= luma_head;
                         luma_fill_shift <= luma_filling;
                         luma_column     <= luma_column + 5'd1;
-                    end else if (!luma_rotate && (!luma_needs_block || (luma_in_valid && !luma_in_pop))) begin
-                        if (luma_needs_block) begin
-                            luma_new    <= luma_in_block;
-                            luma_in_pop <= 1'b1;
+                    end else if (luma_can_step) begin
+                        if (luma_pass != PASS_FIRST) begin
+                            luma_state <= S_RUN;
+                        end else if (luma_first_row) begin
+                            luma_from_lb <= 320'd0;
+                            luma_state   <= S_BACK;
+                        end else begin
+                            luma_lb_request <= 1'b1;
+                            luma_lb_write   <= 1'b0;
+                            luma_lb_word    <= luma_base + {luma_column, 1'b0};
+                            luma_state      <= S_READ;
                         end
-                        luma_word_count <= 2'd0;
-                        case (luma_pass)
-                            PASS_FIRST: begin
-                                if (luma_first_row) begin
-                                    luma_from_lb <= 320'd0;
-                                    luma_state   <= S_BACK;
-                                end else begin
-                                    luma_lb_request <= 1'b1;
-                                    luma_lb_write   <= 1'b0;
-                                    luma_lb_word    <= luma_base + {luma_column, 1'b0};
-                                    luma_state      <= S_READ;
-                                end
-                            end
-                            PASS_EVEN: begin
-                                edge_block0   <= 160'd0;
-                                edge_block1   <= head_f0;
-                                edge_block2   <= head_f1[159:0];
-                                edge_block3   <= 160'd0;
-                                luma_edge     <= head_f1[173:160];
-                                luma_offsets  <= head_f1[181:174];
-                                luma_boundary <= 1'b0;
-                                luma_short    <= 1'b1;
-                                luma_state    <= S_EDGE;
-                            end
-                            PASS_ODD: begin
-                                edge_block0   <= head_f0;
-                                edge_block1   <= head_f1[159:0];
-                                edge_block2   <= head_f2[159:0];
-                                edge_block3   <= luma_in_block[159:0];
-                                luma_edge     <= (luma_stripe == 4'd1 && luma_first_row) ? 14'd0 : head_f2[173:160];
-                                luma_offsets  <= head_f2[181:174];
-                                luma_boundary <= luma_stripe == 4'd1;
-                                luma_short    <= 1'b0;
-                                luma_state    <= S_EDGE;
-                            end
-                            default: begin
-                                edge_block0   <= 160'd0;
-                                edge_block1   <= head_f0;
-                                edge_block2   <= head_f1[159:0];
-                                edge_block3   <= 160'd0;
-                                luma_edge     <= head_f1[173:160];
-                                luma_offsets  <= head_f1[181:174];
-                                luma_boundary <= 1'b0;
-                                luma_short    <= 1'b1;
-                                luma_state    <= S_EDGE;
-                            end
-                        endcase
                     end
                 end
                 S_READ: begin
-                    if (luma_lb_ack) begin
-                        luma_word_count <= luma_word_count + 2'd1;
-                        if (luma_word_count == 2'd0) begin
-                            luma_word_a  <= luma_lb_read;
-                            luma_lb_word <= luma_lb_word + 11'd1;
-                        end else begin
-                            luma_lb_request <= 1'b0;
-                            luma_from_lb    <= unpack_luma(luma_word_a, luma_lb_read);
-                            luma_state      <= S_BACK;
-                        end
+                    if (luma_lb_read_valid && lb_read_index == 2'd0)
+                        luma_word_a <= lb_read_data;
+                    if (luma_lb_read_valid && lb_read_index == 2'd1) begin
+                        luma_from_lb <= unpack_luma(luma_word_a, lb_read_data);
+                        luma_state   <= S_BACK;
                     end
                 end
-                S_EDGE: begin
-                    luma_start <= 1'b1;
-                    luma_state <= S_WAIT;
-                end
-                S_WAIT: begin
-                    if (luma_done) begin
-                        edge_block0 <= filtered0;
-                        edge_block1 <= filtered1;
-                        edge_block2 <= filtered2;
-                        edge_block3 <= filtered3;
+                S_RUN: begin
+                    if (luma_finish) begin
+                        luma_column <= luma_column + 5'd1;
+                        if (luma_filling) begin
+                            luma_fill_shift        <= 1'b1;
+                            luma_fill_first_block  <= luma_odd ? filtered0 : filtered1;
+                            luma_fill_second_block <= luma_odd ? filtered1 : filtered2;
+                        end
                         if (luma_pass == PASS_FLUSH && !luma_last_row) begin
                             luma_lb_request <= 1'b1;
                             luma_lb_write   <= 1'b1;
                             luma_lb_word    <= luma_base + {luma_column, 1'b0};
-                            luma_lb_data    <= pack_luma(filtered1, filtered2, 1'b0);
-                            luma_state      <= S_WRITE;
-                        end else begin
-                            luma_state <= S_BACK;
+                            flush_upper     <= filtered1;
+                            flush_lower     <= filtered2;
                         end
-                    end
-                end
-                S_WRITE: begin
-                    if (luma_lb_ack) begin
-                        luma_word_count <= luma_word_count + 2'd1;
-                        if (luma_word_count == 2'd0) begin
-                            luma_lb_word <= luma_lb_word + 11'd1;
-                            luma_lb_data <= pack_luma(edge_block1, edge_block2, 1'b1);
-                        end else begin
-                            luma_lb_request <= 1'b0;
-                            luma_state      <= S_BACK;
-                        end
+                        luma_state <= S_STEP;
                     end
                 end
                 S_BACK: begin
-                    luma_rotate <= 1'b1;
                     luma_column <= luma_column + 5'd1;
-                    case (luma_pass)
-                        PASS_FIRST: luma_tail <= {luma_new, {22'd0, luma_from_lb[319:160]}, luma_from_lb[159:0]};
-                        PASS_EVEN:  luma_tail <= {luma_new, head_f1[181:160], edge_block2, edge_block1};
-                        PASS_ODD:   luma_tail <= {182'd0, luma_new[181:160], edge_block3, edge_block2};
-                        default:    luma_tail <= luma_head;
-                    endcase
-                    if (luma_filling) begin
-                        luma_fill_shift        <= 1'b1;
-                        luma_fill_first_block  <= (luma_pass == PASS_ODD) ? edge_block0 : edge_block1;
-                        luma_fill_second_block <= (luma_pass == PASS_ODD) ? edge_block1 : edge_block2;
-                    end
-                    luma_state <= S_STEP;
+                    luma_state  <= S_STEP;
                 end
                 S_END: begin
                     if (luma_filling)
@@ -400,31 +354,23 @@ module ilf_dbf_hor (
         end
     end
 
-    assign luma_idle = !luma_in_valid && (luma_state == S_IDLE
-                     || (luma_state == S_STEP && luma_column != 5'd18 && luma_real && luma_needs_block));
-
     // chroma pass state
     localparam C_FIRST = 2'd0;
     localparam C_NEXT  = 2'd1;
     localparam C_FLUSH = 2'd3;
 
-    reg  [3:0]   chroma_state;
+    reg  [2:0]   chroma_state;
     reg  [1:0]   chroma_pass;
     reg  [3:0]   chroma_column;
     reg  [17:0]  chroma_flags;
     reg  [2:0]   chroma_band;
     reg          chroma_comp;
     reg          chroma_filling;
-    reg  [181:0] chroma_new;
-    reg  [2:0]   chroma_word_count;
     reg  [159:0] chroma_from_lb;
     reg  [159:0] chroma_p;
     reg  [159:0] chroma_q;
-    reg  [13:0]  chroma_edge;
-    reg  [7:0]   chroma_offsets;
-    reg          chroma_boundary;
-    reg          chroma_start;
-    wire         chroma_done;
+    wire         chroma_start;
+    wire         chroma_finish;
     wire [319:0] chroma_lines_out;
     wire [319:0] chroma_lines_in;
 
@@ -441,8 +387,12 @@ module ilf_dbf_hor (
     wire [181:0] head_cr = chroma_head[363:182];
     wire [181:0] head_own = chroma_comp ? head_cr : head_cb;
 
-    wire [159:0] chroma_p_t = transpose(chroma_p);
-    wire [159:0] chroma_q_t = transpose(chroma_q);
+    // the P block is the ring's stripe above, or rows 29 to 31 from the line buffer
+    wire         chroma_boundary = chroma_pass == C_FIRST;
+    wire [159:0] chroma_p_in     = chroma_boundary ? chroma_from_lb : head_own[159:0];
+    wire [13:0]  chroma_edge     = (chroma_boundary ? chroma_first_row : chroma_band[0]) ? 14'd0 : chroma_in_block[173:160];
+    wire [159:0] chroma_p_t      = transpose(chroma_p_in);
+    wire [159:0] chroma_q_t      = transpose(chroma_in_block[159:0]);
 
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_chroma_lines
@@ -459,6 +409,9 @@ module ilf_dbf_hor (
         end
     endgenerate
 
+    wire [159:0] chroma_p_out = transpose(chroma_p_out_t);
+    wire [159:0] chroma_q_out = transpose(chroma_q_out_t);
+
     ilf_dbf_chroma_edge u_chroma_edge (
         .clk          (clk),
         .core_reset   (core_reset),
@@ -466,10 +419,10 @@ module ilf_dbf_hor (
         .start        (chroma_start),
         .lines_in     (chroma_lines_in),
         .edge_info    (chroma_edge),
-        .beta_offset  (chroma_offsets[3:0]),
-        .tc_offset    (chroma_offsets[7:4]),
+        .beta_offset  (chroma_in_block[177:174]),
+        .tc_offset    (chroma_in_block[181:178]),
         .ctu_boundary (chroma_boundary),
-        .done         (chroma_done),
+        .finish       (chroma_finish),
         .lines_out    (chroma_lines_out)
     );
 
@@ -478,28 +431,46 @@ module ilf_dbf_hor (
 
     wire chroma_needs_block = chroma_pass != C_FLUSH;
     wire chroma_real        = chroma_column < chroma_columns;
-    wire chroma_output      = !(chroma_pass == C_FIRST && chroma_first_row);
+    wire chroma_block_ready = !chroma_needs_block || (chroma_in_valid && !chroma_in_pop);
+    wire chroma_can_step    = chroma_state == S_STEP && chroma_column != 4'd9 && chroma_real
+                           && chroma_block_ready && !chroma_lb_request;
+    wire [1:0] chroma_shift_mask = (chroma_pass == C_FLUSH) ? 2'd3 : (chroma_comp ? 2'd2 : 2'd1);
+
+    assign chroma_start   = (chroma_can_step && chroma_pass == C_NEXT) || chroma_state == S_GO;
+
+    wire chroma_skip     = chroma_state == S_STEP && chroma_column != 4'd9 && !chroma_real;
+    wire chroma_filtered = chroma_state == S_RUN && chroma_finish;
+
+    assign chroma_rotate = chroma_skip || chroma_filtered || chroma_state == S_BACK;
+    assign chroma_in_pop = chroma_filtered;
+
+    always @(*) begin
+        if (!chroma_filtered)
+            chroma_tail = chroma_head;
+        else if (chroma_comp)
+            chroma_tail = {chroma_in_block[181:160], chroma_q_out, head_cb};
+        else
+            chroma_tail = {head_cr, chroma_in_block[181:160], chroma_q_out};
+    end
+    assign chroma_lb_data = pack_chroma(chroma_p, chroma_q, lb_write_index);
 
     always @(posedge clk) begin
         if (core_reset) begin
             chroma_state      <= S_IDLE;
-            chroma_in_pop     <= 1'b0;
-            chroma_rotate     <= 1'b0;
             chroma_lb_request <= 1'b0;
             chroma_fill_start <= 1'b0;
             chroma_fill_shift <= 2'd0;
             chroma_fill_end   <= 1'b0;
-            chroma_start      <= 1'b0;
             chroma_filling    <= 1'b0;
             chroma_column     <= 4'd0;
             chroma_pass       <= C_FIRST;
         end else begin
-            chroma_in_pop     <= 1'b0;
-            chroma_rotate     <= 1'b0;
             chroma_fill_start <= 1'b0;
             chroma_fill_shift <= 2'd0;
             chroma_fill_end   <= 1'b0;
-            chroma_start      <= 1'b0;
+
+            if (chroma_lb_ack)
+                chroma_lb_request <= 1'b0;
 
             case (chroma_state)
                 S_IDLE: begin
@@ -527,29 +498,19 @@ module ilf_dbf_hor (
                 end
                 S_STEP: begin
                     if (chroma_column == 4'd9) begin
-                        chroma_state <= S_END;
+                        if (!chroma_lb_request)
+                            chroma_state <= S_END;
                     end else if (!chroma_real) begin
-                        chroma_rotate     <= 1'b1;
-                        chroma_tail       <= chroma_head;
-                        chroma_fill_shift <= chroma_filling ? ((chroma_pass == C_FLUSH) ? 2'd3 : (chroma_comp ? 2'd2 : 2'd1)) : 2'd0;
+                        chroma_fill_shift <= chroma_filling ? chroma_shift_mask : 2'd0;
                         chroma_column     <= chroma_column + 4'd1;
-                    end else if (!chroma_rotate && (!chroma_needs_block || (chroma_in_valid && !chroma_in_pop))) begin
-                        chroma_word_count <= 3'd0;
-                        if (chroma_needs_block) begin
-                            chroma_new    <= chroma_in_block;
-                            chroma_in_pop <= 1'b1;
-                            chroma_q      <= chroma_in_block[159:0];
-                            chroma_offsets <= chroma_in_block[181:174];
-                        end
+                    end else if (chroma_can_step) begin
                         case (chroma_pass)
                             C_FIRST: begin
-                                chroma_edge     <= chroma_first_row ? 14'd0 : chroma_in_block[173:160];
-                                chroma_boundary <= 1'b1;
-                                chroma_from_lb  <= 160'd0;
                                 if (chroma_first_row) begin
-                                    chroma_p     <= 160'd0;
-                                    chroma_state <= S_EDGE;
+                                    chroma_from_lb <= 160'd0;
+                                    chroma_state   <= S_GO;
                                 end else begin
+                                    chroma_from_lb    <= 160'd0;
                                     chroma_lb_request <= 1'b1;
                                     chroma_lb_write   <= 1'b0;
                                     chroma_lb_word    <= chroma_base + {chroma_column, 2'b00};
@@ -557,79 +518,50 @@ module ilf_dbf_hor (
                                 end
                             end
                             C_NEXT: begin
-                                chroma_p        <= head_own[159:0];
-                                chroma_edge     <= chroma_band[0] ? 14'd0 : chroma_in_block[173:160];
-                                chroma_boundary <= 1'b0;
-                                chroma_state    <= S_EDGE;
+                                chroma_state <= S_RUN;
                             end
                             default: begin
-                                chroma_p     <= head_cb[159:0];
-                                chroma_q     <= head_cr[159:0];
-                                if (chroma_last_row) begin
-                                    chroma_state <= S_BACK;
-                                end else begin
+                                chroma_p <= head_cb[159:0];
+                                chroma_q <= head_cr[159:0];
+                                if (!chroma_last_row) begin
                                     chroma_lb_request <= 1'b1;
                                     chroma_lb_write   <= 1'b1;
                                     chroma_lb_word    <= chroma_base + {chroma_column, 2'b00};
-                                    chroma_lb_data    <= pack_chroma(head_cb[159:0], head_cr[159:0], 2'd0);
-                                    chroma_state      <= S_WRITE;
                                 end
+                                chroma_state <= S_BACK;
                             end
                         endcase
                     end
                 end
                 S_READ: begin
-                    if (chroma_lb_ack) begin
-                        chroma_word_count <= chroma_word_count + 3'd1;
-                        chroma_lb_word    <= chroma_lb_word + 11'd1;
-                        chroma_from_lb[40 + 10*chroma_word_count[1:0] +: 10]  <= chroma_lb_read[10*chroma_slot +: 10];
-                        chroma_from_lb[80 + 10*chroma_word_count[1:0] +: 10]  <= chroma_lb_read[10*(chroma_slot + 6'd1) +: 10];
-                        chroma_from_lb[120 + 10*chroma_word_count[1:0] +: 10] <= chroma_lb_read[10*(chroma_slot + 6'd2) +: 10];
-                        if (chroma_word_count == 3'd3) begin
-                            chroma_lb_request <= 1'b0;
-                            chroma_state      <= S_LOAD;
-                        end
+                    if (chroma_lb_read_valid) begin
+                        chroma_from_lb[40 + 10*lb_read_index +: 10]  <= lb_read_data[10*chroma_slot +: 10];
+                        chroma_from_lb[80 + 10*lb_read_index +: 10]  <= lb_read_data[10*(chroma_slot + 6'd1) +: 10];
+                        chroma_from_lb[120 + 10*lb_read_index +: 10] <= lb_read_data[10*(chroma_slot + 6'd2) +: 10];
+                        if (lb_read_index == 2'd3)
+                            chroma_state <= S_GO;
                     end
                 end
-                S_LOAD: begin
-                    chroma_p     <= chroma_from_lb;
-                    chroma_state <= S_EDGE;
+                S_GO: begin
+                    chroma_state <= S_RUN;
                 end
-                S_EDGE: begin
-                    chroma_start <= 1'b1;
-                    chroma_state <= S_WAIT;
-                end
-                S_WAIT: begin
-                    if (chroma_done) begin
-                        chroma_p     <= transpose(chroma_p_out_t);
-                        chroma_q     <= transpose(chroma_q_out_t);
-                        chroma_state <= S_BACK;
-                    end
-                end
-                S_WRITE: begin
-                    if (chroma_lb_ack) begin
-                        chroma_word_count <= chroma_word_count + 3'd1;
-                        chroma_lb_word    <= chroma_lb_word + 11'd1;
-                        chroma_lb_data    <= pack_chroma(chroma_p, chroma_q, chroma_word_count[1:0] + 2'd1);
-                        if (chroma_word_count == 3'd3) begin
-                            chroma_lb_request <= 1'b0;
-                            chroma_state      <= S_BACK;
+                S_RUN: begin
+                    if (chroma_finish) begin
+                        chroma_column <= chroma_column + 4'd1;
+                        if (chroma_filling) begin
+                            chroma_fill_shift <= chroma_shift_mask;
+                            chroma_fill_cb    <= chroma_p_out;
+                            chroma_fill_cr    <= chroma_p_out;
                         end
+                        chroma_state <= S_STEP;
                     end
                 end
                 S_BACK: begin
-                    chroma_rotate <= 1'b1;
                     chroma_column <= chroma_column + 4'd1;
-                    if (chroma_pass == C_FLUSH)
-                        chroma_tail <= chroma_head;
-                    else if (chroma_comp)
-                        chroma_tail <= {chroma_new[181:160], chroma_q, head_cb};
-                    else
-                        chroma_tail <= {head_cr, chroma_new[181:160], chroma_q};
                     if (chroma_filling) begin
-                        chroma_fill_shift <= (chroma_pass == C_FLUSH) ? 2'd3 : (chroma_comp ? 2'd2 : 2'd1);
+                        chroma_fill_shift <= chroma_shift_mask;
                         chroma_fill_cb    <= chroma_p;
-                        chroma_fill_cr    <= (chroma_pass == C_FLUSH) ? chroma_q : chroma_p;
+                        chroma_fill_cr    <= chroma_q;
                     end
                     chroma_state <= S_STEP;
                 end
@@ -665,7 +597,7 @@ module ilf_dbf_hor (
         end
     endfunction
 
-    assign chroma_idle = !chroma_in_valid && (chroma_state == S_IDLE
+    assign chroma_idle = !chroma_in_valid && !chroma_lb_request && (chroma_state == S_IDLE
                        || (chroma_state == S_STEP && chroma_column != 4'd9 && chroma_real && chroma_needs_block));
 
 endmodule

@@ -1,7 +1,8 @@
 // Luma edge filter for one 4-line segment: decisions, weak, strong and long filters.
-// A line holds p7..p0 in samples 0..7 and q0..q7 in samples 8..15. The decisions come
-// from lines 0 and 3 over the first two cycles while the lines enter a four-stage
-// pipeline one per cycle, and the last stage picks weak, strong or long per sample.
+// A line holds p7..p0 in samples 0..7 and q0..q7 in samples 8..15. The segment starts in
+// the cycle of start, reading lines_in directly, so the caller holds lines_in for four
+// cycles. Decisions take lines 0 and 3 in the first two cycles while the lines enter a
+// four-stage pipeline one a cycle, and the whole segment is out in the seventh cycle.
 module ilf_dbf_luma_edge (
     input  wire         clk,
     input  wire         core_reset,
@@ -13,8 +14,8 @@ module ilf_dbf_luma_edge (
     input  wire [3:0]   tc_offset,
     input  wire         ctu_boundary,
     input  wire         short_only,
-    output reg          done,
-    output reg  [639:0] lines_out
+    output wire         finish,
+    output wire [639:0] lines_out
 );
 
     localparam MODE_NONE   = 2'd0;
@@ -160,33 +161,31 @@ module ilf_dbf_luma_edge (
     endfunction
 
     // segment registers
-    reg [639:0] window;
     reg [1:0]   bs;
     reg [2:0]   length_p;
     reg [2:0]   length_q;
-    reg [5:0]   qp;
-    reg [3:0]   beta_offset_reg;
-    reg [3:0]   tc_offset_reg;
-    reg [3:0]   phase;
+    reg [2:0]   step;
     reg         busy;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            busy  <= 1'b0;
-            phase <= 4'd0;
-            done  <= 1'b0;
+            busy <= 1'b0;
+            step <= 3'd0;
         end else begin
-            done <= busy && (phase == 4'd6);
             if (start) begin
-                busy  <= 1'b1;
-                phase <= 4'd0;
+                busy <= 1'b1;
+                step <= 3'd1;
             end else if (busy) begin
-                phase <= phase + 4'd1;
-                if (phase == 4'd6)
+                step <= step + 3'd1;
+                if (step == 3'd6)
                     busy <= 1'b0;
             end
         end
     end
+
+    wire [2:0] phase = start ? 3'd0 : step;
+
+    assign finish = busy && (step == 3'd6);
 
     // lengths after the CTU-row and short-edge limits
     wire [2:0] limit_p = (short_only || ctu_boundary) && (edge_info[4:2] > 3) ? 3'd3 : edge_info[4:2];
@@ -202,29 +201,27 @@ module ilf_dbf_luma_edge (
     );
 
     always @(posedge segment_gate_clk) begin
-        window          <= lines_in;
-        bs              <= edge_info[1:0];
-        length_p        <= limit_p;
-        length_q        <= limit_q;
-        qp              <= edge_info[13:8];
-        beta_offset_reg <= beta_offset;
-        tc_offset_reg   <= tc_offset;
+        bs       <= edge_info[1:0];
+        length_p <= limit_p;
+        length_q <= limit_q;
     end
 
-    // thresholds and first decision stage
+    // thresholds and first decision stage, read from the ports in the start cycle
     wire        large_p = length_p > 3;
     wire        large_q = length_q > 3;
-    wire [2:0]  long_p  = large_p ? ((length_p == 7) ? 3'd7 : 3'd5) : 3'd3;
-    wire [2:0]  long_q  = large_q ? ((length_q == 7) ? 3'd7 : 3'd5) : 3'd3;
+    wire        start_large_p = limit_p > 3;
+    wire        start_large_q = limit_q > 3;
+    wire [2:0]  long_p  = start_large_p ? ((limit_p == 7) ? 3'd7 : 3'd5) : 3'd3;
+    wire [2:0]  long_q  = start_large_q ? ((limit_q == 7) ? 3'd7 : 3'd5) : 3'd3;
 
-    wire signed [8:0] tc_sum   = $signed({3'b0, qp}) + $signed({6'b0, bs, 1'b0}) - 9'sd2
-                               + $signed({{4{tc_offset_reg[3]}}, tc_offset_reg, 1'b0});
-    wire signed [8:0] beta_sum = $signed({3'b0, qp}) + $signed({{4{beta_offset_reg[3]}}, beta_offset_reg, 1'b0});
+    wire signed [8:0] tc_sum   = $signed({3'b0, edge_info[13:8]}) + $signed({6'b0, edge_info[1:0], 1'b0}) - 9'sd2
+                               + $signed({{4{tc_offset[3]}}, tc_offset, 1'b0});
+    wire signed [8:0] beta_sum = $signed({3'b0, edge_info[13:8]}) + $signed({{4{beta_offset[3]}}, beta_offset, 1'b0});
     wire [6:0] tc_index   = tc_sum < 0 ? 7'd0 : (tc_sum > 65 ? 7'd65 : tc_sum[6:0]);
     wire [5:0] beta_index = beta_sum < 0 ? 6'd0 : (beta_sum > 63 ? 6'd63 : beta_sum[5:0]);
 
-    wire [159:0] first_line = window[159:0];
-    wire [159:0] last_line  = window[639:480];
+    wire [159:0] first_line = lines_in[159:0];
+    wire [159:0] last_line  = lines_in[639:480];
 
     reg [8:0]  tc;
     reg [8:0]  beta;
@@ -286,13 +283,13 @@ module ilf_dbf_luma_edge (
 
     ilf_clock_gate u_decision_gate (
         .clk         (clk),
-        .enable      ((busy && phase < 4'd2) | core_reset),
+        .enable      (start | (busy && step == 3'd1) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (decision_gate_clk)
     );
 
     always @(posedge decision_gate_clk) begin
-        if (phase == 4'd0) begin
+        if (start) begin
             tc            <= tc_table(tc_index);
             beta          <= {beta_table(beta_index), 2'b00};
             dp0           <= second_p(first_line, 0);
@@ -307,10 +304,10 @@ module ilf_dbf_luma_edge (
             side_q0       <= abs_diff($signed({3'b0, sample(first_line, 11)}) - $signed({3'b0, sample(first_line, 8)}));
             side_p3       <= abs_diff($signed({3'b0, sample(last_line, 4)}) - $signed({3'b0, sample(last_line, 7)}));
             side_q3       <= abs_diff($signed({3'b0, sample(last_line, 11)}) - $signed({3'b0, sample(last_line, 8)}));
-            long_side_p0  <= long_side(first_line, large_p, length_p, 1'b1);
-            long_side_q0  <= long_side(first_line, large_q, length_q, 1'b0);
-            long_side_p3  <= long_side(last_line, large_p, length_p, 1'b1);
-            long_side_q3  <= long_side(last_line, large_q, length_q, 1'b0);
+            long_side_p0  <= long_side(first_line, start_large_p, limit_p, 1'b1);
+            long_side_q0  <= long_side(first_line, start_large_q, limit_q, 1'b0);
+            long_side_p3  <= long_side(last_line, start_large_p, limit_p, 1'b1);
+            long_side_q3  <= long_side(last_line, start_large_q, limit_q, 1'b0);
             step0         <= abs_diff($signed({3'b0, sample(first_line, 7)}) - $signed({3'b0, sample(first_line, 8)}));
             step3         <= abs_diff($signed({3'b0, sample(last_line, 7)}) - $signed({3'b0, sample(last_line, 8)}));
             mode_long_p   <= long_p;
@@ -351,7 +348,7 @@ module ilf_dbf_luma_edge (
     reg       second_q_on;
 
     always @(posedge decision_gate_clk) begin
-        if (phase == 4'd1) begin
+        if (busy && step == 3'd1) begin
             if (bs == 2'd0)
                 mode <= MODE_NONE;
             else if (use_long)
@@ -370,13 +367,13 @@ module ilf_dbf_luma_edge (
 
     ilf_clock_gate u_line_gate (
         .clk         (clk),
-        .enable      (busy | core_reset),
+        .enable      (start | busy | core_reset),
         .test_enable (scan_en),
         .gated_clk   (line_gate_clk)
     );
 
     wire [1:0]   line_select = phase[1:0];
-    wire [159:0] line_enter  = window[160*line_select +: 160];
+    wire [159:0] line_enter  = lines_in[160*line_select +: 160];
 
     // stage 1: prefix sums and short-filter raw values
     reg  [159:0] line1;
@@ -429,10 +426,8 @@ module ilf_dbf_luma_edge (
 
     // stage 2: long-filter references, weak deltas, strong clipping
     reg [14:0] middle_operand [0:3];
-    reg [3:0]  middle_shift;
 
     always @(*) begin
-        middle_shift = 4;
         if (mode_long_p == 7 && mode_long_q == 7) begin
             middle_operand[0] = sample(line1, 7);
             middle_operand[1] = sample(line1, 8);
@@ -569,9 +564,14 @@ module ilf_dbf_luma_edge (
         endcase
     end
 
+    // lines 0 to 2 wait for line 3, which leaves straight from the last stage
+    reg [479:0] lines_held;
+
     always @(posedge line_gate_clk) begin
-        if (phase >= 4'd3 && phase <= 4'd6)
-            lines_out[160*(phase - 4'd3) +: 160] <= line_result;
+        if (step >= 3'd3 && step <= 3'd5)
+            lines_held[160*(step - 3'd3) +: 160] <= line_result;
     end
+
+    assign lines_out = {line_result, lines_held};
 
 endmodule

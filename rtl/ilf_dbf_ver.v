@@ -2,6 +2,8 @@
 // each block's left edge is filtered when the block after it has arrived, so every edge
 // sees the results of the edge before it. Chroma uses a window of two blocks. The last
 // columns of each stripe go to the lag store and come back for the next unit's left edge.
+// A step takes seven cycles when the next block is waiting: the results go back into the
+// window in the filter's last cycle, together with the next block.
 module ilf_dbf_ver (
     input  wire         clk,
     input  wire         core_reset,
@@ -24,27 +26,25 @@ module ilf_dbf_ver (
     output reg  [181:0] lag_chroma_entry,
     input  wire [181:0] lag_chroma_head,
 
-    output reg          luma_out_valid,
+    output wire         luma_out_valid,
     input  wire         luma_out_pop,
-    output reg  [181:0] luma_out_block,
-    output reg  [21:0]  luma_out_info,
-    output reg          chroma_out_valid,
+    output wire [181:0] luma_out_block,
+    output wire [21:0]  luma_out_info,
+    output wire         chroma_out_valid,
     input  wire         chroma_out_pop,
-    output reg  [181:0] chroma_out_block,
-    output reg  [21:0]  chroma_out_info,
+    output wire [181:0] chroma_out_block,
+    output wire [21:0]  chroma_out_info,
 
     output wire         luma_idle,
     output wire         chroma_idle
 );
 
-    localparam L_IDLE  = 3'd0;
-    localparam L_FIRST = 3'd1;
-    localparam L_NEXT  = 3'd2;
-    localparam L_EDGE  = 3'd3;
-    localparam L_WAIT  = 3'd4;
-    localparam L_EMIT  = 3'd5;
-    localparam L_END   = 3'd6;
-    localparam L_PAD   = 3'd7;
+    localparam L_IDLE = 3'd0;
+    localparam L_FILL = 3'd1;
+    localparam L_GO   = 3'd2;
+    localparam L_RUN  = 3'd3;
+    localparam L_END  = 3'd4;
+    localparam L_PAD  = 3'd5;
 
     // luma window: block, horizontal edge, offsets and vertical edge
     reg  [195:0] window0, window1, window2, window3;
@@ -61,8 +61,21 @@ module ilf_dbf_ver (
     wire [4:0] luma_stripes   = {luma_flags[11:8], 1'b0};
     wire [13:0] luma_edge     = (luma_first_col && luma_step == 5'd0) ? 14'd0 : window2[195:182];
 
-    reg          luma_start;
-    wire         luma_done;
+    // output queue of two blocks
+    reg  [181:0] luma_queue_block [0:1];
+    reg  [21:0]  luma_queue_info [0:1];
+    reg          luma_queue_write;
+    reg          luma_queue_read;
+    reg  [1:0]   luma_queue_count;
+    reg          luma_push;
+    reg  [181:0] luma_push_block;
+
+    // room for one more block once the pending push and pop have landed
+    wire [1:0] luma_level = luma_queue_count + (luma_push ? 2'd1 : 2'd0) - (luma_out_pop ? 2'd1 : 2'd0);
+    wire       luma_room  = luma_level < 2'd2;
+
+    wire         luma_start = (luma_state == L_GO) && luma_room;
+    wire         luma_finish;
     wire [639:0] luma_lines_out;
     wire [639:0] luma_lines_in;
 
@@ -96,30 +109,28 @@ module ilf_dbf_ver (
         .tc_offset    (window2[181:178]),
         .ctu_boundary (1'b0),
         .short_only   (1'b0),
-        .done         (luma_done),
+        .finish       (luma_finish),
         .lines_out    (luma_lines_out)
     );
 
-    wire luma_emit_now = !(luma_first_col && luma_step < 5'd2);
-    wire luma_out_free = !luma_out_valid || luma_out_pop;
-    wire [195:0] luma_in_block = {luma_tag[13:0], luma_tag[35:28], luma_tag[27:14], luma_data};
+    wire         luma_emit_now  = !(luma_first_col && luma_step < 5'd2);
+    wire [4:0]   luma_step_next = luma_step + 5'd1;
+    wire         luma_take      = luma_valid && !luma_pop;
+    wire [195:0] luma_in_block  = {luma_tag[13:0], luma_tag[35:28], luma_tag[27:14], luma_data};
 
     always @(posedge clk) begin
         if (core_reset) begin
             luma_state     <= L_IDLE;
             luma_pop       <= 1'b0;
-            luma_start     <= 1'b0;
-            luma_out_valid <= 1'b0;
+            luma_push      <= 1'b0;
             lag_luma_push  <= 1'b0;
             luma_step      <= 5'd0;
             luma_end_count <= 2'd0;
             luma_pad_count <= 6'd0;
         end else begin
             luma_pop      <= 1'b0;
-            luma_start    <= 1'b0;
+            luma_push     <= 1'b0;
             lag_luma_push <= 1'b0;
-            if (luma_out_pop)
-                luma_out_valid <= 1'b0;
 
             case (luma_state)
                 L_IDLE: begin
@@ -136,60 +147,55 @@ module ilf_dbf_ver (
                         end
                         window2    <= luma_in_block;
                         luma_pop   <= 1'b1;
-                        luma_state <= L_NEXT;
+                        luma_state <= L_FILL;
                     end
                 end
-                L_NEXT: begin
-                    if (luma_step + 5'd1 == luma_blocks) begin
+                L_FILL: begin
+                    if (luma_step_next == luma_blocks) begin
                         window3    <= 196'd0;
-                        luma_start <= 1'b1;
-                        luma_state <= L_WAIT;
-                    end else if (luma_valid && !luma_pop) begin
+                        luma_state <= L_GO;
+                    end else if (luma_take) begin
                         window3    <= luma_in_block;
                         luma_pop   <= 1'b1;
-                        luma_state <= L_EDGE;
+                        luma_state <= L_GO;
                     end
                 end
-                L_EDGE: begin
-                    luma_start <= 1'b1;
-                    luma_state <= L_WAIT;
+                L_GO: begin
+                    if (luma_room)
+                        luma_state <= L_RUN;
                 end
-                L_WAIT: begin
-                    if (luma_done) begin
-                        window0[159:0] <= result0;
-                        window1[159:0] <= result1;
-                        window2[159:0] <= result2;
-                        window3[159:0] <= result3;
-                        luma_state     <= L_EMIT;
-                    end
-                end
-                L_EMIT: begin
-                    if (!luma_emit_now || luma_out_free) begin
+                L_RUN: begin
+                    if (luma_finish) begin
                         if (luma_emit_now) begin
-                            luma_out_valid <= 1'b1;
-                            luma_out_block <= window0[181:0];
-                            luma_out_info  <= {luma_flags, luma_stripe};
+                            luma_push       <= 1'b1;
+                            luma_push_block <= {window0[181:160], result0};
                         end
-                        window0   <= window1;
-                        window1   <= window2;
-                        window2   <= window3;
-                        luma_step <= luma_step + 5'd1;
-                        if (luma_step + 5'd1 == luma_blocks) begin
+                        window0   <= {window1[195:160], result1};
+                        window1   <= {window2[195:160], result2};
+                        window2   <= {window3[195:160], result3};
+                        luma_step <= luma_step_next;
+                        if (luma_step_next == luma_blocks) begin
                             luma_end_count <= 2'd0;
                             luma_state     <= L_END;
+                        end else if (luma_step_next + 5'd1 == luma_blocks) begin
+                            window3    <= 196'd0;
+                            luma_state <= L_GO;
+                        end else if (luma_take) begin
+                            window3    <= luma_in_block;
+                            luma_pop   <= 1'b1;
+                            luma_state <= L_GO;
                         end else begin
-                            luma_state <= L_NEXT;
+                            luma_state <= L_FILL;
                         end
                     end
                 end
                 L_END: begin
                     // Every unit pushes its last two blocks, including the last column, so the
                     // store advances by exactly one unit between the reads of consecutive units.
-                    if (!luma_last_col || luma_out_free) begin
+                    if (!luma_last_col || luma_room) begin
                         if (luma_last_col) begin
-                            luma_out_valid <= 1'b1;
-                            luma_out_block <= window0[181:0];
-                            luma_out_info  <= {luma_flags, luma_stripe};
+                            luma_push       <= 1'b1;
+                            luma_push_block <= window0[181:0];
                         end
                         lag_luma_push  <= 1'b1;
                         lag_luma_entry <= window0[181:0];
@@ -216,17 +222,39 @@ module ilf_dbf_ver (
         end
     end
 
-    assign luma_idle = !luma_out_valid && ((luma_state == L_IDLE && !luma_valid)
-                     || (luma_state == L_NEXT && !luma_valid && luma_step + 5'd1 != luma_blocks));
+    always @(posedge clk) begin
+        if (luma_push) begin
+            luma_queue_block[luma_queue_write] <= luma_push_block;
+            luma_queue_info[luma_queue_write]  <= {luma_flags, luma_stripe};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            luma_queue_write <= 1'b0;
+            luma_queue_read  <= 1'b0;
+            luma_queue_count <= 2'd0;
+        end else begin
+            luma_queue_write <= luma_queue_write ^ luma_push;
+            luma_queue_read  <= luma_queue_read ^ luma_out_pop;
+            luma_queue_count <= luma_queue_count + (luma_push ? 2'd1 : 2'd0) - (luma_out_pop ? 2'd1 : 2'd0);
+        end
+    end
+
+    assign luma_out_valid = luma_queue_count != 2'd0;
+    assign luma_out_block = luma_queue_block[luma_queue_read];
+    assign luma_out_info  = luma_queue_info[luma_queue_read];
+
+    assign luma_idle = (luma_queue_count == 2'd0) && !luma_push && !luma_valid
+                     && (luma_state == L_IDLE || luma_state == L_FILL);
 
     // chroma
     localparam C_IDLE = 3'd0;
     localparam C_FILL = 3'd1;
-    localparam C_EDGE = 3'd2;
-    localparam C_WAIT = 3'd3;
-    localparam C_EMIT = 3'd4;
-    localparam C_END  = 3'd5;
-    localparam C_PAD  = 3'd6;
+    localparam C_GO   = 3'd2;
+    localparam C_RUN  = 3'd3;
+    localparam C_END  = 3'd4;
+    localparam C_PAD  = 3'd5;
 
     reg  [181:0] previous;
     reg  [181:0] current;
@@ -237,8 +265,20 @@ module ilf_dbf_ver (
     reg          chroma_comp;
     reg  [13:0]  chroma_edge;
     reg  [4:0]   chroma_pad_count;
-    reg          chroma_start;
-    wire         chroma_done;
+
+    reg  [181:0] chroma_queue_block [0:1];
+    reg  [21:0]  chroma_queue_info [0:1];
+    reg          chroma_queue_write;
+    reg          chroma_queue_read;
+    reg  [1:0]   chroma_queue_count;
+    reg          chroma_push;
+    reg  [181:0] chroma_push_block;
+
+    wire [1:0] chroma_level = chroma_queue_count + (chroma_push ? 2'd1 : 2'd0) - (chroma_out_pop ? 2'd1 : 2'd0);
+    wire       chroma_room  = chroma_level < 2'd2;
+
+    wire         chroma_start = (chroma_state == C_GO) && chroma_room;
+    wire         chroma_finish;
     wire [319:0] chroma_lines_out;
     wire [319:0] chroma_lines_in;
 
@@ -272,28 +312,30 @@ module ilf_dbf_ver (
         .beta_offset  (current[177:174]),
         .tc_offset    (current[181:178]),
         .ctu_boundary (1'b0),
-        .done         (chroma_done),
+        .finish       (chroma_finish),
         .lines_out    (chroma_lines_out)
     );
 
-    wire chroma_emit_now = !(chroma_first_col && chroma_step == 4'd0);
-    wire chroma_out_free = !chroma_out_valid || chroma_out_pop;
+    wire       chroma_emit_now  = !(chroma_first_col && chroma_step == 4'd0);
+    wire [3:0] chroma_step_next = chroma_step + 4'd1;
+    wire       chroma_take      = chroma_valid && !chroma_pop;
+
+    // only every other chroma block edge is on the 8-sample grid
+    wire [13:0] chroma_fill_edge = (chroma_step[0] || (chroma_first_col && chroma_step == 4'd0)) ? 14'd0 : chroma_tag[13:0];
+    wire [13:0] chroma_next_edge = chroma_step_next[0] ? 14'd0 : chroma_tag[13:0];
 
     always @(posedge clk) begin
         if (core_reset) begin
             chroma_state     <= C_IDLE;
             chroma_pop       <= 1'b0;
-            chroma_start     <= 1'b0;
-            chroma_out_valid <= 1'b0;
+            chroma_push      <= 1'b0;
             lag_chroma_push  <= 1'b0;
             chroma_step      <= 4'd0;
             chroma_pad_count <= 5'd0;
         end else begin
             chroma_pop      <= 1'b0;
-            chroma_start    <= 1'b0;
+            chroma_push     <= 1'b0;
             lag_chroma_push <= 1'b0;
-            if (chroma_out_pop)
-                chroma_out_valid <= 1'b0;
 
             case (chroma_state)
                 C_IDLE: begin
@@ -307,45 +349,42 @@ module ilf_dbf_ver (
                     end
                 end
                 C_FILL: begin
-                    if (chroma_valid && !chroma_pop) begin
+                    if (chroma_take) begin
                         current      <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
-                        chroma_edge  <= (chroma_step[0] || (chroma_first_col && chroma_step == 4'd0)) ? 14'd0 : chroma_tag[13:0];
+                        chroma_edge  <= chroma_fill_edge;
                         chroma_pop   <= 1'b1;
-                        chroma_state <= C_EDGE;
+                        chroma_state <= C_GO;
                     end
                 end
-                C_EDGE: begin
-                    chroma_start <= 1'b1;
-                    chroma_state <= C_WAIT;
+                C_GO: begin
+                    if (chroma_room)
+                        chroma_state <= C_RUN;
                 end
-                C_WAIT: begin
-                    if (chroma_done) begin
-                        previous[159:0] <= chroma_result_p;
-                        current[159:0]  <= chroma_result_q;
-                        chroma_state    <= C_EMIT;
-                    end
-                end
-                C_EMIT: begin
-                    if (!chroma_emit_now || chroma_out_free) begin
+                C_RUN: begin
+                    if (chroma_finish) begin
                         if (chroma_emit_now) begin
-                            chroma_out_valid <= 1'b1;
-                            chroma_out_block <= previous;
-                            chroma_out_info  <= {chroma_flags, chroma_band, chroma_comp};
+                            chroma_push       <= 1'b1;
+                            chroma_push_block <= {previous[181:160], chroma_result_p};
                         end
-                        previous    <= current;
-                        chroma_step <= chroma_step + 4'd1;
-                        if (chroma_step + 4'd1 == chroma_blocks)
+                        previous    <= {current[181:160], chroma_result_q};
+                        chroma_step <= chroma_step_next;
+                        if (chroma_step_next == chroma_blocks) begin
                             chroma_state <= C_END;
-                        else
+                        end else if (chroma_take) begin
+                            current      <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
+                            chroma_edge  <= chroma_next_edge;
+                            chroma_pop   <= 1'b1;
+                            chroma_state <= C_GO;
+                        end else begin
                             chroma_state <= C_FILL;
+                        end
                     end
                 end
                 C_END: begin
-                    if (!chroma_last_col || chroma_out_free) begin
+                    if (!chroma_last_col || chroma_room) begin
                         if (chroma_last_col) begin
-                            chroma_out_valid <= 1'b1;
-                            chroma_out_block <= previous;
-                            chroma_out_info  <= {chroma_flags, chroma_band, chroma_comp};
+                            chroma_push       <= 1'b1;
+                            chroma_push_block <= previous;
                         end
                         lag_chroma_push  <= 1'b1;
                         lag_chroma_entry <= previous;
@@ -368,7 +407,30 @@ module ilf_dbf_ver (
         end
     end
 
-    assign chroma_idle = !chroma_out_valid && !chroma_valid
+    always @(posedge clk) begin
+        if (chroma_push) begin
+            chroma_queue_block[chroma_queue_write] <= chroma_push_block;
+            chroma_queue_info[chroma_queue_write]  <= {chroma_flags, chroma_band, chroma_comp};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            chroma_queue_write <= 1'b0;
+            chroma_queue_read  <= 1'b0;
+            chroma_queue_count <= 2'd0;
+        end else begin
+            chroma_queue_write <= chroma_queue_write ^ chroma_push;
+            chroma_queue_read  <= chroma_queue_read ^ chroma_out_pop;
+            chroma_queue_count <= chroma_queue_count + (chroma_push ? 2'd1 : 2'd0) - (chroma_out_pop ? 2'd1 : 2'd0);
+        end
+    end
+
+    assign chroma_out_valid = chroma_queue_count != 2'd0;
+    assign chroma_out_block = chroma_queue_block[chroma_queue_read];
+    assign chroma_out_info  = chroma_queue_info[chroma_queue_read];
+
+    assign chroma_idle = (chroma_queue_count == 2'd0) && !chroma_push && !chroma_valid
                        && (chroma_state == C_IDLE || chroma_state == C_FILL);
 
 endmodule

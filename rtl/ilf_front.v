@@ -123,7 +123,12 @@ module ilf_front (
     wire [10:0]  chroma_lb_word;
     wire [255:0] chroma_lb_data;
     wire         chroma_lb_ack;
+    wire         luma_lb_serving;
     wire [255:0] lb_read_data;
+    wire         luma_lb_read_valid;
+    wire         chroma_lb_read_valid;
+    wire [1:0]   lb_read_index;
+    wire [1:0]   lb_write_index;
 
     // emission
     wire         luma_fill_ready;
@@ -145,9 +150,7 @@ module ilf_front (
     wire         unit_start;
     wire         ver_luma_idle;
     wire         ver_chroma_idle;
-    wire         hor_luma_idle;
     wire         hor_chroma_idle;
-    wire         emit_luma_idle;
     wire         emit_chroma_idle;
 
     ilf_in_seq u_in_seq (
@@ -279,13 +282,17 @@ module ilf_front (
         .luma_lb_word           (luma_lb_word),
         .luma_lb_data           (luma_lb_data),
         .luma_lb_ack            (luma_lb_ack),
-        .luma_lb_read           (lb_read_data),
+        .luma_lb_serving        (luma_lb_serving),
         .chroma_lb_request      (chroma_lb_request),
         .chroma_lb_write        (chroma_lb_write),
         .chroma_lb_word         (chroma_lb_word),
         .chroma_lb_data         (chroma_lb_data),
         .chroma_lb_ack          (chroma_lb_ack),
-        .chroma_lb_read         (lb_read_data),
+        .lb_read_data           (lb_read_data),
+        .luma_lb_read_valid     (luma_lb_read_valid),
+        .chroma_lb_read_valid   (chroma_lb_read_valid),
+        .lb_read_index          (lb_read_index),
+        .lb_write_index         (lb_write_index),
         .luma_fill_ready        (luma_fill_ready),
         .luma_fill_start        (luma_fill_start),
         .luma_fill_first        (luma_fill_first),
@@ -302,7 +309,6 @@ module ilf_front (
         .chroma_fill_cr         (chroma_fill_cr),
         .chroma_fill_end        (chroma_fill_end),
         .unit_start             (unit_start),
-        .luma_idle              (hor_luma_idle),
         .chroma_idle            (hor_chroma_idle)
     );
 
@@ -315,12 +321,17 @@ module ilf_front (
         .luma_word             (luma_lb_word),
         .luma_data             (luma_lb_data),
         .luma_ack              (luma_lb_ack),
+        .luma_serving          (luma_lb_serving),
         .chroma_request        (chroma_lb_request),
         .chroma_write          (chroma_lb_write),
         .chroma_word           (chroma_lb_word),
         .chroma_data           (chroma_lb_data),
         .chroma_ack            (chroma_lb_ack),
         .read_data             (lb_read_data),
+        .luma_read_valid       (luma_lb_read_valid),
+        .chroma_read_valid     (chroma_lb_read_valid),
+        .read_index            (lb_read_index),
+        .write_index           (lb_write_index),
         .fin_req               (fin_req),
         .fin_write             (fin_write),
         .fin_col               (fin_col),
@@ -360,12 +371,10 @@ module ilf_front (
         .dbc_valid              (dbc_valid),
         .dbc_data               (dbc_data),
         .dbc_last               (dbc_last),
-        .luma_idle              (emit_luma_idle),
         .chroma_idle            (emit_chroma_idle)
     );
 
-    assign front_idle = ver_luma_idle && ver_chroma_idle && hor_luma_idle && hor_chroma_idle
-                     && emit_luma_idle && emit_chroma_idle;
+    assign front_idle = ver_luma_idle && ver_chroma_idle && hor_chroma_idle && emit_chroma_idle;
 
     // unit geometry and CTB headers, held until the next unit
     assign header_pop = unit_start;

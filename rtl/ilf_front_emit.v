@@ -1,5 +1,5 @@
 // Footprint emission. Finished stripes are shifted in column by column and read out row
-// by row from the head of each row register. Luma uses three stripe slots, filled in pairs,
+// by row from the head of each row register. Luma uses four stripe slots, filled in pairs,
 // chroma two sets of one Cb and one Cr stripe. The last pair and the last chroma sample
 // of a unit wait until the unit's last input beat has been taken.
 module ilf_front_emit (
@@ -33,7 +33,6 @@ module ilf_front_emit (
     output reg  [9:0]   dbc_data,
     output reg          dbc_last,
 
-    output wire         luma_idle,
     output wire         chroma_idle
 );
 
@@ -54,14 +53,14 @@ module ilf_front_emit (
     end
 
     // luma slots
-    reg [1:0]   luma_slot_state [0:2];
-    reg [9:0]   luma_descriptor [0:2];
+    reg [1:0]   luma_slot_state [0:3];
+    reg [9:0]   luma_descriptor [0:3];
     reg [1:0]   luma_fill_slot;
     reg [1:0]   luma_emit_slot;
-    wire [39:0] luma_row_head [0:11];
+    wire [39:0] luma_row_head [0:15];
 
-    wire [1:0] luma_fill_next = (luma_fill_slot == 2'd2) ? 2'd0 : luma_fill_slot + 2'd1;
-    wire [1:0] luma_fill_after = (luma_fill_next == 2'd2) ? 2'd0 : luma_fill_next + 2'd1;
+    wire [1:0] luma_fill_next  = luma_fill_slot + 2'd1;
+    wire [1:0] luma_fill_after = luma_fill_slot + 2'd2;
 
     assign luma_fill_ready = luma_slot_state[luma_fill_slot] == FREE && luma_slot_state[luma_fill_next] == FREE;
 
@@ -81,9 +80,11 @@ module ilf_front_emit (
     wire       luma_go         = luma_busy && (!luma_final_pair || luma_released);
     wire [39:0] luma_head      = luma_row_head[{luma_emit_slot, 2'b00} + luma_row];
 
+    // Rows not yet emitted keep their place, so a row register shifts only while it is
+    // filled or read. The emitted row is left rotated out, and the next fill replaces it.
     genvar index;
     generate
-        for (index = 0; index < 12; index = index + 1) begin : g_luma_rows
+        for (index = 0; index < 16; index = index + 1) begin : g_luma_rows
             wire filling_first  = luma_fill_shift && (index / 4) == luma_fill_slot;
             wire filling_second = luma_fill_shift && (index / 4) == luma_fill_next;
             wire emitting       = luma_go && luma_half && (index / 4) == luma_emit_slot && (index % 4) == luma_row;
@@ -111,7 +112,7 @@ module ilf_front_emit (
 
     always @(posedge clk) begin
         if (core_reset) begin
-            for (slot = 0; slot < 3; slot = slot + 1)
+            for (slot = 0; slot < 4; slot = slot + 1)
                 luma_slot_state[slot] <= FREE;
             luma_fill_slot  <= 2'd0;
             luma_emit_slot  <= 2'd0;
@@ -158,7 +159,7 @@ module ilf_front_emit (
                         if (luma_row == emit_row_high) begin
                             luma_busy <= 1'b0;
                             luma_slot_state[luma_emit_slot] <= FREE;
-                            luma_emit_slot <= (luma_emit_slot == 2'd2) ? 2'd0 : luma_emit_slot + 2'd1;
+                            luma_emit_slot <= luma_emit_slot + 2'd1;
                         end else begin
                             luma_row <= luma_row + 2'd1;
                         end
@@ -169,10 +170,6 @@ module ilf_front_emit (
             end
         end
     end
-
-    // Rows not yet emitted keep their place, so a row register shifts only while it is
-    // filled or read. The emitted row is left rotated out, and the next fill replaces it.
-    assign luma_idle = !luma_busy ? (luma_slot_state[luma_emit_slot] != FILLED) : (luma_final_pair && !luma_released);
 
     // chroma sets: Cb rows 0 to 3 then Cr rows 0 to 3 of each set
     reg [1:0]   chroma_set_state [0:1];

@@ -1,6 +1,11 @@
 // Line-buffer control: eight banks of 256 words, one word per pair of luma columns and
 // the chroma column above which they sit, and the side-above memory. Every write is a
 // read-modify-write of the whole word, because the macros have no write mask.
+// Line-buffer control: eight banks of 256 words, one word per pair of luma columns and
+// the chroma column above which they sit, and the side-above memory. A request covers
+// the words of one block column (two for luma, four for chroma, one for the back), read
+// one a cycle. Every write is a read-modify-write, because the macros have no write mask,
+// and the write of a word takes the port three cycles after its read.
 module ilf_lb_ctrl (
     input  wire         clk,
     input  wire         core_reset,
@@ -11,12 +16,17 @@ module ilf_lb_ctrl (
     input  wire [10:0]  luma_word,
     input  wire [255:0] luma_data,
     output reg          luma_ack,
+    output wire         luma_serving,
     input  wire         chroma_request,
     input  wire         chroma_write,
     input  wire [10:0]  chroma_word,
     input  wire [255:0] chroma_data,
     output reg          chroma_ack,
     output wire [255:0] read_data,
+    output wire         luma_read_valid,
+    output wire         chroma_read_valid,
+    output reg  [1:0]   read_index,
+    output wire [1:0]   write_index,
 
     input  wire         fin_req,
     input  wire         fin_write,
@@ -38,113 +48,130 @@ module ilf_lb_ctrl (
     localparam [255:0] CHROMA_MASK = {96'd0, {60{1'b1}}, 100'd0};
     localparam [255:0] FIN_MASK    = {56'd0, {40{1'b1}}, 160'd0};
 
-    localparam IDLE   = 3'd0;
-    localparam ACCESS = 3'd1;
-    localparam SELECT = 3'd2;
-    localparam MERGE  = 3'd3;
-    localparam STORE  = 3'd4;
-    localparam DONE   = 3'd5;
+    localparam CLIENT_LUMA   = 2'd0;
+    localparam CLIENT_CHROMA = 2'd1;
+    localparam CLIENT_FIN    = 2'd2;
 
-    reg [2:0]   state;
+    reg         busy;
     reg [1:0]   client;
     reg         writing;
     reg [10:0]  word;
-    reg [255:0] write_value;
-    reg [255:0] write_mask;
+    reg [1:0]   last_index;
+    reg [2:0]   issued;
 
     // staging register shared by every bank
     reg [7:0]   stage_enable;
     reg         stage_write;
     reg [7:0]   stage_address;
     reg [255:0] stage_data;
-    reg [2:0]   read_bank;
     reg [255:0] read_register;
+    reg         read_valid;
+
+    // accesses in flight: issued, in the macro, in the read register
+    reg         track1_valid, track2_valid, track3_valid;
+    reg [1:0]   track1_index, track2_index, track3_index;
 
     wire [255:0] bank_read [0:7];
 
+    wire [10:0]  issue_word   = word + {9'd0, issued[1:0]};
+    wire         write_slot   = writing && track3_valid;
+    wire [10:0]  write_word   = word + {9'd0, track3_index};
+    wire         issue_more   = busy && !write_slot && (issued <= {1'b0, last_index});
+    wire         burst_done   = writing ? (track3_valid && track3_index == last_index)
+                                        : (track2_valid && track2_index == last_index);
+
+    wire [255:0] client_value = (client == CLIENT_CHROMA) ? chroma_data
+                              : (client == CLIENT_LUMA) ? luma_data : {56'd0, fin_wdata, 160'd0};
+    wire [255:0] client_mask  = (client == CLIENT_CHROMA) ? CHROMA_MASK
+                              : (client == CLIENT_LUMA) ? LUMA_MASK : FIN_MASK;
+
+    assign write_index    = track3_index;
+    assign luma_serving   = busy && client == CLIENT_LUMA;
+    assign luma_read_valid   = read_valid && client == CLIENT_LUMA;
+    assign chroma_read_valid = read_valid && client == CLIENT_CHROMA;
+
+    wire take_chroma = !busy && chroma_request && !chroma_ack;
+    wire take_luma   = !busy && !take_chroma && luma_request && !luma_ack;
+    wire take_fin    = !busy && !take_chroma && !take_luma && fin_req && !fin_ack;
+
     always @(posedge clk) begin
         if (core_reset) begin
-            state        <= IDLE;
-            client       <= 2'd0;
+            busy         <= 1'b0;
+            client       <= CLIENT_LUMA;
+            writing      <= 1'b0;
+            issued       <= 3'd0;
             stage_enable <= 8'd0;
             stage_write  <= 1'b0;
+            track1_valid <= 1'b0;
+            track2_valid <= 1'b0;
+            track3_valid <= 1'b0;
             luma_ack     <= 1'b0;
             chroma_ack   <= 1'b0;
             fin_ack      <= 1'b0;
+            read_valid   <= 1'b0;
         end else begin
             stage_enable <= 8'd0;
+            stage_write  <= 1'b0;
+            track1_valid <= 1'b0;
+            track2_valid <= track1_valid;
+            track2_index <= track1_index;
+            track3_valid <= track2_valid;
+            track3_index <= track2_index;
+            read_valid   <= track2_valid && !writing;
+            read_index   <= track2_index;
             luma_ack     <= 1'b0;
             chroma_ack   <= 1'b0;
             fin_ack      <= 1'b0;
 
-            case (state)
-                IDLE: begin
-                    // chroma first: its flush writes fall in the tail after a unit's last beat,
-                    // and must not wait behind the next unit's luma reads
-                    if (chroma_request && !chroma_ack) begin
-                        client      <= 2'd1;
-                        writing     <= chroma_write;
-                        word        <= chroma_word;
-                        write_value <= chroma_data;
-                        write_mask  <= CHROMA_MASK;
-                        state       <= ACCESS;
-                        stage_enable <= 8'd1 << chroma_word[10:8];
-                        stage_write   <= 1'b0;
-                        stage_address <= chroma_word[7:0];
-                    end else if (luma_request && !luma_ack) begin
-                        client      <= 2'd0;
-                        writing     <= luma_write;
-                        word        <= luma_word;
-                        write_value <= luma_data;
-                        write_mask  <= LUMA_MASK;
-                        state       <= ACCESS;
-                        stage_enable <= 8'd1 << luma_word[10:8];
-                        stage_write   <= 1'b0;
-                        stage_address <= luma_word[7:0];
-                    end else if (fin_req && !fin_ack) begin
-                        client      <= 2'd2;
-                        writing     <= fin_write;
-                        word        <= fin_col;
-                        write_value <= {56'd0, fin_wdata, 160'd0};
-                        write_mask  <= FIN_MASK;
-                        state       <= ACCESS;
-                        stage_enable <= 8'd1 << fin_col[10:8];
-                        stage_write   <= 1'b0;
-                        stage_address <= fin_col[7:0];
-                    end
-                end
-                ACCESS: begin
-                    read_bank <= word[10:8];
-                    state     <= SELECT;
-                end
-                SELECT: begin
-                    state <= writing ? MERGE : DONE;
-                end
-                MERGE: begin
-                    stage_enable <= 8'd1 << word[10:8];
-                    stage_write  <= 1'b1;
-                    stage_data   <= (read_register & ~write_mask) | (write_value & write_mask);
-                    state        <= STORE;
-                end
-                STORE: begin
-                    state <= DONE;
-                end
-                DONE: begin
-                    luma_ack   <= client == 2'd0;
-                    chroma_ack <= client == 2'd1;
-                    fin_ack    <= client == 2'd2;
-                    state      <= IDLE;
-                end
-                default: state <= IDLE;
-            endcase
+            // new request, first read issued at once
+            if (take_chroma || take_luma || take_fin) begin
+                busy          <= 1'b1;
+                client        <= take_chroma ? CLIENT_CHROMA : (take_luma ? CLIENT_LUMA : CLIENT_FIN);
+                writing       <= take_chroma ? chroma_write : (take_luma ? luma_write : fin_write);
+                word          <= take_chroma ? chroma_word : (take_luma ? luma_word : fin_col);
+                last_index    <= take_chroma ? 2'd3 : (take_luma ? 2'd1 : 2'd0);
+                issued        <= 3'd1;
+                stage_enable  <= 8'd1 << (take_chroma ? chroma_word[10:8] : (take_luma ? luma_word[10:8] : fin_col[10:8]));
+                stage_address <= take_chroma ? chroma_word[7:0] : (take_luma ? luma_word[7:0] : fin_col[7:0]);
+                track1_valid  <= 1'b1;
+                track1_index  <= 2'd0;
+            end
+
+            if (write_slot) begin
+                stage_enable  <= 8'd1 << write_word[10:8];
+                stage_write   <= 1'b1;
+                stage_address <= write_word[7:0];
+                stage_data    <= (read_register & ~client_mask) | (client_value & client_mask);
+            end else if (issue_more) begin
+                stage_enable  <= 8'd1 << issue_word[10:8];
+                stage_address <= issue_word[7:0];
+                track1_valid  <= 1'b1;
+                track1_index  <= issued[1:0];
+                issued        <= issued + 3'd1;
+            end
+
+            if (busy && burst_done) begin
+                busy       <= 1'b0;
+                luma_ack   <= client == CLIENT_LUMA;
+                chroma_ack <= client == CLIENT_CHROMA;
+                fin_ack    <= client == CLIENT_FIN;
+            end
         end
     end
 
     // the read leaves the macro 218 ps after the clock, so the bank select goes straight
     // into a register
+    reg [2:0] macro_bank;
+
     always @(posedge clk) begin
-        if (state == SELECT)
-            read_register <= bank_read[read_bank];
+        macro_bank <= {stage_enable[7:4] != 4'd0,
+                       (stage_enable[7:6] | stage_enable[3:2]) != 2'd0,
+                       stage_enable[7] | stage_enable[5] | stage_enable[3] | stage_enable[1]};
+    end
+
+    always @(posedge clk) begin
+        if (track2_valid)
+            read_register <= bank_read[macro_bank];
     end
 
     assign read_data = read_register;
