@@ -6,7 +6,7 @@ edge, pass the line buffer in the middle and leave on the east edge, so the
 floorplan is a wide strip of logic under a row of SRAMs, with the data flowing
 from west to east. This page explains the outline, the macro row, the pins, the
 power grid, the clocks and the timing budgets, and how ``make`` builds each of
-them. Figures of the runs are in ``runs/``.
+them.
 
 Flow
 ----
@@ -60,11 +60,11 @@ is twice as wide as it is tall:
    core area = (cell area with scan flops + macro area) / 0.54
    width     = sqrt(2 * core area),   height = width / 2
 
-With the first synthesis of the complete RTL (55,467 um2 of cells, 24,451 um2
-of macros) that gives 148,000 um2, or 544.1 x 272.2 um, with a 2.16 um margin
-to the die on every side. The width is rounded to an even number of sites and
-the height to an even number of rows. The outline joins the limits at RTL
-freeze.
+With the first synthesis of the complete RTL (55,767 um2 of cells with scan
+flops, 24,451 um2 of macros) that gives 148,600 um2, or 545.1 x 272.7 um, with
+a 2.16 um margin to the die on every side. The width is rounded to an even
+number of sites and the height to an even number of rows. The outline joins
+the limits at RTL freeze.
 
 The bank row sets the least width. Four pairs of 2 x 33.25 um banks with a
 14 um channel are 322 um, and the filter-set memory adds 16.7 um, so a core

@@ -1,0 +1,122 @@
+# Apalis-ILF physical flow: synthesis, floorplan and placement
+
+include flow/config.mk
+
+BUILD = build/flow
+RESULTS = $(BUILD)/results
+REPORTS = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+KEYS = $(BUILD)/keys
+
+# Stand-in modules for groups whose RTL is not written yet (never committed)
+EXTRA_VERILOG_FILES ?=
+VERILOG_FILES += $(EXTRA_VERILOG_FILES)
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place report picture ci-flow ci-checks clean FORCE
+
+all: report picture
+
+synth: $(RESULTS)/synth.v
+floorplan: $(RESULTS)/scan_swap.odb
+place: $(RESULTS)/detail_place.odb
+report: $(KEYS)/report.done
+picture: $(REPORTS)/placed.png
+
+comma = ,
+
+# Stage keys
+# A key holds a hash of everything a stage reads: the previous key, its scripts and
+# constraints, its settings and the tool versions. It is rewritten only when that hash
+# changes, so a stage reruns when the content of its inputs changes and not their dates.
+define write_key
+	@mkdir -p $(KEYS) $(RESULTS) $(REPORTS) $(LOGS)
+	@{ printf '%s\n' '$(TOOL_VERSIONS)' $(foreach v,$(2),'$(v)=$($(v))'); sha256sum $(1); } \
+	    | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES VERILOG_INCLUDE_DIRS LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
+                  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS SYNTH_EFFORT NUM_CORES
+
+$(KEYS)/synth.key: FORCE
+	$(call write_key,$(VERILOG_FILES) $(wildcard $(VERILOG_INCLUDE_DIRS)/*.vh) $(SDC_FILE) $(SDC_HELPER_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_VARIABLES))
+
+$(RESULTS)/synth.v: $(KEYS)/synth.key
+	rm -rf $(RESULTS)/stages
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(RUN_SYNTHESIS) > $(LOGS)/synth.log 2>&1
+	mv $(RESULTS)/1_synth.v $@
+
+# layout stages, each on the database of the one before
+FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE
+MACROS_VARIABLES = MACRO_HALO BANK_CHANNEL
+PINS_VARIABLES = IO_PLACER_H IO_PLACER_V
+PDN_VARIABLES = PDN_PIN_LAYERS PDN_MESH_PITCH PDN_MESH_OFFSET MACRO_HALO
+TAPS_VARIABLES = TAP_CELL_NAME TAP_DISTANCE MACRO_HALO
+SCAN_SWAP_VARIABLES =
+GLOBAL_PLACE_VARIABLES = PLACE_DENSITY PLACE_SEED
+SCAN_STITCH_VARIABLES = SCAN_CHAINS SCAN_CORE_CHAINS
+DETAIL_PLACE_VARIABLES = REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN
+LAYOUT_VARIABLES = LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	$(call write_key,$< flow/load.tcl flow/floorplan.tcl,$(FLOORPLAN_VARIABLES) $(LAYOUT_VARIABLES))
+
+$(RESULTS)/floorplan.odb: $(KEYS)/floorplan.key $(RESULTS)/synth.v
+	NETLIST=$(RESULTS)/synth.v OUTPUT_DB=$@ $(RUN_LAYOUT) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+
+# stage name, previous stage
+define layout_stage
+$(KEYS)/$(1).key: $(KEYS)/$(2).key FORCE
+	$$(call write_key,$$< flow/load.tcl flow/$(1).tcl,$$($(shell echo $(1) | tr a-z A-Z)_VARIABLES) $$(LAYOUT_VARIABLES))
+
+$(RESULTS)/$(1).odb: $(KEYS)/$(1).key $(RESULTS)/$(2).odb
+	INPUT_DB=$(RESULTS)/$(2).odb OUTPUT_DB=$$@ OUTPUT_DEF=$(RESULTS)/$(1).def OUTPUT_NETLIST=$(RESULTS)/$(1).v \
+	    $$(RUN_LAYOUT) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1
+endef
+
+$(eval $(call layout_stage,macros,floorplan))
+$(eval $(call layout_stage,pins,macros))
+$(eval $(call layout_stage,pdn,pins))
+$(eval $(call layout_stage,taps,pdn))
+$(eval $(call layout_stage,scan_swap,taps))
+$(eval $(call layout_stage,global_place,scan_swap))
+$(eval $(call layout_stage,scan_stitch,global_place))
+$(eval $(call layout_stage,detail_place,scan_stitch))
+
+$(RESULTS)/scan_stitch.v: $(RESULTS)/scan_stitch.odb
+$(RESULTS)/detail_place.def: $(RESULTS)/detail_place.odb
+
+# timing and size after placement
+$(KEYS)/report.key: $(KEYS)/detail_place.key FORCE
+	$(call write_key,$< flow/load.tcl flow/report.tcl,REPORT_PATH_COUNT $(LAYOUT_VARIABLES))
+
+$(KEYS)/report.done: $(KEYS)/report.key $(RESULTS)/detail_place.odb
+	INPUT_DB=$(RESULTS)/detail_place.odb REPORTS_DIR=$(REPORTS) $(RUN_LAYOUT) flow/report.tcl > $(LOGS)/report.log 2>&1
+	cat $(REPORTS)/worst_slack.txt $(REPORTS)/tns.txt $(REPORTS)/area.txt
+	touch $@
+
+# picture, drawn by OpenROAD from the placed DEF
+$(KEYS)/picture.key: $(KEYS)/detail_place.key FORCE
+	$(call write_key,$< flow/picture.tcl,TECH_LEF SC_LEF ADDITIONAL_LEFS)
+
+$(REPORTS)/placed.png: $(KEYS)/picture.key $(RESULTS)/detail_place.def
+	INPUT_DEF=$(RESULTS)/detail_place.def OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+
+# CI: synthesis through global placement and scan stitching, then the checks
+ci-flow: $(RESULTS)/scan_stitch.odb
+	$(MAKE) ci-checks equivalence
+
+ci-checks: $(RESULTS)/scan_stitch.odb
+	$(CHECK_CONSTRAINT_LOG) $(foreach stage,floorplan macros pins pdn taps scan_swap global_place scan_stitch,$(LOGS)/$(stage).log)
+	INPUT_DB=$< OUTPUT_DEF=$(RESULTS)/ci.def REPORTS_DIR=$(REPORTS) $(RUN_LAYOUT) flow/checks.tcl > $(LOGS)/checks.log 2>&1
+	python3 scripts/check_floorplan.py $(RESULTS)/ci.def
+
+clean:
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/keys $(BUILD)/equivalence
+
+FORCE:

@@ -1,0 +1,72 @@
+# Flow settings for ilf_top on ASAP7, by stage
+
+export DESIGN_NAME = ilf_top
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export NUM_CORES = 6
+
+# design
+export VERILOG_FILES = $(sort $(wildcard rtl/*.v))
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE = constraints/ilf_func.sdc
+export SDC_HELPER_DIR = /opt/signoff
+
+# libraries at the slow corner, SRAM views last
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+CELL_LIB_NAMES = AO_%VT_SS_nldm_211120.lib.gz INVBUF_%VT_SS_nldm_220122.lib.gz \
+                 OA_%VT_SS_nldm_211120.lib.gz SIMPLE_%VT_SS_nldm_211120.lib.gz \
+                 SEQ_%VT_SS_nldm_220123.lib
+THRESHOLD_FLAVORS = R L
+export SRAM_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
+export LIB_FILES = $(foreach vt,$(THRESHOLD_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIB_NAMES)))) \
+                   $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                         $(foreach sram,$(SRAM_NAMES),$(PLATFORM_DIR)/lef/$(sram).lef)
+
+# synthesis
+# DFFHQx4, the falling-edge, asynchronous and latch cells have no SDFH twin.
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+export TIEHI_CELL_AND_PORT = TIEHIx1_ASAP7_75t_R H
+export TIELO_CELL_AND_PORT = TIELOx1_ASAP7_75t_R L
+export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
+export SYNTH_EFFORT = medium
+
+# floorplan
+export PLACE_SITE = asap7sc7p5t
+export CORE_UTILIZATION = 54
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+
+# macro placement
+export MACRO_HALO = 2.0
+export BANK_CHANNEL = 14.0
+
+# pins
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# power grid
+export PDN_PIN_LAYERS = M9
+export PDN_MESH_PITCH = 30.0
+export PDN_MESH_OFFSET = 15.0
+
+# taps
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+
+# scan
+export SCAN_CHAINS = 16
+export SCAN_CORE_CHAINS = 15
+
+# routing layers, signals only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export PLACE_SEED = 1
+export SETUP_SLACK_MARGIN = 0
+
+# reports
+export REPORT_PATH_COUNT = 20

@@ -1,0 +1,16 @@
+# Buffer trees, setup repair and legal placement
+source [file join [file dirname [info script]] load.tcl]
+
+estimate_parasitics -placement
+
+# scan_en and every other wide net get their own buffer trees
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+detailed_placement
+check_placement
+
+write_db $::env(OUTPUT_DB)
+write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)

@@ -1,0 +1,8 @@
+# Picture of the placed block
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(INPUT_DEF)
+
+save_image -width 1600 $::env(OUTPUT_IMAGE)
