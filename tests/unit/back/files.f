@@ -16,3 +16,4 @@ rtl/ilf_ccalf.v
 rtl/ilf_out.v
 rtl/ilf_clock_gate.v
 rtl/ilf_sram_256x128.v
+rtl/ilf_back_unit.v

@@ -214,7 +214,7 @@ module tb_back;
             dbc_valid <= 1'b0;
             last_sample_cycle[unit] = cycle;
             unit_last_taken <= 1'b1;
-            taken_cycle[unit] = cycle + 1;
+            taken_cycle[unit] = cycle;
             @(negedge clk);
             unit_last_taken <= 1'b0;
         end
