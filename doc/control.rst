@@ -180,8 +180,8 @@ which wraps at the row's total and steps ``ctu_row``. No multiplier is
 needed. If the last acknowledge of a CTU row is in cycle n, ``prog_valid``
 is high in cycle n+2 with
 
-- ``prog_rows_final = 64r + 60``, or ``H`` for the last row,
-- ``prog_start_ctu_row = max(0, floor((64r + 60 - reach) / 64))``, or ``R``
+- ``prog_rows_final = 64r + 56``, or ``H`` for the last row,
+- ``prog_start_ctu_row = max(0, floor((64r + 56 - reach) / 64))``, or ``R``
   for the last row.
 
 The outputs hold their values between pulses and are cleared by
@@ -193,9 +193,9 @@ For example, take a 1920x1080 picture with a reach of 100 rows. Then
 =======  ===========  ======  ===============  ==================
 CTU row  block rows   beats   prog_rows_final  prog_start_ctu_row
 =======  ===========  ======  ===============  ==================
-0        22           10,560  60               0
-1        24           11,520  124              0
-2        24           11,520  188              1
+0        22           10,560  56               0
+1        24           11,520  120              0
+2        24           11,520  184              1
 16       23           11,040  1080             17
 =======  ===========  ======  ===============  ==================
 

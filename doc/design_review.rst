@@ -5,7 +5,8 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below is a concrete case that broke
 the plan, with the change that answers it and the test or run that covers
 it. Findings D1 to D5 come from a second reading of the plan, taken up after
-the interface was fixed.
+the interface was fixed. Findings F1 to F7 come from a review of the plan as
+built, after the first synthesis, with two of them shown in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,53 @@ the interface was fixed.
      - NEXT_VALID: the host sets it after programming, a picture start waits
        for it and clears it.
      - ``test=sizes`` programs each picture only after NEXT_VALID reads 0.
+   * - F1
+     - The output stage holds a region's last beat by stopping the back,
+       but the front cannot be stopped. In ``basic`` the back stops for 226
+       cycles and both input queues of the back overflow.
+     - high
+     - Open. A ready from back to front, so that a hold stops the front and
+       then ``rec_ready``, and the queue overflow reported.
+     - ``test=basic`` and every other run (they fail from unit 1 on).
+   * - F2
+     - Below CTU row 0 the back waits for each of 32 line-buffer writes of
+       finished chroma rows, so it takes 2,304 cycles a unit against the
+       front's 2,255, and its queues grow without bound.
+     - high
+     - Open. Queue the finished-row writes instead of stopping the back.
+     - ``test=workload``, ``test=sizes``.
+   * - F3
+     - The bottom-right unit's tail (front 601 plus back 534 cycles) is
+       1,135 cycles, over the 1,024 limit.
+     - high
+     - Open. Cut the tails of both groups, then fix L.
+     - ``test=edges`` and ``test=long_edge`` with the latency check.
+   * - F4
+     - Row progress published ``64r+60`` although chroma is final only
+       down to chroma row ``32r+27``, so the partner pipe could read chroma
+       rows that were not written.
+     - high
+     - ``prog_rows_final`` is ``64r+56``.
+     - Row-progress check in every run, and the progress unit bench.
+   * - F5
+     - The half-load picture ran at the full rate, and the full-load window
+       at twice the 4K120 rate, so the power windows measured the wrong
+       loads.
+     - medium
+     - The workload paces the full-load picture at a unit every 4,340
+       cycles and the half-load picture at one every 8,680.
+     - ``test=workload`` window figures.
+   * - F6
+     - Stage 2 of the chroma and luma ALF trees misses 941 ps by about 290
+       ps after placement.
+     - high
+     - Open. Split the stage.
+     - Placed timing at the slow corner.
+   * - F7
+     - 106,500 flops and their 109,000 inverters make 215,000 cells before
+       any logic, against about 50,000 planned. The outline is sized from
+       synthesis, so no floorplan check fails on it.
+     - high
+     - Open. Storage reduction in both groups, the planned size corrected
+       from the storage table, and the size listed as a miss until then.
+     - Synthesis cell count, sign-off ``size`` check.

@@ -212,8 +212,10 @@ CTU row ``r`` of a picture is written when every beat of the regions of its
 units has been acknowledged. The block then publishes, with a one-cycle
 ``prog_valid``:
 
-- ``prog_rows_final = 64r+60`` (``H`` for the last CTU row), the number of
-  luma rows of the picture that are written and final,
+- ``prog_rows_final = 64r+56`` (``H`` for the last CTU row), the number of
+  luma rows of the picture whose luma and chroma samples are all written and
+  final. Luma is final down to row 64r+59, but chroma only down to chroma
+  row 32r+27, which sits on luma rows 64r+54 and 64r+55,
 - ``prog_start_ctu_row``: ``R`` of the picture when all rows are final,
   otherwise ``max(0, floor((prog_rows_final - reach) / 64))``, the number of
   CTU rows of the next frame that the partner pipe may start, where

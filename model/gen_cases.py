@@ -114,14 +114,22 @@ def case_filters_off():
 
 def case_workload(seed=21):
     rng = np.random.default_rng(seed)
-    case = Case("workload", note="A 512x128 picture with every filter on, then a 512x128 picture with ALF and "
-                          "CC-ALF on in every other unit (checkerboard). The bench sends the second "
-                          "picture at half rate and then idles for 8 unit times")
+    case = Case("workload", note="A 512x128 picture with every filter on, sent back to back for the "
+                          "throughput figures, then a 256x128 picture with every filter on at the "
+                          "full-load rate (a unit every 4,340 cycles, 4K120), then a 256x128 picture "
+                          "with ALF and CC-ALF on in every other unit (checkerboard) at the half-load "
+                          "rate (a unit every 8,680 cycles, 4K60). The bench then idles for 8 unit times")
     sets = fixed_and([0, 1, 2], rng)
 
-    full = content.make_frame(rng, 512, 128)
-    content.set_ctbs(rng, full, sets, lambda r, c: {
-        **content.ALL_ON, "sao_luma": 1 + (r + c) % 2, "sao_chroma": 1 + (r + c + 1) % 2})
+    def all_on(row, col):
+        return {**content.ALL_ON, "sao_luma": 1 + (row + col) % 2, "sao_chroma": 1 + (row + col + 1) % 2}
+
+    throughput = content.make_frame(rng, 512, 128)
+    content.set_ctbs(rng, throughput, sets, all_on)
+    case.frames.append(throughput)
+
+    full = content.make_frame(rng, 256, 128)
+    content.set_ctbs(rng, full, sets, all_on)
     case.frames.append(full)
 
     def half_load(row, col):
@@ -129,7 +137,7 @@ def case_workload(seed=21):
         return {"sao_luma": 1 + col % 2, "sao_chroma": 2 - col % 2, "alf_luma": alf,
                 "alf_cb": alf, "alf_cr": alf, "ccalf_cb": alf, "ccalf_cr": alf}
 
-    half = content.make_frame(rng, 512, 128)
+    half = content.make_frame(rng, 256, 128)
     content.set_ctbs(rng, half, sets, half_load)
     case.frames.append(half)
 

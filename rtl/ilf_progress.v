@@ -190,7 +190,7 @@ module ilf_progress (
     end
 
     // publish
-    wire [12:0] inner_rows_final = {1'b0, done_ctu_row, 6'd60};
+    wire [12:0] inner_rows_final = {1'b0, done_ctu_row, 6'd56};
     wire [13:0] margin           = {1'b0, inner_rows_final} - {4'd0, done_reach};
     wire [6:0]  inner_start      = margin[13] ? 7'd0 : {1'b0, margin[11:6]};
 

@@ -5,6 +5,8 @@ module ilf_tb;
     // latency of every unit in clk cycles, 0 while it is only known to be constant
     localparam int LATENCY = 0;
     localparam int LATENCY_LIMIT = 1024;
+    // 4K120 through one pipe: 3840x2160 is 60 x 34 units, so a unit every 1.0625e9 / (120 * 2040) cycles
+    localparam int FULL_LOAD_UNIT_CYCLES = 4340;
 
     localparam int REC_DEPTH = 1 << 18;
     localparam int SIDE_DEPTH = 1 << 17;
@@ -284,8 +286,10 @@ module ilf_tb;
     bit  side_jump_pending = 1'b0;
     int  side_jump_to = 0;
 
-    // half rate from this picture on, -1 never
-    int half_rate_picture = -1;
+    // unit pacing by picture, in cycles from one unit's first beat to the next, 0 back to back
+    int pace_period [PICTURE_LIMIT];
+    int pace_origin [PICTURE_LIMIT];
+    real pace_origin_ns [PICTURE_LIMIT];
 
     function automatic int picture_of_rec(input int index);
         for (int p = picture_total - 1; p >= 0; p--)
@@ -301,14 +305,45 @@ module ilf_tb;
         return -1;
     endfunction
 
+    // the first beat of each unit of a paced picture waits for its slot
+    function automatic int pace_wait(input int index);
+        int picture;
+        int unit;
+        int due;
+        picture = picture_of_rec(index);
+        if (picture < 0 || pace_period[picture] == 0)
+            return 0;
+        for (unit = picture_first_unit[picture]; unit < picture_first_unit[picture + 1]; unit++)
+            if ((unit == 0 ? 0 : unit_last_rec[unit - 1] + 1) == index)
+                break;
+        if (unit >= picture_first_unit[picture + 1])
+            return 0;
+        if (unit == picture_first_unit[picture]) begin
+            // a paced picture starts once the slots of the paced picture before it are over
+            due = cycle + 1;
+            if (picture > 0 && pace_period[picture - 1] > 0)
+                due = pace_origin[picture - 1]
+                    + (picture_first_unit[picture] - picture_first_unit[picture - 1]) * pace_period[picture - 1];
+            if (due < cycle + 1)
+                due = cycle + 1;
+            pace_origin[picture] = due;
+            pace_origin_ns[picture] = $realtime + (due - cycle) * period_ns;
+            return due - cycle - 1;
+        end
+        due = pace_origin[picture] + (unit - picture_first_unit[picture]) * pace_period[picture];
+        return due > cycle + 1 ? due - cycle - 1 : 0;
+    endfunction
+
     function automatic int gap_before_rec(input int index);
         int unsigned value;
+        int paced;
         if (index >= rec_total)
             return 0;
         if (long_gap_unit >= 0 && index == unit_last_rec[long_gap_unit] && rec_recording)
             return long_gap_cycles;
-        if (half_rate_picture >= 0 && picture_of_rec(index) >= half_rate_picture)
-            return 1;
+        paced = pace_wait(index);
+        if (paced > 0)
+            return paced;
         if (!random_stalls)
             return 0;
         value = xorshift(rec_random) % 1000;
@@ -325,8 +360,6 @@ module ilf_tb;
         int unsigned value;
         if (index >= side_total)
             return 0;
-        if (half_rate_picture >= 0 && picture_of_side(index) >= half_rate_picture)
-            return 1;
         if (!random_stalls)
             return 0;
         value = xorshift(side_random) % 1000;
@@ -446,6 +479,8 @@ module ilf_tb;
 
     // Output checks start once the first reset has acted, because the block's state is undefined before it.
     bit checking = 1'b0;
+    // set while the bench idles on purpose, so that the watchdog waits
+    bit quiet_expected = 1'b0;
 
     // output checker
     int flt_pos = 0;
@@ -555,7 +590,7 @@ module ilf_tb;
             rows_final = picture_height[picture];
             start = rows;
         end else begin
-            rows_final = 64 * unit_row[unit] + 60;
+            rows_final = 64 * unit_row[unit] + 56;
             start = rows_final - picture_reach[picture];
             start = start < 0 ? 0 : start / 64;
         end
@@ -655,7 +690,7 @@ module ilf_tb;
 
     // watchdog
     always @(posedge clk) begin
-        if (checking && cycle - last_activity > WATCHDOG_CYCLES) begin
+        if (checking && !quiet_expected && cycle - last_activity > WATCHDOG_CYCLES) begin
             fail($sformatf("watchdog: nothing moved for %0d cycles (rec %0d/%0d, side %0d/%0d, flt %0d/%0d)",
                            WATCHDOG_CYCLES, rec_pos, rec_total, side_pos, side_total, flt_pos, flt_total));
             finish();
@@ -1397,8 +1432,8 @@ module ilf_tb;
         int rows = columns_of(picture_height[0]);
         int first = picture_first_unit[0];
 
-        if (picture_total < 2) begin
-            fail("the workload case needs a full-load and a half-load picture");
+        if (picture_total < 3) begin
+            fail("the workload case needs a throughput, a full-load and a half-load picture");
             return;
         end
         for (int r = 0; r < rows; r++)
@@ -1419,10 +1454,11 @@ module ilf_tb;
         if (row_end_count > 0)
             row_end_cycles = row_end_sum / row_end_count;
 
-        full_start_ns = unit_taken_ns[first];
-        full_end_ns = unit_taken_ns[picture_first_unit[1] - 1];
-        half_start_ns = unit_taken_ns[picture_first_unit[1]];
-        half_end_ns = unit_taken_ns[picture_first_unit[2] - 1];
+        // eight units at each load, counted from the first beat of the paced picture
+        full_start_ns = pace_origin_ns[1];
+        full_end_ns = full_start_ns + 8.0 * FULL_LOAD_UNIT_CYCLES * period_ns;
+        half_start_ns = pace_origin_ns[2];
+        half_end_ns = half_start_ns + 8.0 * 2 * FULL_LOAD_UNIT_CYCLES * period_ns;
 
         $display("FIGURE unit_cycles %0d", unit_cycles);
         $display("FIGURE row_end_cycles %0d", row_end_cycles);
@@ -1489,7 +1525,10 @@ module ilf_tb;
             finish();
 
         case (test_name)
-            "workload": half_rate_picture = 1;
+            "workload": begin
+                pace_period[1] = FULL_LOAD_UNIT_CYCLES;
+                pace_period[2] = 2 * FULL_LOAD_UNIT_CYCLES;
+            end
             "stalls": begin
                 random_stalls = 1'b1;
                 wb_random = 1'b1;
@@ -1542,12 +1581,15 @@ module ilf_tb;
 
         case (test_name)
             "workload": begin
-                int unit_time;
-                unit_time = (unit_out_cycle[picture_first_unit[1] - 1] - unit_out_cycle[picture_first_unit[0]])
-                          / (picture_first_unit[1] > 2 ? picture_first_unit[1] - 1 : 1);
+                // the idle window follows the half-load window's last slot
+                quiet_expected = 1'b1;
+                if (cycle < pace_origin[2] + 8 * 2 * FULL_LOAD_UNIT_CYCLES)
+                    wait_clk(pace_origin[2] + 8 * 2 * FULL_LOAD_UNIT_CYCLES - cycle);
                 idle_start_ns = $realtime;
-                wait_clk(8 * unit_time);
+                wait_clk(8 * FULL_LOAD_UNIT_CYCLES);
                 idle_end_ns = $realtime;
+                last_activity = cycle;
+                quiet_expected = 1'b0;
                 workload_figures();
             end
             "core_reset": begin

@@ -187,7 +187,7 @@ module tb_ilf_progress;
                             rows_final = picture_height[index];
                             start_row  = rows;
                         end else begin
-                            rows_final = 64 * row + 60;
+                            rows_final = 64 * row + 56;
                             start_row  = (rows_final - picture_reach[index]) / 64;
                             if (rows_final < picture_reach[index]) begin
                                 start_row = 0;
