@@ -4,7 +4,7 @@
 // row, so the rows of one component sit two lines apart. The 5x5 window of the
 // comp-row filtered in step with luma row j is clamped for the picture and the
 // chroma virtual boundary, filtered with the alternative of its CTB and
-// corrected by CC-ALF from the shared luma window.
+// corrected by CC-ALF from the luma ALF window.
 module ilf_alf_chroma (
     input  wire         clk,
     input  wire         core_reset,
@@ -18,14 +18,10 @@ module ilf_alf_chroma (
     input  wire         alf_active,
     input  wire         alf_slot,
     input  wire [6:0]   alf_row,
-    input  wire [13:0]  alf_x,
-    input  wire [1:0]   alf_ctb,
     input  wire [19:0]  alf_filters,
     input  wire [209:0] cc_window,
     input  wire [63:0]  geometry_a,
     input  wire [63:0]  geometry_b,
-    input  wire [459:0] tags_a,
-    input  wire [459:0] tags_b,
     input  wire [511:0] chroma_alt,
     input  wire [511:0] ccalf_coeff,
     output wire         chroma_valid,
@@ -35,7 +31,6 @@ module ilf_alf_chroma (
 );
 
     wire         newest  = sao_position[23];
-    wire [5:0]   column  = sao_position[5:0];
     wire         row_end = sao_position[6];
     wire [6:0]   row_a   = sao_position[13:7];
     wire [6:0]   row_b   = sao_position[20:14];
@@ -110,17 +105,10 @@ module ilf_alf_chroma (
     integer row;
     integer depth;
 
-    always @(posedge window_gated_clk) begin
-        for (row = 0; row <= 9; row = row + 1) begin
-            back[row][1] <= line_out[row];
-            for (depth = 2; depth <= 5; depth = depth + 1) begin
-                back[row][depth] <= back[row][depth-1];
-            end
-        end
-    end
 
     // lag store and its copy beside the lines
     wire [49:0] lag_now;
+    wire [49:0] lag_following;
     reg  [49:0] lag_line [1:9];
 
     ilf_back_lag #(.WIDTH(50)) u_lag (
@@ -130,7 +118,8 @@ module ilf_alf_chroma (
         .shift      (tick & row_end & input_row),
         .depth_code (lag_depth),
         .lag_in     ({line_out[0], back[0][1], back[0][2], back[0][3], back[0][4]}),
-        .lag_out    (lag_now)
+        .lag_out    (lag_now),
+        .lag_coming (lag_following)
     );
 
     wire row_gated_clk;
@@ -149,15 +138,33 @@ module ilf_alf_chroma (
         end
     end
 
+    // At the end of a row the samples behind are loaded with the lag of the
+    // row that each line will hold next, as in the luma window.
+    wire [49:0] lag_next [0:9];
 
-    // one flag for each of the first five ticks of a row, registered
-    reg [4:0] column_at;
+    assign lag_next[0] = lag_following;
+    assign lag_next[1] = lag_now;
+
+    generate
+        for (k = 2; k <= 9; k = k + 1) begin : g_lag_next
+            assign lag_next[k] = lag_line[k-1];
+        end
+    endgenerate
 
     always @(posedge window_gated_clk) begin
-        for (row = 0; row < 5; row = row + 1) begin
-            column_at[row] <= (early_column == row);
+        for (row = 0; row <= 9; row = row + 1) begin
+            for (depth = 1; depth <= 5; depth = depth + 1) begin
+                if (row_end) begin
+                    back[row][depth] <= lag_next[row][10*(5-depth) +: 10];
+                end else if (depth == 1) begin
+                    back[row][depth] <= line_out[row];
+                end else begin
+                    back[row][depth] <= back[row][depth-1];
+                end
+            end
         end
     end
+
 
     // samples x-2 .. x+2 of the five rows y-2 .. y+2 (lines 9, 7, 5, 3, 1)
     wire [9:0] sample [0:4][0:4];
@@ -166,17 +173,7 @@ module ilf_alf_chroma (
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_rows
             for (m = 0; m < 5; m = m + 1) begin : g_cols
-                reg [9:0] from_lag;
-                integer q;
-                always @(*) begin
-                    from_lag = 10'd0;
-                    for (q = 0; q < 5 - m; q = q + 1) begin
-                        if (column_at[q]) begin
-                            from_lag = lag_line[9-2*k][10*(q+m) +: 10];
-                        end
-                    end
-                end
-                assign sample[k][m] = (|column_at[4-m:0]) ? from_lag : back[9-2*k][5-m];
+                assign sample[k][m] = back[9-2*k][5-m];
             end
         end
     endgenerate
@@ -185,10 +182,7 @@ module ilf_alf_chroma (
     wire [63:0]  geometry   = unit_slot ? geometry_b : geometry_a;
     wire [6:0]   filter_row = unit_row - 7'd9;
 
-    wire signed [14:0] tick_left = geometry[50] ? -15'sd4 : $signed({3'b000, geometry[37:32], 5'd0}) - 15'sd8;
-    wire signed [14:0] x = tick_left + $signed({9'd0, early_column});
     wire signed [14:0] y = $signed({3'b000, geometry[31:26], 5'd0}) - 15'sd2 + $signed({9'd0, filter_row[6:1]});
-    wire signed [14:0] width  = $signed({3'b000, geometry[12:1]});
     wire signed [14:0] height = $signed({3'b000, geometry[25:14]});
 
     // chroma virtual boundary 2 rows above the CTU row
@@ -213,30 +207,14 @@ module ilf_alf_chroma (
     wire [1:0] picture_down = (rows_below > 15'sd1) ? 2'd2 : rows_below[1:0];
     wire [1:0] reach_up     = (picture_up < boundary_reach) ? picture_up : boundary_reach;
     wire [1:0] reach_down   = (picture_down < boundary_reach) ? picture_down : boundary_reach;
-    wire signed [14:0] right_room = width - 15'sd1 - x;
 
-    function [2:0] clamp_column;
-        input integer index;
-        input signed [14:0] xpos;
-        input signed [14:0] room;
-        integer target;
-        begin
-            target = index;
-            if (xpos + index - 2 < 0) begin
-                target = 2 - xpos;
-            end
-            if (index - 2 > room) begin
-                target = room + 2;
-            end
-            if (target < 0) begin
-                target = 0;
-            end
-            if (target > 4) begin
-                target = 4;
-            end
-            clamp_column = target[2:0];
-        end
-    endfunction
+    // Columns are clamped only for the first two samples of the picture's
+    // first CTU column (x = 0, 1) and the last two of its last.
+    wire [5:0] last_tick  = geometry[43:38] - 6'd1;
+    wire       at_left    = geometry[50] && (early_column == 6'd4);
+    wire       near_left  = geometry[50] && (early_column == 6'd5);
+    wire       at_right   = geometry[49] && (early_column == last_tick);
+    wire       near_right = geometry[49] && (early_column == last_tick - 6'd1);
 
     // CC-ALF rows: luma row 2y against the luma virtual boundary and the picture
     wire [6:0]         luma_index        = {filter_row[6:1], 1'b0};
@@ -264,8 +242,21 @@ module ilf_alf_chroma (
         wide_shift      <= boundary_on && (boundary_row == 5'd29 || boundary_row == 5'd30);
         first_sample    <= unit_live && (filter_row == (geometry[47] ? 7'd4 : 7'd0))
                            && (early_column == (geometry[50] ? 6'd4 : 6'd0));
+        // window column c is picture column x-2+c
         for (c = 0; c < 5; c = c + 1) begin
-            column_source[3*c +: 3] <= clamp_column(c, x, right_room);
+            column_source[3*c +: 3] <= c;
+            if (at_left && c < 2) begin
+                column_source[3*c +: 3] <= 3'd2;
+            end
+            if (near_left && c < 1) begin
+                column_source[3*c +: 3] <= 3'd1;
+            end
+            if (at_right && c > 2) begin
+                column_source[3*c +: 3] <= 3'd2;
+            end
+            if (near_right && c > 3) begin
+                column_source[3*c +: 3] <= 3'd3;
+            end
         end
         for (r = 0; r < 5; r = r + 1) begin
             if (r < 2) begin
@@ -291,29 +282,29 @@ module ilf_alf_chroma (
 
     wire [63:0] alt_word = chroma_alt[64*alternative +: 64];
 
-    // window row dy (-2..2) after the clamps, stored by dy+2
+    // window row dy (-2..2) after the clamps, stored by dy+2: the row first,
+    // then the column
     wire [9:0] window [0:4][0:4];
+    wire [9:0] chosen_row [0:4][0:4];
 
     genvar i;
     generate
         for (k = 0; k < 5; k = k + 1) begin : g_window_rows
+            wire [2:0] source = row_source[3*k +: 3];
+            for (i = 0; i < 5; i = i + 1) begin : g_row_pick
+                assign chosen_row[k][i] = (source == 3'd0) ? sample[0][i]
+                                        : (source == 3'd1) ? sample[1][i]
+                                        : (source == 3'd3) ? sample[3][i]
+                                        : (source == 3'd4) ? sample[4][i]
+                                                           : sample[2][i];
+            end
             for (i = 0; i < 5; i = i + 1) begin : g_window_cols
-                wire [2:0] source = row_source[3*k +: 3];
-                wire [2:0] col    = column_source[3*i +: 3];
-                reg  [9:0] value;
-                integer sr;
-                integer sc;
-                always @(*) begin
-                    value = 10'd0;
-                    for (sr = 0; sr < 5; sr = sr + 1) begin
-                        for (sc = 0; sc < 5; sc = sc + 1) begin
-                            if (source == sr && col == sc) begin
-                                value = sample[sr][sc];
-                            end
-                        end
-                    end
-                end
-                assign window[k][i] = value;
+                wire [2:0] col = column_source[3*i +: 3];
+                assign window[k][i] = (col == 3'd0) ? chosen_row[k][0]
+                                    : (col == 3'd1) ? chosen_row[k][1]
+                                    : (col == 3'd3) ? chosen_row[k][3]
+                                    : (col == 3'd4) ? chosen_row[k][4]
+                                                    : chosen_row[k][2];
             end
         end
     endgenerate
@@ -386,7 +377,7 @@ module ilf_alf_chroma (
         .result       (filtered)
     );
 
-    // CC-ALF from the shared luma window
+    // CC-ALF from the luma ALF window
     wire [10:0] correction;
 
     ilf_ccalf u_ccalf (

@@ -16,7 +16,6 @@ module ilf_alf_cls (
     input  wire         tick,
     input  wire [2:0]   line_length,
     input  wire [25:0]  position,
-    input  wire [25:0]  early_position,
     input  wire [25:0]  sao_position,
     input  wire [63:0]  geometry_a,
     input  wire [63:0]  geometry_b,
@@ -29,8 +28,6 @@ module ilf_alf_cls (
 );
 
     wire [5:0]   column  = sao_position[5:0];
-    wire         newest  = sao_position[23];
-    wire [63:0]  newest_geometry = newest ? geometry_b : geometry_a;
     wire [2:0]   length  = line_length;
 
     // centre row and its unit, worked out one tick early and registered
@@ -304,8 +301,8 @@ module ilf_alf_cls (
         s1_active      <= k_active;
     end
 
-    // widen a gradient set to four 16-bit sums; the second form keeps only
-    // the horizontal value, for repeated centre rows
+    // widen a gradient set to four 16-bit sums (the second form keeps only
+    // the horizontal value, for repeated centre rows)
     function [63:0] widen;
         input [43:0] g;
         begin
@@ -620,11 +617,44 @@ module ilf_alf_cls (
         p_dir_d        <= f2_dir_d;
     end
 
-    // main and secondary direction; the products are split in halves over
-    // two stages
-    wire [31:0] cross_diagonal = {diagonal_high, 8'd0} + {8'd0, diagonal_low};
-    wire [31:0] cross_straight = {straight_high, 8'd0} + {8'd0, straight_low};
-    wire        diagonal_wins  = (cross_diagonal > cross_straight);
+    // the products are split in halves over two stages
+    reg        q_valid;
+    reg [4:0]  q_block;
+    reg        q_buffer;
+    reg [3:0]  q_activity;
+    reg [31:0] cross_diagonal;
+    reg [31:0] cross_straight;
+    reg [15:0] q_hv1;
+    reg [15:0] q_hv0;
+    reg [15:0] q_d1;
+    reg [15:0] q_d0;
+    reg        q_dir_hv;
+    reg        q_dir_d;
+
+    always @(posedge class_gated_clk) begin
+        if (core_reset) begin
+            q_valid <= 1'b0;
+        end else begin
+            q_valid <= p_valid;
+        end
+    end
+
+    always @(posedge class_gated_clk) begin
+        q_block        <= p_block;
+        q_buffer       <= p_buffer;
+        q_activity     <= p_activity;
+        cross_diagonal <= {diagonal_high, 8'd0} + {8'd0, diagonal_low};
+        cross_straight <= {straight_high, 8'd0} + {8'd0, straight_low};
+        q_hv1          <= p_hv1;
+        q_hv0          <= p_hv0;
+        q_d1           <= p_d1;
+        q_d0           <= p_d0;
+        q_dir_hv       <= p_dir_hv;
+        q_dir_d        <= p_dir_d;
+    end
+
+    // main and secondary direction
+    wire diagonal_wins = (cross_diagonal > cross_straight);
 
     reg        f3_valid;
     reg [4:0]  f3_block;
@@ -639,18 +669,18 @@ module ilf_alf_cls (
         if (core_reset) begin
             f3_valid <= 1'b0;
         end else begin
-            f3_valid <= p_valid;
+            f3_valid <= q_valid;
         end
     end
 
     always @(posedge class_gated_clk) begin
-        f3_block      <= p_block;
-        f3_buffer     <= p_buffer;
-        f3_activity   <= p_activity;
-        larger_sum    <= diagonal_wins ? p_d1 : p_hv1;
-        smaller_sum   <= diagonal_wins ? p_d0 : p_hv0;
-        main_dir      <= diagonal_wins ? (p_dir_d ? 2'd0 : 2'd2) : (p_dir_hv ? 2'd1 : 2'd3);
-        secondary_dir <= diagonal_wins ? (p_dir_hv ? 2'd1 : 2'd3) : (p_dir_d ? 2'd0 : 2'd2);
+        f3_block      <= q_block;
+        f3_buffer     <= q_buffer;
+        f3_activity   <= q_activity;
+        larger_sum    <= diagonal_wins ? q_d1 : q_hv1;
+        smaller_sum   <= diagonal_wins ? q_d0 : q_hv0;
+        main_dir      <= diagonal_wins ? (q_dir_d ? 2'd0 : 2'd2) : (q_dir_hv ? 2'd1 : 2'd3);
+        secondary_dir <= diagonal_wins ? (q_dir_hv ? 2'd1 : 2'd3) : (q_dir_d ? 2'd0 : 2'd2);
     end
 
     // class and transpose index

@@ -16,7 +16,7 @@ module ilf_alf_filter #(
     output reg  [9:0]          result
 );
 
-    localparam GROUPS = (TAPS + 2) / 3;
+    localparam GROUPS = (TAPS + 1) / 2;
 
     // The limits are powers of two (2^10, 2^7, 2^5, 2^3), so a difference is
     // out of range when a bit at or above the limit differs from its sign.
@@ -78,7 +78,7 @@ module ilf_alf_filter #(
         end
     end
 
-    // stage 2: products, summed in groups of three
+    // stage 2: products, summed in pairs
     reg        s2_enable;
     reg        s2_wide;
     reg [9:0]  s2_center;
@@ -92,7 +92,7 @@ module ilf_alf_filter #(
             group_sum[g] = 22'sd0;
         end
         for (k = 0; k < TAPS; k = k + 1) begin
-            group_sum[k/3] = group_sum[k/3]
+            group_sum[k/2] = group_sum[k/2]
                            + $signed(s1_pair[12*k +: 12] & {12{s1_enable}})
                              * $signed(s1_coefficient[8*k +: 8] & {8{s1_enable}});
         end

@@ -10,12 +10,10 @@ module ilf_alf_luma (
     input  wire         core_reset,
     input  wire         scan_en,
     input  wire         tick,
-    input  wire [25:0]  window_position,
     input  wire         alf_active,
     input  wire         alf_slot,
     input  wire [6:0]   alf_row,
     input  wire [13:0]  alf_x,
-    input  wire [1:0]   alf_ctb,
     input  wire         alf_wide,
     input  wire [19:0]  alf_filters,
     input  wire         next_active,
@@ -23,10 +21,6 @@ module ilf_alf_luma (
     input  wire [6:0]   next_row,
     input  wire [5:0]   next_column,
     input  wire [559:0] alf_window,
-    input  wire [63:0]  geometry_a,
-    input  wire [63:0]  geometry_b,
-    input  wire [459:0] tags_a,
-    input  wire [459:0] tags_b,
 
     output wire         ahead_buffer,
     output wire [4:0]   ahead_block,
@@ -45,9 +39,6 @@ module ilf_alf_luma (
     output wire [19:0]  luma_pair
 );
 
-    wire [63:0]  geometry = alf_slot ? geometry_b : geometry_a;
-    wire [459:0] tags     = alf_slot ? tags_b : tags_a;
-    wire [5:0]   column   = window_position[5:0];
 
     // ALF fields of the pair's CTB
     wire       luma_on = alf_active & alf_filters[0];
@@ -64,7 +55,6 @@ module ilf_alf_luma (
     wire [7:0] set_entry = {5'd0, next_filters[3:1]} * 8'd25 + {3'd0, ahead_class};
 
     // class and transpose index of the pair's block, read a tick ahead
-    reg [4:0] class_index;
     reg [1:0] class_transpose;
     wire       read_now  = tick & next_active & next_filters[0] & next_filters[5] & ~next_column[0];
 
@@ -133,7 +123,6 @@ module ilf_alf_luma (
     wire stage_gated_clk;
 
     always @(posedge stage_gated_clk) begin
-        class_index     <= ahead_class;
         class_transpose <= ahead_transpose;
     end
 
@@ -231,7 +220,7 @@ module ilf_alf_luma (
         end
     endfunction
 
-    // tap offsets (dy, dx); the mirrored tap is (-dy, -dx)
+    // tap offsets (dy, dx), mirrored at (-dy, -dx)
     function integer tap_dy;
         input integer tap;
         begin

@@ -14,7 +14,6 @@ module ilf_alf_window (
     input  wire [2:0]   line_length,
     input  wire [3:0]   lag_depth,
     input  wire [25:0]  position,
-    input  wire [25:0]  early_position,
     input  wire [25:0]  sao_position,
     input  wire [19:0]  sao_luma,
     input  wire [63:0]  geometry_a,
@@ -26,7 +25,6 @@ module ilf_alf_window (
     output wire         alf_slot,
     output wire [6:0]   alf_row,
     output wire [13:0]  alf_x,
-    output wire [1:0]   alf_ctb,
     output wire         alf_wide,
     output wire [19:0]  alf_filters,
     output wire         next_active,
@@ -40,7 +38,6 @@ module ilf_alf_window (
 );
 
     wire         newest    = sao_position[23];
-    wire [5:0]   column    = sao_position[5:0];
     wire         row_end   = sao_position[6];
     wire [6:0]   row_a     = sao_position[13:7];
     wire [6:0]   row_b     = sao_position[20:14];
@@ -100,7 +97,7 @@ module ilf_alf_window (
         end
     endgenerate
 
-    // pairs behind the newest one; row 0 keeps four for the lag store
+    // pairs behind the newest one
     reg [19:0] back [0:10][1:5];
 
     wire window_gated_clk;
@@ -115,17 +112,9 @@ module ilf_alf_window (
     integer row;
     integer depth;
 
-    always @(posedge window_gated_clk) begin
-        for (row = 0; row <= 10; row = row + 1) begin
-            back[row][1] <= line_out[row];
-            for (depth = 2; depth <= 5; depth = depth + 1) begin
-                back[row][depth] <= back[row][depth-1];
-            end
-        end
-    end
-
     // lag store and its copy beside the lines
     wire [99:0] lag_now;
+    wire [99:0] lag_following;
     reg  [99:0] lag_line [1:10];
 
     ilf_back_lag #(.WIDTH(100)) u_lag (
@@ -135,7 +124,8 @@ module ilf_alf_window (
         .shift      (tick & row_end & input_row),
         .depth_code (lag_depth),
         .lag_in     ({line_out[0], back[0][1], back[0][2], back[0][3], back[0][4]}),
-        .lag_out    (lag_now)
+        .lag_out    (lag_now),
+        .lag_coming (lag_following)
     );
 
     wire row_gated_clk;
@@ -164,17 +154,35 @@ module ilf_alf_window (
         end
     endgenerate
 
+    // lag of the row that each line holds after the row end
+    wire [99:0] lag_next [0:10];
 
-    // one flag for each of the first five ticks of a row, registered
-    reg [4:0] column_at;
+    assign lag_next[0] = lag_following;
 
+    generate
+        for (k = 1; k <= 10; k = k + 1) begin : g_lag_next
+            assign lag_next[k] = lag_of[k-1];
+        end
+    endgenerate
+
+    // At the end of a row the pairs behind are loaded with the lag of the
+    // row that each line will hold next, so that a window never has to pick
+    // between the lag and the line.
     always @(posedge window_gated_clk) begin
-        for (row = 0; row < 5; row = row + 1) begin
-            column_at[row] <= (early_column == row);
+        for (row = 0; row <= 10; row = row + 1) begin
+            for (depth = 1; depth <= 5; depth = depth + 1) begin
+                if (row_end) begin
+                    back[row][depth] <= lag_next[row][20*(5-depth) +: 20];
+                end else if (depth == 1) begin
+                    back[row][depth] <= line_out[row];
+                end else begin
+                    back[row][depth] <= back[row][depth-1];
+                end
+            end
         end
     end
 
-    // pair q-m of every row, taken from the lag near the start of a row
+    // pair q-m of every row
     wire [19:0] pair [0:10][0:5];
 
     genvar m;
@@ -182,17 +190,7 @@ module ilf_alf_window (
         for (k = 0; k <= 10; k = k + 1) begin : g_pair_rows
             assign pair[k][0] = line_out[k];
             for (m = 1; m <= 5; m = m + 1) begin : g_pair_cols
-                reg [19:0] from_lag;
-                integer q;
-                always @(*) begin
-                    from_lag = 20'd0;
-                    for (q = 0; q < m; q = q + 1) begin
-                        if (column_at[q]) begin
-                            from_lag = lag_of[k][20*(5+q-m) +: 20];
-                        end
-                    end
-                end
-                assign pair[k][m] = (|column_at[m-1:0]) ? from_lag : back[k][m];
+                assign pair[k][m] = back[k][m];
             end
         end
     endgenerate
@@ -217,9 +215,16 @@ module ilf_alf_window (
 
     wire signed [14:0] left_column = geometry[50] ? 15'sd0 : $signed({2'b00, geometry[37:32], 6'd0}) - 15'sd8;
     wire signed [14:0] early_x     = left_column - 15'sd8 + $signed({8'd0, early_column, 1'b0});
-    wire signed [14:0] width       = $signed({2'b00, geometry[12:0]});
     wire               early_active = unit_live && (unit_row >= first_alf) && (unit_row <= last_alf)
-                                      && (early_x >= 15'sd0) && (early_x < width);
+                                      && (!geometry[50] || early_column >= 6'd4);
+
+    // The columns are clamped only for the first two pairs of the picture's
+    // first CTU column (x = 0, 2) and the last two of its last (x = W-4, W-2).
+    wire [5:0] last_tick   = geometry[43:38] - 6'd1;
+    wire       at_left     = geometry[50] && (early_column == 6'd4);
+    wire       near_left   = geometry[50] && (early_column == 6'd5);
+    wire       at_right    = geometry[49] && (early_column == last_tick);
+    wire       near_right  = geometry[49] && (early_column == last_tick - 6'd1);
 
     // vertical reach of the filtered row, 0 to 3 each way
     wire signed [14:0] y       = $signed({2'b00, geometry[31:26], 6'd0}) - 15'sd4 + $signed({8'd0, filter_row});
@@ -244,32 +249,9 @@ module ilf_alf_window (
     wire [1:0]         picture_up   = (y > 15'sd2) ? 2'd3 : y[1:0];
     wire [1:0]         picture_down = (rows_below > 15'sd2) ? 2'd3 : rows_below[1:0];
 
-    function [3:0] clamp_column;
-        input integer index;
-        input signed [14:0] xpos;
-        input signed [14:0] room;
-        integer target;
-        begin
-            target = index;
-            if (xpos + index - 3 < 0) begin
-                target = 3 - xpos;
-            end
-            if (index - 3 > room) begin
-                target = room + 3;
-            end
-            if (target < 0) begin
-                target = 0;
-            end
-            if (target > 7) begin
-                target = 7;
-            end
-            clamp_column = target[3:0] + 4'd1;
-        end
-    endfunction
 
     wire [1:0] early_reach_up   = (picture_up < boundary_reach) ? picture_up : boundary_reach;
     wire [1:0] early_reach_down = (picture_down < boundary_reach) ? picture_down : boundary_reach;
-    wire signed [14:0] early_room = width - 15'sd1 - early_x;
 
     // registered context
     reg [31:0]  column_source;
@@ -279,7 +261,6 @@ module ilf_alf_window (
     reg [6:0]   context_row;
     reg signed [14:0] x;
     integer r;
-    reg [1:0]   context_ctb;
     reg         context_wide;
     reg [19:0]  context_filters;
 
@@ -291,7 +272,6 @@ module ilf_alf_window (
     wire [1:0]   coming_ctb  = {coming_row < 7'd13, !coming_geometry[50] && (position[5:0] < 6'd8)};
     wire [459:0] coming_tags = coming_slot ? tags_b : tags_a;
     wire [114:0] coming_tag  = coming_tags[115*coming_ctb +: 115];
-    wire [1:0]   early_ctb   = {unit_row < 7'd13, !geometry[50] && (early_column < 6'd8)};
     reg  [19:0]  early_filters;
 
     always @(posedge window_gated_clk) begin
@@ -310,8 +290,21 @@ module ilf_alf_window (
         context_slot <= unit_slot;
         context_row  <= filter_row;
         x            <= early_x;
+        // window column r is picture column x-3+r, found at pair entry r+1
         for (r = 0; r < 8; r = r + 1) begin
-            column_source[4*r +: 4] <= clamp_column(r, early_x, early_room);
+            column_source[4*r +: 4] <= r + 1;
+            if (at_left && r < 3) begin
+                column_source[4*r +: 4] <= 4'd4;
+            end
+            if (near_left && r < 1) begin
+                column_source[4*r +: 4] <= 4'd2;
+            end
+            if (at_right && r > 4) begin
+                column_source[4*r +: 4] <= 4'd5;
+            end
+            if (near_right && r > 6) begin
+                column_source[4*r +: 4] <= 4'd7;
+            end
         end
         // window row dy+3 reads line 7-dy, pulled towards line 7 by the reach
         for (r = 0; r < 7; r = r + 1) begin
@@ -323,7 +316,6 @@ module ilf_alf_window (
                 row_source[4*r +: 4] <= 4'd7;
             end
         end
-        context_ctb  <= early_ctb;
         context_filters <= early_filters;
         context_wide <= boundary_on && (boundary_row == 6'd59 || boundary_row == 6'd60);
     end
@@ -332,7 +324,6 @@ module ilf_alf_window (
     assign alf_slot   = context_slot;
     assign alf_row    = context_row;
     assign alf_x      = x[13:0];
-    assign alf_ctb    = context_ctb;
     assign alf_wide   = context_wide;
     assign alf_filters = context_filters;
 

@@ -58,8 +58,6 @@ module ilf_back #(
     wire        pop_chroma;
     wire [19:0] luma_head;
     wire [9:0]  chroma_head;
-    wire        luma_overflow;
-    wire        chroma_overflow;
 
     ilf_back_fifo #(.WIDTH(20), .DEPTH_LOG2(6)) u_luma_fifo (
         .clk        (clk),
@@ -70,7 +68,7 @@ module ilf_back #(
         .pop        (pop_luma),
         .head       (luma_head),
         .not_empty  (luma_ready),
-        .overflow   (luma_overflow)
+        .overflow   ()
     );
 
     ilf_back_fifo #(.WIDTH(10), .DEPTH_LOG2(6)) u_chroma_fifo (
@@ -82,7 +80,7 @@ module ilf_back #(
         .pop        (pop_chroma),
         .head       (chroma_head),
         .not_empty  (chroma_ready),
-        .overflow   (chroma_overflow)
+        .overflow   ()
     );
 
     // tick grid
@@ -93,7 +91,6 @@ module ilf_back #(
     wire [63:0]  geometry_b;
     wire [459:0] tags_a;
     wire [459:0] tags_b;
-    wire         idle;
     wire [2:0]   line_length;
     wire [3:0]   lag_depth;
     wire         first_ctu_row;
@@ -124,12 +121,10 @@ module ilf_back #(
         .tags_b              (tags_b),
         .line_length         (line_length),
         .lag_depth           (lag_depth),
-        .first_ctu_row       (first_ctu_row),
-        .idle                (idle)
+        .first_ctu_row       (first_ctu_row)
     );
 
     // SAO
-    wire [25:0] early_position;
     wire [25:0] sao_position;
     wire [19:0] sao_luma;
     wire [9:0]  sao_chroma;
@@ -148,7 +143,6 @@ module ilf_back #(
         .geometry_b   (geometry_b),
         .tags_a       (tags_a),
         .tags_b         (tags_b),
-        .early_position (early_position),
         .sao_position (sao_position),
         .sao_luma     (sao_luma),
         .sao_chroma   (sao_chroma)
@@ -159,7 +153,6 @@ module ilf_back #(
     wire         alf_slot;
     wire [6:0]   alf_row;
     wire [13:0]  alf_x;
-    wire [1:0]   alf_ctb;
     wire         alf_wide;
     wire [19:0]  alf_filters;
     wire         next_active;
@@ -179,7 +172,6 @@ module ilf_back #(
         .line_length    (line_length),
         .lag_depth      (lag_depth),
         .position       (position),
-        .early_position (early_position),
         .sao_position   (sao_position),
         .sao_luma       (sao_luma),
         .geometry_a   (geometry_a),
@@ -190,7 +182,6 @@ module ilf_back #(
         .alf_slot     (alf_slot),
         .alf_row      (alf_row),
         .alf_x        (alf_x),
-        .alf_ctb      (alf_ctb),
         .alf_wide     (alf_wide),
         .alf_filters  (alf_filters),
         .next_active  (next_active),
@@ -216,7 +207,6 @@ module ilf_back #(
         .tick           (tick),
         .line_length    (line_length),
         .position       (position),
-        .early_position (early_position),
         .sao_position   (sao_position),
         .geometry_a     (geometry_a),
         .geometry_b     (geometry_b),
@@ -240,12 +230,10 @@ module ilf_back #(
         .core_reset       (core_reset),
         .scan_en          (scan_en),
         .tick             (tick),
-        .window_position  (sao_position),
         .alf_active       (alf_active),
         .alf_slot         (alf_slot),
         .alf_row          (alf_row),
         .alf_x            (alf_x),
-        .alf_ctb          (alf_ctb),
         .alf_wide         (alf_wide),
         .alf_filters      (alf_filters),
         .next_active      (next_active),
@@ -253,10 +241,6 @@ module ilf_back #(
         .next_row         (next_row),
         .next_column      (next_column),
         .alf_window       (alf_window),
-        .geometry_a       (geometry_a),
-        .geometry_b       (geometry_b),
-        .tags_a           (tags_a),
-        .tags_b           (tags_b),
         .ahead_buffer     (ahead_buffer),
         .ahead_block      (ahead_block),
         .ahead_class      (ahead_class),
@@ -291,14 +275,10 @@ module ilf_back #(
         .alf_active    (alf_active),
         .alf_slot      (alf_slot),
         .alf_row       (alf_row),
-        .alf_x         (alf_x),
-        .alf_ctb       (alf_ctb),
         .alf_filters   (alf_filters),
         .cc_window     (cc_window),
         .geometry_a    (geometry_a),
         .geometry_b    (geometry_b),
-        .tags_a        (tags_a),
-        .tags_b        (tags_b),
         .chroma_alt    (chroma_alt),
         .ccalf_coeff   (ccalf_coeff),
         .chroma_valid  (chroma_valid),

@@ -8,7 +8,8 @@ module ilf_back_lag #(
     input  wire             shift,
     input  wire [3:0]       depth_code,
     input  wire [WIDTH-1:0] lag_in,
-    output reg  [WIDTH-1:0] lag_out
+    output reg  [WIDTH-1:0] lag_out,
+    output reg  [WIDTH-1:0] lag_coming
 );
 
     // One entry per tick row of a unit's input. An entry comes out after as
@@ -28,24 +29,33 @@ module ilf_back_lag #(
 
     integer i;
 
-    // the output register is the last entry, loaded as in ilf_back_line
+    // what the output holds after this cycle
+    always @(*) begin
+        lag_coming = lag_out;
+        if (shift) begin
+            case (depth_code)
+                4'd0:    lag_coming = entry[14];
+                4'd1:    lag_coming = entry[22];
+                4'd2:    lag_coming = entry[30];
+                4'd3:    lag_coming = entry[38];
+                4'd4:    lag_coming = entry[46];
+                4'd5:    lag_coming = entry[54];
+                4'd6:    lag_coming = entry[62];
+                4'd7:    lag_coming = entry[70];
+                4'd8:    lag_coming = entry[61];
+                default: lag_coming = entry[66];
+            endcase
+        end
+    end
+
+    // the output register is the last entry, loaded with the entry that the
+    // shift moves to the tap
     always @(posedge gated_clk) begin
         entry[0] <= lag_in;
         for (i = 1; i < 71; i = i + 1) begin
             entry[i] <= entry[i-1];
         end
-        case (depth_code)
-            4'd0:    lag_out <= entry[14];
-            4'd1:    lag_out <= entry[22];
-            4'd2:    lag_out <= entry[30];
-            4'd3:    lag_out <= entry[38];
-            4'd4:    lag_out <= entry[46];
-            4'd5:    lag_out <= entry[54];
-            4'd6:    lag_out <= entry[62];
-            4'd7:    lag_out <= entry[70];
-            4'd8:    lag_out <= entry[61];
-            default: lag_out <= entry[66];
-        endcase
+        lag_out <= lag_coming;
     end
 
 endmodule

@@ -4,8 +4,8 @@
 // chroma row of either component (68 inside the picture), each of as many
 // ticks as the unit has luma pairs per row, so that a tick moves one luma pair
 // and one chroma sample through every stage. Two descriptor slots let the
-// rows of the next unit start while the filters finish the previous one; this
-// is only done between units of the same width, otherwise the next unit waits
+// rows of the next unit start while the filters finish the previous one. This
+// is done only between units of the same width, otherwise the next unit waits
 // until the previous one has drained. A tick is held while a sample that it
 // needs has not arrived.
 module ilf_back_seq (
@@ -37,11 +37,10 @@ module ilf_back_seq (
     output reg  [459:0] tags_b,
     output reg  [2:0]   line_length,
     output reg  [3:0]   lag_depth,
-    output reg          first_ctu_row,
-    output wire         idle
+    output reg          first_ctu_row
 );
 
-    // geometry record, see ilf_back_geometry fields below
+    // geometry record
     //  12:0  picture width        25:13 picture height
     //  31:26 CTU row              37:32 CTU column
     //  43:38 ticks per row        46:44 line length code
@@ -110,36 +109,59 @@ module ilf_back_seq (
         end
     endfunction
 
-    // pending descriptor
+    // Descriptors wait in two places, so that the front may announce a unit
+    // while the one before it has not yet started here.
     reg         pending;
     reg [63:0]  pending_geometry;
     reg [459:0] pending_tags;
+    reg         waiting;
+    reg [63:0]  waiting_geometry;
+    reg [459:0] waiting_tags;
 
     wire start_unit;
+
+    wire [63:0]  arriving_geometry = geometry_of(unit_width, unit_height, unit_row, unit_col);
+    wire [459:0] arriving_tags     = {tag_of(unit_ctb_above_left), tag_of(unit_ctb_above),
+                                      tag_of(unit_ctb_left), tag_of(unit_ctb_cur)};
+    wire         from_waiting      = start_unit & waiting;
+    wire         load_pending      = (unit_valid & (~pending | (start_unit & ~waiting))) | from_waiting;
+    wire         load_waiting      = unit_valid & pending & (~start_unit | waiting);
 
     always @(posedge clk) begin
         if (core_reset) begin
             pending <= 1'b0;
-        end else if (unit_valid) begin
-            pending <= 1'b1;
-        end else if (start_unit) begin
-            pending <= 1'b0;
+            waiting <= 1'b0;
+        end else begin
+            pending <= (pending & ~start_unit) | load_pending;
+            waiting <= (waiting & ~from_waiting) | load_waiting;
         end
     end
 
-    wire capture_gated_clk;
+    wire pending_gated_clk;
+    wire waiting_gated_clk;
 
-    ilf_clock_gate u_capture_gate (
+    ilf_clock_gate u_pending_gate (
         .clk         (clk),
-        .enable      (unit_valid | core_reset),
+        .enable      (load_pending | core_reset),
         .test_enable (scan_en),
-        .gated_clk   (capture_gated_clk)
+        .gated_clk   (pending_gated_clk)
     );
 
-    always @(posedge capture_gated_clk) begin
-        pending_geometry <= geometry_of(unit_width, unit_height, unit_row, unit_col);
-        pending_tags     <= {tag_of(unit_ctb_above_left), tag_of(unit_ctb_above),
-                             tag_of(unit_ctb_left), tag_of(unit_ctb_cur)};
+    ilf_clock_gate u_waiting_gate (
+        .clk         (clk),
+        .enable      (load_waiting | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (waiting_gated_clk)
+    );
+
+    always @(posedge pending_gated_clk) begin
+        pending_geometry <= from_waiting ? waiting_geometry : arriving_geometry;
+        pending_tags     <= from_waiting ? waiting_tags : arriving_tags;
+    end
+
+    always @(posedge waiting_gated_clk) begin
+        waiting_geometry <= arriving_geometry;
+        waiting_tags     <= arriving_tags;
     end
 
     // slot state
@@ -182,7 +204,6 @@ module ilf_back_seq (
     assign tick = any_live & ~out_stall & (~need_luma | luma_ready) & (~need_chroma | chroma_ready);
     assign pop_luma   = tick & need_luma;
     assign pop_chroma = tick & need_chroma;
-    assign idle = ~any_live & ~pending;
 
     // A new unit joins at a row end once the newest one has taken its last
     // input row and the new unit's first samples are queued, or at once when

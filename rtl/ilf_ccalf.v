@@ -38,7 +38,7 @@ module ilf_ccalf (
         end
     endfunction
 
-    // centre row 2y is window row 7+parity; one row up is 8+parity
+    // centre row 2y is window row 7+parity, the row above 8+parity
     wire [3:0] centre_row = 4'd7 + {3'd0, parity};
     wire [3:0] up_row     = centre_row + {3'd0, reach_up1};
     wire [3:0] down1_row  = centre_row - {2'd0, down1};

@@ -1,13 +1,11 @@
 // Output stage of the back
 //
 // Filtered luma pairs and chroma samples arrive in raster order and pass
-// through short row lines; a 4x4 block is sent the tick its last sample
+// through short row lines. A 4x4 block is sent in the tick its last sample
 // arrives, with the three rows above it taken from the lines. Chroma is
-// delayed by six comp-rows (two in the first CTU row) so that every stripe
-// comes out in the order of the interface. Chroma rows 28 and 29 of a CTU row
-// go to the line buffer and come back as the top two rows of the next CTU
-// row's region. The region's last beat waits until LATENCY cycles after the
-// unit's last input beat, and the ticks stop while it waits.
+// delayed by six comp-rows (two in the first CTU row) so that the stripes come
+// out in the order of the interface. The region's last beat waits until
+// LATENCY cycles after the unit's last input beat.
 module ilf_out #(
     parameter LATENCY = 800
 ) (
@@ -124,9 +122,13 @@ module ilf_out #(
     genvar k;
     generate
         for (k = 1; k <= 12; k = k + 1) begin : g_chroma_lines
-            ilf_back_line #(.WIDTH(13)) u_line (
+            ilf_back_line #(.WIDTH(10)) u_samples (
                 .clk (clk), .core_reset (core_reset), .scan_en (scan_en), .shift (tick),
-                .length_code (length), .line_in (chroma_line[k-1]), .line_out (chroma_line[k])
+                .length_code (length), .line_in (chroma_line[k-1][9:0]), .line_out (chroma_line[k][9:0])
+            );
+            ilf_back_line #(.WIDTH(3), .RESET(1)) u_flags (
+                .clk (clk), .core_reset (core_reset), .scan_en (scan_en), .shift (tick),
+                .length_code (length), .line_in (chroma_line[k-1][12:10]), .line_out (chroma_line[k][12:10])
             );
         end
     endgenerate
@@ -451,7 +453,17 @@ module ilf_out #(
     // unit has reached the rows that place blocks, while the top rows of its
     // region are still being read or while the previous region's last beat
     // waits. Blocks of a unit are placed from tick row 12 on.
-    wire placing_rows = newest_live & (newest_row >= 7'd12);
+    reg placing_rows;
+
+    // one cycle late is early enough: the first block comes several ticks
+    // after tick row 12 begins
+    always @(posedge clk) begin
+        if (core_reset) begin
+            placing_rows <= 1'b0;
+        end else begin
+            placing_rows <= newest_live & (newest_row >= 7'd12);
+        end
+    end
 
     assign out_stall = write_pending | (placing_rows & (reads_pending | hold));
 

@@ -19,7 +19,6 @@ module ilf_sao (
     input  wire [63:0]  geometry_b,
     input  wire [459:0] tags_a,
     input  wire [459:0] tags_b,
-    output wire [25:0]  early_position,
     output reg  [25:0]  sao_position,
     output reg  [19:0]  sao_luma,
     output reg  [9:0]   sao_chroma
@@ -53,8 +52,6 @@ module ilf_sao (
         in_luma   <= luma_head;
         in_chroma <= chroma_head;
     end
-
-    assign early_position = in_position;
 
     // Unit, position, CTB and picture-edge flags of the sample, worked out
     // from the sequencer's position and registered with the input sample.
@@ -116,7 +113,6 @@ module ilf_sao (
                           chroma_y + 15'sd1 <= chroma_h - 15'sd1, chroma_y >= 15'sd1};
     end
 
-    wire [5:0] column  = in_position[5:0];
     wire       row_end = in_position[6];
     wire [2:0] length  = line_length;
 
@@ -149,9 +145,8 @@ module ilf_sao (
     reg  [59:0] luma_back2;
 
     wire [39:0] luma_lag_now;
+    wire [39:0] luma_lag_coming;
     reg  [39:0] luma_lag_up1;
-    reg  [39:0] luma_lag_up2;
-    wire [119:0] luma_lag = {luma_lag_up2, luma_lag_up1, luma_lag_now};
 
     // lag entry: pair -2 in bits 19:0, pair -1 in bits 39:20
     ilf_back_lag #(.WIDTH(40)) u_luma_lag (
@@ -161,7 +156,8 @@ module ilf_sao (
         .shift      (tick & row_end & input_row),
         .depth_code (lag_depth),
         .lag_in     ({in_luma, luma_back1[19:0]}),
-        .lag_out    (luma_lag_now)
+        .lag_out    (luma_lag_now),
+        .lag_coming (luma_lag_coming)
     );
 
     wire window_gated_clk;
@@ -174,8 +170,13 @@ module ilf_sao (
     );
 
     always @(posedge window_gated_clk) begin
-        luma_back2 <= luma_back1;
-        luma_back1 <= luma_newest;
+        if (row_end) begin
+            luma_back2 <= {luma_lag_up1[19:0], luma_lag_now[19:0], luma_lag_coming[19:0]};
+            luma_back1 <= {luma_lag_up1[39:20], luma_lag_now[39:20], luma_lag_coming[39:20]};
+        end else begin
+            luma_back2 <= luma_back1;
+            luma_back1 <= luma_newest;
+        end
     end
 
     wire row_gated_clk;
@@ -188,7 +189,6 @@ module ilf_sao (
     );
 
     always @(posedge row_gated_clk) begin
-        luma_lag_up2 <= luma_lag_up1;
         luma_lag_up1 <= luma_lag_now;
     end
 
@@ -199,11 +199,8 @@ module ilf_sao (
     genvar k;
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_luma_rows
-            assign luma_pair1[20*k +: 20] = (column == 6'd0) ? luma_lag[40*k+20 +: 20]
-                                                             : luma_back1[20*k +: 20];
-            assign luma_pair2[20*k +: 20] = (column == 6'd0) ? luma_lag[40*k +: 20]
-                                          : (column == 6'd1) ? luma_lag[40*k+20 +: 20]
-                                                             : luma_back2[20*k +: 20];
+            assign luma_pair1[20*k +: 20] = luma_back1[20*k +: 20];
+            assign luma_pair2[20*k +: 20] = luma_back2[20*k +: 20];
         end
     endgenerate
 
@@ -317,17 +314,11 @@ module ilf_sao (
     reg  [29:0] chroma_back1;
     reg  [29:0] chroma_back2;
 
-    always @(posedge window_gated_clk) begin
-        chroma_back2 <= chroma_back1;
-        chroma_back1 <= chroma_newest;
-    end
-
     wire [19:0] chroma_lag_now;
+    wire [19:0] chroma_lag_coming;
     reg  [19:0] chroma_lag_up1;
     reg  [19:0] chroma_lag_up2;
     reg  [19:0] chroma_lag_up3;
-    reg  [19:0] chroma_lag_up4;
-    wire [59:0] chroma_lag = {chroma_lag_up4, chroma_lag_up2, chroma_lag_now};
 
     ilf_back_lag #(.WIDTH(20)) u_chroma_lag (
         .clk        (clk),
@@ -336,14 +327,24 @@ module ilf_sao (
         .shift      (tick & row_end & input_row),
         .depth_code (lag_depth),
         .lag_in     ({in_chroma, chroma_back1[9:0]}),
-        .lag_out    (chroma_lag_now)
+        .lag_out    (chroma_lag_now),
+        .lag_coming (chroma_lag_coming)
     );
 
     always @(posedge row_gated_clk) begin
-        chroma_lag_up4 <= chroma_lag_up3;
         chroma_lag_up3 <= chroma_lag_up2;
         chroma_lag_up2 <= chroma_lag_up1;
         chroma_lag_up1 <= chroma_lag_now;
+    end
+
+    always @(posedge window_gated_clk) begin
+        if (row_end) begin
+            chroma_back2 <= {chroma_lag_up3[9:0], chroma_lag_up1[9:0], chroma_lag_coming[9:0]};
+            chroma_back1 <= {chroma_lag_up3[19:10], chroma_lag_up1[19:10], chroma_lag_coming[19:10]};
+        end else begin
+            chroma_back2 <= chroma_back1;
+            chroma_back1 <= chroma_newest;
+        end
     end
 
     wire [9:0] c_m1 [0:2];
@@ -353,10 +354,8 @@ module ilf_sao (
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_chroma_taps
             assign c_p1[k] = chroma_newest[10*k +: 10];
-            assign c_0[k]  = (column == 6'd0) ? chroma_lag[20*k+10 +: 10] : chroma_back1[10*k +: 10];
-            assign c_m1[k] = (column == 6'd0) ? chroma_lag[20*k +: 10]
-                           : (column == 6'd1) ? chroma_lag[20*k+10 +: 10]
-                                              : chroma_back2[10*k +: 10];
+            assign c_0[k]  = chroma_back1[10*k +: 10];
+            assign c_m1[k] = chroma_back2[10*k +: 10];
         end
     endgenerate
 

@@ -6,12 +6,13 @@ module ICGx1_ASAP7_75t_R (
     output wire GCLK
 );
 
-    // The enable is sampled while the clock is low; a flop on the falling
-    // edge behaves the same for enables that settle in the high phase.
+    // latch, transparent while the clock is low
     reg enable_low;
 
-    always @(negedge CLK) begin
-        enable_low <= ENA | SE;
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_low = ENA | SE;
+        end
     end
 
     assign GCLK = CLK & enable_low;

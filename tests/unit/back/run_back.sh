@@ -17,9 +17,12 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTH -Wno-LATCH -Wno-MULTIDRIV
     -GLATENCY="$latency" --top-module tb_back --Mdir "$build/sim/obj_$latency" -o tb_back \
     > "$build/sim/build_$latency.log" 2>&1
 
+status=0
 for name in ${*:-basic}; do
     if [ -n "$REGEN" ] || [ ! -f "$build/vectors/$name/flt.hex" ]; then
         python3 "$bench/gen_back_vectors.py" "$name" --out "$build/vectors"
     fi
     "$build/sim/obj_$latency/tb_back" +case="$build/vectors/$name" $TRACE ${QUEUE:+"+queue=$QUEUE"} | tee "$build/sim/$name.log"
+    grep -q "^PASS" "$build/sim/$name.log" || status=1
 done
+exit $status

@@ -95,6 +95,7 @@ module tb_back;
             $display("FAIL no +case= given");
             $finish;
         end
+        early = $test$plusargs("early");
         if ($value$plusargs("queue=%d", queue_limit)) begin
             $display("queue limit %0d", queue_limit);
         end
@@ -150,7 +151,29 @@ module tb_back;
     integer pictures_done = 0;
     integer last_sample_cycle [0:255];
     integer taken_cycle [0:255];
-    reg     feeding = 1'b0;
+    reg     early = 1'b0;
+    integer announced = -1;
+
+    // unit_valid with a unit's descriptor, once there is room for it
+    task announce;
+        input integer which;
+        begin
+            if (which > announced) begin
+                while (dut.u_seq.waiting) begin
+                    @(negedge clk);
+                end
+                unit_width  <= units[which][805:793];
+                unit_height <= units[which][792:780];
+                unit_row    <= units[which][779:774];
+                unit_col    <= units[which][773:768];
+                unit_ctbs   <= units[which][767:0];
+                unit_valid  <= 1'b1;
+                @(negedge clk);
+                unit_valid  <= 1'b0;
+                announced = which;
+            end
+        end
+    endtask
 
     always @(posedge clk) begin
         if (picture_done) begin
@@ -182,17 +205,12 @@ module tb_back;
                     end
                 end
             end
-            while (dut.u_seq.pending) begin
-                @(negedge clk);
+            // With +early each unit is announced together with the one before
+            // it, as a front may do that announces a unit when its input starts.
+            announce(unit);
+            if (early && unit + 1 < unit_count && units[unit+1][845:838] == picture) begin
+                announce(unit + 1);
             end
-            unit_width  <= units[unit][805:793];
-            unit_height <= units[unit][792:780];
-            unit_row    <= units[unit][779:774];
-            unit_col    <= units[unit][773:768];
-            unit_ctbs   <= units[unit][767:0];
-            unit_valid  <= 1'b1;
-            @(negedge clk);
-            unit_valid  <= 1'b0;
             pair_end   = pair_index + units[unit][837:822];
             sample_end = sample_index + units[unit][821:806];
             while (pair_index < pair_end || sample_index < sample_end) begin
@@ -222,7 +240,6 @@ module tb_back;
 
     // stage trace for the comparison script
     integer trace_file = 0;
-    reg     tick_seen = 1'b0;
 
     initial begin
         if ($test$plusargs("trace")) begin
@@ -308,6 +325,13 @@ module tb_back;
                              cycle - taken_cycle[region], LATENCY);
                 end
                 region = region + 1;
+            end
+        end
+        if (!core_reset && ^{flt_valid, flt_last, flt_comp, picture_done, fin_req, fin_write,
+                             alf_commit_done, dut.tick} === 1'bx) begin
+            errors = errors + 1;
+            if (errors <= 10) begin
+                $display("unknown control output at cycle %0d", cycle);
             end
         end
         if (dut.u_luma_fifo.overflow || dut.u_chroma_fifo.overflow) begin
