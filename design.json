@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/ilf_model.py",
+  "model": "model/chain.py",
   "macros": [
     "fakeram7_256x256",
     "fakeram_256x64",
