@@ -49,63 +49,114 @@ to the horizontal stage. Chroma works the same way with a window of two blocks.
 For example, an interior unit hands on the stripe as columns 64c-8 to 64c+55, which is
 exactly the deblocked footprint's width: the two lag blocks, then blocks 0 to 13.
 
-A step takes seven cycles. The segment filter starts in the cycle in which the window is
-complete and reads the window directly, so the window must not change until the filter
-is done. In the filter's last cycle the four result blocks go back into the window shifted
-by one position, position 0 goes to a two-entry output queue, and the next block comes in
-from the lane FIFO if it is there. The next step then starts in the following cycle. A
-step starts only when the output queue will have room for its block, counting the block
-pushed in the cycle before and the block popped in the same cycle.
+The segment filter takes eight cycles (see Segment filters below) and reads the window
+directly, so the window must not change until the filter is done. In the filter's last
+cycle the four result blocks go back into the window shifted by one position, position 0
+goes to a two-entry output queue, and the next block comes in from the lane FIFO if it
+is there. When that block is already waiting, or the next step is the stripe's last,
+the next step starts in that same cycle, so a luma step takes seven cycles. Its lines 0
+and 3 cannot come from the window yet. Line 0 is shifted into the window one cycle
+early, because the filter no longer reads it by then, and line 3 is taken from the
+filter's result registers. The decision is made a cycle ahead, so the select is a flag
+register.
+
+A step starts as soon as its window is complete. If the output queue has no room when
+the filter finishes, the results wait in the filter's registers, and the window moves on
+once the horizontal stage has popped a block. Chroma steps take eight cycles and are not
+chained, because chroma needs fewer steps than luma.
 
 Horizontal stage
 ~~~~~~~~~~~~~~~~
 
-The luma ring has 18 columns of three blocks (F0, F1, F2). Each stripe makes one pass of
-18 steps, a real step for each of the stripe's block columns and a one-cycle rotation
-for each unused column, so column j is at the head of the ring on step j of every pass.
+The luma ring has 18 columns of three blocks (F0, F1, F2). Only F2 keeps its tag (the
+horizontal edge and offsets), because every pass filters the edge at the top of F2.
+Each stripe makes one pass of 18 steps, a real step for each of the stripe's block
+columns and a one-cycle rotation for each unused column, so column j is at the head of
+the ring on step j of every pass.
 
 ==============  ===================================================================
 stripe          step on column j
 ==============  ===================================================================
 0               F0 and F1 are loaded from the line buffer (rows 59 to 63 above the
                 boundary), the new block goes to F2
-even, 2 to 14   the 4-grid edge between F0 and F1, new block to F2
+even, 2 to 14   the 4-grid edge between F1 and F2, then F1 and F2 move to F0 and F1
+                and the new block goes to F2
 odd             the edge at the top of F2 with F0, F1 on the P side and F2 and the
                 new block on the Q side; F0 and F1 are then final and go to emission,
-                F2 and the new block become F0 and F1
-flush           the 4-grid edge between F0 and F1 (row 60), then both go to emission
+                F2 and the new block become F1 and F2
+flush           the 4-grid edge between F1 and F2 (row 60), then both go to emission
                 and rows 59 to 63 go to the line buffer
 ==============  ===================================================================
 
-The edge on stripe 1 is the CTU-row boundary. Its P side is at most three rows long,
-so the blocks above it only need rows 60 to 63, and row 59 rides along as row 3 of F0
-because SAO needs it. The 4-grid edges run with both lengths limited to 3.
+The filter always sees F0, F1, F2 and the new block as its four blocks, so its input
+needs no multiplexer. The even and flush passes limit both lengths to 3, and a short
+filter never reads the far blocks. The edge on stripe 1 is the CTU-row boundary. Its P
+side is at most three rows long, so the blocks above it only need rows 60 to 63, and
+row 59 rides along as row 3 of F0 because SAO needs it.
 
-A column's step also takes seven cycles. The filter reads the ring's head and the new
-block at the head of the vertical stage's queue, which both stay put until the filter is
-done. In its last cycle the ring turns, the new block is popped and the emission slots
-shift, all at the same clock edge, so the next column is at the head in the next cycle.
-Stripe 0 reads its two line-buffer words in one request instead of filtering, and each
-flush column writes its two words in one request. A flush write that the line buffer has
-taken ends within six cycles, so the next column's filter may start at once.
+The filter reads the ring's head and the new block at the head of the vertical stage's
+queue, which both stay put until the filter is done. In its last cycle the ring turns,
+the new block is popped and the emission slots shift, all at the same clock edge.
+Columns do not depend on each other, so in the even and odd passes the next column
+starts in that same cycle when its block is already queued. Its lines 0 and 3 then come
+from the ring's second column and the queue's second entry. A column takes seven cycles
+this way and eight otherwise. Stripe 0 reads its two line-buffer words in one request
+instead of filtering, and each flush column writes its two words in one request. A
+flush column starts only once the line buffer serves the previous column's write,
+which ends within six cycles, so the flush passes are not chained.
 
-The chroma ring has 9 columns of one Cb and one Cr block. Each chroma stripe filters
-its top edge against the ring's block, sends the ring's block (the stripe above) to
-emission and stores its own. On stripe 0 the ring's block comes from the line buffer
-(rows 29 to 31). After the last Cr stripe a flush pass sends the last stripe of both
-components to emission and writes rows 29 to 31 to the line buffer.
+The chroma ring has 9 columns of one Cb and one Cr block, without tags. Each chroma
+stripe filters its top edge against the ring's block, sends the ring's block (the stripe
+above) to emission and stores its own. On stripe 0 the ring's block comes from the line
+buffer (rows 29 to 31). After the last Cr stripe a flush pass sends the last stripe of
+both components to emission and writes rows 29 to 31 to the line buffer.
+
+Segment filters
+~~~~~~~~~~~~~~~
+
+Each stage has its own luma and chroma segment filter, the same modules in both
+directions. A segment takes
+eight cycles from ``start`` to ``finish``, and every result leaves from a register. The
+decisions take three cycles on lines 0 and 3 (luma) or all four lines (chroma): signed
+differences, then magnitudes and sums, then the mode. The four lines follow one a cycle
+through four stages.
+
+=======  ==========================================  =====================================
+stage    luma                                        chroma
+=======  ==========================================  =====================================
+1        prefix sums, weak-filter raw value          the line
+2        long-filter middle value and references,    filter sums, weak-filter raw value
+         strong sums, weak delta clipped to tC
+3        strong clipping, weak results, long         clipping
+         values
+4        select by mode, long clipping, result       select, result register
+         register
+=======  ==========================================  =====================================
+
+Stages 3 and 4 read the unchanged samples from ``lines_in`` again instead of carrying the
+line along, so the caller must hold ``lines_in`` until ``finish``. The next segment may
+start in the finish cycle, because nothing of the old segment is read after it. For
+that, the luma filter takes lines 0 and 3 of its first cycle from a separate input,
+``lines_first``, which the caller can feed from the results that are still being
+written back. The tables for tC and beta are read
+in the first two cycles, and the long filter's weights, limits and middle-value case are
+registered per segment, so the line stages read no table. The long-filter values
+are computed as ``(w * middle + (64 - w) * reference + 32) >> 6``, which equals the
+standard's ``reference + ((middle - reference) * w + 32) >> 6`` because ``64 *
+reference`` has no bits below the shift.
 
 Emission
 ~~~~~~~~
 
 A finished stripe is shifted into a slot of four row registers, one 40-bit position a
 step, so after a pass its first column sits at the head of each row register. A row is
-read from the head and shifted by one position per block. Luma has four slots used in
-pairs, so an odd pass can fill one pair while the other pair is read. With three slots
-the next pair could only start once the first stripe of the pair being read was out,
-and the odd pass then met the end of the read with no margin. That cost about 80 cycles
-a unit. Chroma has two sets of a Cb and a Cr slot, and each footprint row is sent as
-its Cb row followed by its Cr row.
+read from the head and shifted by one position per block. Luma has three slots filled
+in pairs, which wrap round (slots 0 and 1, then 2 and 0, then 1 and 2). The next pair
+can start only once the first stripe of the pair being read is out. A fourth slot
+would save about 80 cycles a unit in CTU row 0 and 25 in the last CTU row for 2,880
+bits, and with the chained steps the front stays within 5% of its earlier throughput
+without it. Chroma has two sets of a Cb and a Cr slot, and each footprint row is sent
+as its Cb row followed by its Cr row.
 
 ========================  =======================  ======================================
 stripe sent               luma rows                chroma rows
@@ -130,10 +181,14 @@ is about 150 cycles before its first footprint sample. The outputs hold until th
 Sequencer
 ---------
 
-The side stream is taken into three FIFOs of 16 entries (E words of even and odd
-stripes, and the Cb and Cr halves of the EC words), so it can run a whole band ahead.
-Sample beats of a band are taken only once all edge words of that band are in, and each
-beat picks up its edge fields on its way into the lane FIFO.
+The side stream is taken into FIFOs of 8 entries, one band's worth (E words of even and
+odd stripes, and the Cb and Cr halves of the EC words). Sample beats of a band are
+taken only once all edge words of that band are in, and each beat picks up its edge
+fields on its way into the lane FIFO. The next band's words fill the entries as they
+are popped. ``side_ready`` for EC words follows the Cr FIFO, which is popped half a band
+after the Cb FIFO and is therefore the fuller one. The unit's geometry (last column and
+row, width, height, word count) is registered in two steps after each new unit, and it
+is settled before the unit's fifth word, the first that needs it.
 
 After a unit's four header words the sequencer reads the three words of the CTU above
 from ``u_side_above`` and writes the unit's own four words in their place. The unit's
@@ -218,69 +273,115 @@ of the last unit taken in column c. Only H0 to H2 are read back.
 Storage
 -------
 
-All bits are flops except the line buffer and ``u_side_above``.
+All bits are flops except the line buffer and ``u_side_above``. The figures are the
+declared bits, which a generic synthesis of ``ilf_front`` with its hierarchy kept
+(``proc``, ``memory``, ``techmap``) counts to the bit.
 
 =========================================  ======  =======================================
 buffer                                       bits  size
 =========================================  ======  =======================================
+emission, luma slots                        8,640  3 slots x 4 rows x 18 positions x 40
+emission, chroma sets                       5,760  2 sets x 8 rows x 9 positions x 40
+transpose buffer, luma ring                 9,036  18 columns of 502 bits (F2 tagged)
+transpose buffer, chroma ring               2,880  9 columns of 320 bits
 lag store, luma                             5,824  32 blocks with 22-bit tags
 lag store, chroma                           2,912  16 blocks with tags
-transpose buffer, luma ring                 9,432  18 columns of 524 bits
-transpose buffer, chroma ring               3,276  9 columns of 364 bits
-emission, luma slots                       11,520  4 slots x 4 rows x 18 positions x 40
-emission, chroma sets                       5,760  2 sets x 8 rows x 9 positions x 40
-edge-word FIFOs                             2,688  2 x 16 x 56 + 2 x 16 x 28
-lane FIFOs and header queue                 1,870
-vertical windows and output queues          2,330  windows 1,148, queues 2 x 2 x 204,
-                                                   push registers 364
-horizontal stage operands                   1,400  line-buffer words, flush operands
-edge filters (two luma, two chroma)         4,200  decisions, line pipelines, held lines
-line-buffer staging and read register       1,060
-unit outputs                                  806
-total                                      53,100
+edge filters, luma (two)                    3,742  1,871 each
+edge filters, chroma (two)                  2,244  1,122 each
+sequencer                                   3,883  edge-word FIFOs 1,344, lane FIFOs,
+                                                   header queue and header words
+vertical stage                              2,766  windows, output queues, push and lag
+                                                   registers
+horizontal stage                            1,733  line-buffer words, flush operands,
+                                                   emission operands
+unit outputs                                  807
+line-buffer staging and read register         565
+emission control                              137
+total                                      50,929
 =========================================  ======  =======================================
 
-The filters no longer copy their input window, and the horizontal stage feeds the filter
-straight from the ring. That saved about 2,700 bits, but the fourth luma slot (2,880)
-and the output queues of the vertical stage (about 1,200) take more than that back. The
-total is therefore about the same as before and still above what the block was planned
-to hold. The large items that could shrink are unchanged: the luma emission slots hold
-copies of stripes that the ring held one pass earlier, and the lag store keeps whole
-blocks with their tags for every stripe.
+Synthesis of ``ilf_front`` alone counts 51,427 registers, against 54,261 for the
+previous front. The savings are the third luma slot that was dropped (2,880), the tags
+that the rings never read (396 luma and 396 chroma), and the edge-word FIFOs cut to
+one band (1,344). The filters grew by about 1,800 bits with their pipeline, and the
+front is still far above the 35 kbit that the block was planned to hold. The large items
+are unchanged in kind: the emission slots hold copies of stripes that the ring held a
+pass earlier, and the lag store keeps whole blocks with their tags for every stripe.
+
+Clock gating
+------------
+
+Every stage's data registers sit behind their own ``ilf_clock_gate``, with ``scan_en``
+as the test enable. The enable is the stage's load condition, decoded in one cycle from
+registered state: the window, push, lag and queue loads of the vertical stage, the
+line-buffer, flush and emission operands of the horizontal stage, every line stage and
+decision stage of the segment filters, the edge-word and lane FIFOs, the header queue,
+the line-buffer staging and read registers, the rings, the lag store and the emission
+rows. None of these registers has a reset, so the enables do not include ``core_reset``.
+The state machines, counters and flags keep the plain clock and their synchronous reset,
+and so do a few small words (the header words of the unit being taken in, the emission
+descriptors and the line-buffer addresses). The lane FIFO gates follow the port
+handshake, since a beat must be written in the cycle in which it is taken.
+
+Timing
+------
+
+The front alone is synthesized at the slow corner with the block's settings (941 ps,
+28 ps setup uncertainty, derates as in the functional constraints). Synthesis reports
+two figures: the slack with ideal clocks and wires estimated by fanout only, before any
+buffering, and its own estimate with the layout (wires, clock tree, buffers).
+
+=================================  ===================  ===================
+figure                             previous front       this front
+=================================  ===================  ===================
+slack, layout estimate             -68 ps               +4 ps
+slack, ideal clocks, no buffers    -302 ps              -139 ps
+endpoints below zero, ideal        3,709                1,602
+longest path, two-input gates      63 levels            40 levels
+cells                              165,115              145,407
+=================================  ===================  ===================
+
+The worst path of the previous front ran from the step counter of the vertical chroma
+filter through the line select, the chroma line filter, its clipping and the result
+select into the window. The luma filter's last stage, with the long filter's limit
+multiplication, clipping and mode select, was almost as long. Now every filter result is
+a register, the line selects are registered one-hot copies, and the step counters'
+decodes are registers too. The line-buffer read still goes through the bank select into
+the read register.
+
+The worst paths left are inside the filters' line stages, which arrive at about 894 ps
+against 898 ps by the layout estimate: the prefix sums of the luma filter's stage 1 and
+the strong sums of its stage 2, behind the one-hot line selects, and the chroma sums of
+stage 2. The front therefore meets 941 ps with only a few picoseconds to spare, well
+short of the 25 gate levels (about 800 ps) that would leave room for the layout. The
+generic gate count (ripple adders, no buffers) finds its 40 levels in the same place,
+from the ring's head through the weak-filter raw value of the horizontal luma filter's
+stage 1. The unbuffered figure is led by selects with a fanout of several hundred (the
+line selects, the chroma pass decode in front of the decisions), which the layout
+buffers. Shortening these paths further means moving the sums of stage 1 into stage 2
+and the long filter's products over stages 2 to 4.
 
 Schedule and tails
 ------------------
 
-A luma step takes seven cycles in both stages, a chroma step six, and a stripe-0
-column about six. In a steady stream the front is then held by its own emission: an
-interior unit emits 66 luma rows of 32 pairs and 34 chroma rows of 64 samples (61 and
-31 in CTU row 0). The figures below come from the front testbench with back-to-back
-input on the workload and ctb_mix cases, measured from one unit's ``unit_last_taken``
-to the next.
+A luma step takes seven cycles when chained and eight otherwise, a chroma step eight,
+and a stripe-0 column about six. The figures below come from the front testbench with
+back-to-back input on the workload and ctb_mix cases, measured from one unit's
+``unit_last_taken`` to the next.
 
-===================================  ================
-unit                                 cycles
-===================================  ================
-interior, CTU row 0                  2,209
-interior, lower CTU rows             2,255
-last CTU row                         2,272
-last column                          2,427 to 2,500
-first column after a row end         2,030 to 2,173
-===================================  ================
+===================================  ================  ================
+unit                                 previous front    this front
+===================================  ================  ================
+interior, CTU row 0                  2,209             2,298
+interior, lower CTU rows             2,255             2,338
+last CTU row                         2,272             2,312
+last column                          2,427 to 2,500    2,525 to 2,582
+first column after a row end         2,030 to 2,173    2,187 to 2,242
+===================================  ================  ================
 
-The floor is 2,048 cycles (input) in CTU row 0 and 2,176 (chroma emission) below it,
-so the front is about 160 and 80 cycles above it. The remaining loss comes from the
-set handover of the chroma emission: a set is filled by the Cb and the Cr pass of a band,
-the Cr pass ends with the band's last input beat, and two sets leave no slack. The row
-end costs about 250 cycles on the last column, because its footprint is 16 luma columns
-wider.
-
-A generic-gate synthesis of ``ilf_front`` counts 53,916 flop bits, close to the table
-above, and a longest path of 63 two-input gate levels against an aim of about 25 at
-941 ps. The path starts at the step counter of the vertical chroma filter, selects the
-line, and runs through the chroma line filter, its clipping and the result select into
-the window. The chroma line stage and the last stage of the luma filter must be split
-before the front meets timing.
+Most of the loss is the third luma slot. With four slots the same front takes 2,217 in
+CTU row 0 and 2,287 in the last CTU row. Over whole cases the front takes 3% to 4% more
+cycles than before (ctb_mix 2,337 against 2,263, basic 2,412 against 2,344).
 
 Tails are counted from ``unit_last_taken`` to ``dbl_last`` and ``dbc_last``. A unit is
 interior when it is neither in the last CTU column nor in the last CTU row. A range
@@ -290,33 +391,34 @@ last-column figures in the ranges of the edges case are for its 8-column last un
 ===================  ======================  ======================
 place                luma tail (cycles)      chroma tail (cycles)
 ===================  ======================  ======================
-interior             370 to 440              413 to 468
-last column          120 to 499              147 to 529
-last CTU row         452 to 523              469 to 532
-both                 144 to 581              163 to 601
+interior             392 to 458              417 to 472
+last column          149 to 517              153 to 535
+last CTU row         461 to 531              473 to 536
+both                 161 to 595              169 to 607
 ===================  ======================  ======================
 
 The chroma tail is the last Cr column's step, the emission of the last full chroma
 stripe (4 rows) and of the flush pass (3 rows, or 4 in the last CTU row). It depends
 only on the unit's width and height, because the last beat waits until the chroma
 emission has caught up. The luma tail is the rest of the last luma stripe's pass, the
-flush pass and the emission of up to four stripes. It is now shorter than the chroma
-tail of the same unit, so the region's last beat still follows the chroma.
-
-The chroma tail of the earlier front varied by up to 87 cycles among interior units of
-the edges case, and the cause was not traced. In the present front the last beat waits
-for the chroma emission, and the interior chroma tail takes exactly two values in every
-case (413 in the first CTU column and 468 elsewhere in CTU row 0, 469 and 532 below).
+flush pass and the emission of up to four stripes. It is shorter than the chroma tail of
+the same unit, so the region's last beat still follows the chroma. The chroma tail takes
+two values for each place in every case: 417 in the first CTU column and 472 elsewhere
+for interior units, 473 and 536 in the last CTU row. Both tails are a few cycles longer
+than before, because a segment takes one cycle more.
 
 Verification
 ------------
 
 ``tests/unit/front/make_vectors.py`` runs the model on one of the cases in
 ``tests/cases`` and writes the expected deblocked footprint streams of every unit, in
-the order of the front. ``tests/unit/front/run.sh NAME`` builds the testbench with the
-simulator and compares every luma pair and chroma sample, with its last flag, and
-prints the tails and the cycles between units. The clock gate and macro models for
-simulation are in ``tests/unit/front/cells.v``.
+the order of the front. ``tests/unit/front/run.sh NAME [PARAMETER=VALUE ...]`` builds
+the testbench with the simulator, compares every luma pair and chroma sample with its
+last flag, and logs the tails and the cycles between units. The log and the received
+streams go to ``build/front/runs/``, one folder per run. ``tests/unit/front/run_all.sh``
+writes every case's vectors first and then runs every line of the table below, two at a
+time. The clock gate and macro models for simulation are in
+``tests/unit/front/cells.v``.
 
 Three parameters of the testbench vary the traffic. ``STALL`` drops ``rec_valid`` and
 ``side_valid`` independently with probability ``STALL/16`` in every cycle. ``RESET_AT``

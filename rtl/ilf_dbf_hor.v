@@ -3,8 +3,9 @@
 // the top of the stripe before, so a finished band of two stripes leaves on every odd
 // stripe. Chroma filters the top edge of each stripe and finishes the stripe above it.
 // The rows above the CTU-row boundary come from the line buffer on the first stripe and
-// go back to it in the flush pass that ends each unit. A column's step starts the segment
-// filter at once on the ring's head and rotates the ring in the filter's last cycle.
+// go back to it in the flush pass that ends each unit. Columns do not depend on each
+// other, so the next luma column starts in the cycle the previous one finishes whenever
+// its block is already queued.
 module ilf_dbf_hor (
     input  wire         clk,
     input  wire         core_reset,
@@ -14,17 +15,20 @@ module ilf_dbf_hor (
     output wire         luma_in_pop,
     input  wire [181:0] luma_in_block,
     input  wire [21:0]  luma_in_info,
+    input  wire         luma_in_deep,
+    input  wire [181:0] luma_in_next_block,
     input  wire         chroma_in_valid,
     output wire         chroma_in_pop,
     input  wire [181:0] chroma_in_block,
     input  wire [21:0]  chroma_in_info,
 
     output wire         luma_rotate,
-    output reg  [523:0] luma_tail,
-    input  wire [523:0] luma_head,
+    output reg  [501:0] luma_tail,
+    input  wire [501:0] luma_head,
+    input  wire [501:0] luma_next,
     output wire         chroma_rotate,
-    output reg  [363:0] chroma_tail,
-    input  wire [363:0] chroma_head,
+    output reg  [319:0] chroma_tail,
+    input  wire [319:0] chroma_head,
 
     output reg          luma_lb_request,
     output reg          luma_lb_write,
@@ -110,37 +114,58 @@ module ilf_dbf_hor (
     wire [4:0]  luma_columns   = luma_first_col ? luma_blocks - 5'd2 : (luma_last_col ? luma_blocks + 5'd2 : luma_blocks);
     wire [10:0] luma_base      = luma_first_col ? 11'd0 : {luma_col, 5'd0} - 11'd4;
 
-    wire [159:0] head_f0 = luma_head[159:0];
-    wire [181:0] head_f1 = luma_head[341:160];
-    wire [181:0] head_f2 = luma_head[523:342];
 
     // luma edge filter, on transposed blocks of the ring's head and the new block
-    wire         luma_odd = luma_pass == PASS_ODD;
-    wire [159:0] edge_block0 = luma_odd ? head_f0 : 160'd0;
-    wire [159:0] edge_block1 = luma_odd ? head_f1[159:0] : head_f0;
-    wire [159:0] edge_block2 = luma_odd ? head_f2[159:0] : head_f1[159:0];
-    wire [159:0] edge_block3 = luma_odd ? luma_in_block[159:0] : 160'd0;
-    wire [13:0]  luma_edge     = luma_odd ? ((luma_stripe == 4'd1 && luma_first_row) ? 14'd0 : head_f2[173:160])
-                                          : head_f1[173:160];
-    wire [7:0]   luma_offsets  = luma_odd ? head_f2[181:174] : head_f1[181:174];
-    wire         luma_boundary = luma_odd && luma_stripe == 4'd1;
-    wire         luma_short    = !luma_odd;
-    wire         luma_start;
-    wire         luma_finish;
-    wire [639:0] luma_lines_out;
-    wire [639:0] luma_lines_in;
-    wire [159:0] transposed0 = transpose(edge_block0);
-    wire [159:0] transposed1 = transpose(edge_block1);
-    wire [159:0] transposed2 = transpose(edge_block2);
-    wire [159:0] transposed3 = transpose(edge_block3);
+    // Every pass filters the edge between F1 and F2, with F0 and the new block as the far
+    // P and Q blocks of the odd passes. The even passes keep both lengths at 3 and never
+    // read the far blocks, so the filter input needs no multiplexer.
+    function [639:0] luma_edge_lines;
+        input [501:0] column;
+        input [159:0] block;
+        reg   [159:0] transposed0, transposed1, transposed2, transposed3;
+        integer       r;
+        begin
+            transposed0 = transpose(column[159:0]);
+            transposed1 = transpose(column[319:160]);
+            transposed2 = transpose(column[479:320]);
+            transposed3 = transpose(block);
+            for (r = 0; r < 4; r = r + 1)
+                luma_edge_lines[160*r +: 160] = {transposed3[40*r +: 40], transposed2[40*r +: 40],
+                                                  transposed1[40*r +: 40], transposed0[40*r +: 40]};
+        end
+    endfunction
 
-    genvar row;
+    // A column that follows on in the same pass starts in the cycle its predecessor
+    // finishes, from the next ring column and the next block of the vertical stage's queue.
+    reg          luma_chain;
+    reg  [3:0]   luma_chain_copy;
+
+    wire         luma_odd         = luma_pass == PASS_ODD;
+    wire         luma_no_edge     = luma_stripe == 4'd1 && luma_first_row;
+    wire [639:0] luma_lines_in    = luma_edge_lines(luma_head, luma_in_block[159:0]);
+    wire [501:0] luma_column_new  = luma_chain ? luma_next : luma_head;
+    wire [639:0] luma_lines_next  = luma_edge_lines(luma_next, luma_in_next_block[159:0]);
+    wire [319:0] luma_first_next  = {luma_lines_next[639:480], luma_lines_next[159:0]};
+    wire [319:0] luma_first_head  = {luma_lines_in[639:480], luma_lines_in[159:0]};
+    wire [319:0] luma_lines_first;
+
+    // Each quarter of lines_first has its own copy of the chain flag, to keep the fanout low.
+    genvar quarter;
     generate
-        for (row = 0; row < 4; row = row + 1) begin : g_luma_lines
-            assign luma_lines_in[160*row +: 160] = {transposed3[40*row +: 40], transposed2[40*row +: 40],
-                                                     transposed1[40*row +: 40], transposed0[40*row +: 40]};
+        for (quarter = 0; quarter < 4; quarter = quarter + 1) begin : g_first
+            assign luma_lines_first[80*quarter +: 80] = luma_chain_copy[quarter] ? luma_first_next[80*quarter +: 80]
+                                                                                : luma_first_head[80*quarter +: 80];
         end
     endgenerate
+    wire [21:0]  luma_tag_new     = {luma_column_new[501:494], luma_no_edge ? 14'd0 : luma_column_new[493:480]};
+    wire         luma_boundary    = luma_odd && luma_stripe == 4'd1;
+    wire         luma_short       = !luma_odd;
+    wire         luma_start;
+    wire         luma_finish;
+    wire         luma_finish_next;
+    wire [639:0] luma_lines_out;
+
+    genvar row;
 
     wire [159:0] filtered0_t, filtered1_t, filtered2_t, filtered3_t;
 
@@ -164,12 +189,14 @@ module ilf_dbf_hor (
         .scan_en      (scan_en),
         .start        (luma_start),
         .lines_in     (luma_lines_in),
-        .edge_info    (luma_edge),
-        .beta_offset  (luma_offsets[3:0]),
-        .tc_offset    (luma_offsets[7:4]),
+        .lines_first  (luma_lines_first),
+        .edge_info    (luma_tag_new[13:0]),
+        .beta_offset  (luma_tag_new[17:14]),
+        .tc_offset    (luma_tag_new[21:18]),
         .ctu_boundary (luma_boundary),
         .short_only   (luma_short),
         .finish       (luma_finish),
+        .finish_next  (luma_finish_next),
         .lines_out    (luma_lines_out)
     );
 
@@ -213,7 +240,20 @@ module ilf_dbf_hor (
     wire luma_can_step    = luma_state == S_STEP && luma_column != 5'd18 && luma_real
                          && luma_block_ready && (!luma_lb_request || (luma_pass == PASS_FLUSH && luma_lb_serving));
 
-    assign luma_start   = luma_can_step && luma_pass != PASS_FIRST;
+    assign luma_start   = (luma_can_step && luma_pass != PASS_FIRST) || luma_chain;
+
+    wire luma_chain_next = luma_finish_next && luma_state == S_RUN && (luma_pass == PASS_EVEN || luma_odd)
+                        && luma_column + 5'd1 < luma_columns && luma_in_deep;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            luma_chain      <= 1'b0;
+            luma_chain_copy <= 4'd0;
+        end else begin
+            luma_chain      <= luma_chain_next;
+            luma_chain_copy <= {4{luma_chain_next}};
+        end
+    end
 
     // The ring turns and the block leaves the vertical stage's queue at the clock edge that
     // ends the step, so the next column is at the head for the very next cycle.
@@ -225,9 +265,9 @@ module ilf_dbf_hor (
 
     always @(*) begin
         case (luma_state == S_BACK ? PASS_FIRST : (luma_skip ? PASS_FLUSH : luma_pass))
-            PASS_FIRST: luma_tail = {luma_in_block, {22'd0, luma_from_lb[319:160]}, luma_from_lb[159:0]};
-            PASS_EVEN:  luma_tail = {luma_in_block, head_f1[181:160], filtered2, filtered1};
-            PASS_ODD:   luma_tail = {182'd0, luma_in_block[181:160], filtered3, filtered2};
+            PASS_FIRST: luma_tail = {luma_in_block, luma_from_lb};
+            PASS_EVEN:  luma_tail = {luma_in_block, filtered2, filtered1};
+            PASS_ODD:   luma_tail = {luma_in_block[181:160], filtered3, filtered2, 160'd0};
             default:    luma_tail = luma_head;
         endcase
     end
@@ -297,8 +337,7 @@ module ilf_dbf_hor (
                         if (luma_pass != PASS_FIRST) begin
                             luma_state <= S_RUN;
                         end else if (luma_first_row) begin
-                            luma_from_lb <= 320'd0;
-                            luma_state   <= S_BACK;
+                            luma_state <= S_BACK;
                         end else begin
                             luma_lb_request <= 1'b1;
                             luma_lb_write   <= 1'b0;
@@ -308,29 +347,20 @@ module ilf_dbf_hor (
                     end
                 end
                 S_READ: begin
-                    if (luma_lb_read_valid && lb_read_index == 2'd0)
-                        luma_word_a <= lb_read_data;
-                    if (luma_lb_read_valid && lb_read_index == 2'd1) begin
-                        luma_from_lb <= unpack_luma(luma_word_a, lb_read_data);
-                        luma_state   <= S_BACK;
-                    end
+                    if (luma_lb_read_valid && lb_read_index == 2'd1)
+                        luma_state <= S_BACK;
                 end
                 S_RUN: begin
                     if (luma_finish) begin
                         luma_column <= luma_column + 5'd1;
-                        if (luma_filling) begin
-                            luma_fill_shift        <= 1'b1;
-                            luma_fill_first_block  <= luma_odd ? filtered0 : filtered1;
-                            luma_fill_second_block <= luma_odd ? filtered1 : filtered2;
-                        end
+                        if (luma_filling)
+                            luma_fill_shift <= 1'b1;
                         if (luma_pass == PASS_FLUSH && !luma_last_row) begin
                             luma_lb_request <= 1'b1;
                             luma_lb_write   <= 1'b1;
                             luma_lb_word    <= luma_base + {luma_column, 1'b0};
-                            flush_upper     <= filtered1;
-                            flush_lower     <= filtered2;
                         end
-                        luma_state <= S_STEP;
+                        luma_state <= luma_chain ? S_RUN : S_STEP;
                     end
                 end
                 S_BACK: begin
@@ -352,6 +382,55 @@ module ilf_dbf_hor (
                 default: luma_state <= S_IDLE;
             endcase
         end
+    end
+
+    // line-buffer words, filter results for emission and the line buffer
+    wire luma_load_lb    = (luma_state == S_STEP && luma_can_step && luma_pass == PASS_FIRST && luma_first_row)
+                        || (luma_state == S_READ && luma_lb_read_valid);
+    wire luma_load_fill  = luma_state == S_RUN && luma_finish && luma_filling;
+    wire luma_load_flush = luma_state == S_RUN && luma_finish && luma_pass == PASS_FLUSH && !luma_last_row;
+    wire luma_lb_clk;
+    wire luma_fill_clk;
+    wire luma_flush_clk;
+
+    ilf_clock_gate u_luma_lb_gate (
+        .clk         (clk),
+        .enable      (luma_load_lb),
+        .test_enable (scan_en),
+        .gated_clk   (luma_lb_clk)
+    );
+
+    always @(posedge luma_lb_clk) begin
+        if (luma_state == S_STEP)
+            luma_from_lb <= 320'd0;
+        if (luma_state == S_READ && lb_read_index == 2'd0)
+            luma_word_a <= lb_read_data;
+        if (luma_state == S_READ && lb_read_index == 2'd1)
+            luma_from_lb <= unpack_luma(luma_word_a, lb_read_data);
+    end
+
+    ilf_clock_gate u_luma_fill_gate (
+        .clk         (clk),
+        .enable      (luma_load_fill),
+        .test_enable (scan_en),
+        .gated_clk   (luma_fill_clk)
+    );
+
+    always @(posedge luma_fill_clk) begin
+        luma_fill_first_block  <= luma_odd ? filtered0 : filtered1;
+        luma_fill_second_block <= luma_odd ? filtered1 : filtered2;
+    end
+
+    ilf_clock_gate u_luma_flush_gate (
+        .clk         (clk),
+        .enable      (luma_load_flush),
+        .test_enable (scan_en),
+        .gated_clk   (luma_flush_clk)
+    );
+
+    always @(posedge luma_flush_clk) begin
+        flush_upper <= filtered1;
+        flush_lower <= filtered2;
     end
 
     // chroma pass state
@@ -383,13 +462,13 @@ module ilf_dbf_hor (
     wire [5:0]  chroma_col       = chroma_flags[17:12];
     wire [3:0]  chroma_columns   = chroma_first_col ? chroma_blocks - 4'd1 : (chroma_last_col ? chroma_blocks + 4'd1 : chroma_blocks);
     wire [10:0] chroma_base      = chroma_first_col ? 11'd0 : {chroma_col, 5'd0} - 11'd4;
-    wire [181:0] head_cb = chroma_head[181:0];
-    wire [181:0] head_cr = chroma_head[363:182];
-    wire [181:0] head_own = chroma_comp ? head_cr : head_cb;
+    wire [159:0] head_cb = chroma_head[159:0];
+    wire [159:0] head_cr = chroma_head[319:160];
+    wire [159:0] head_own = chroma_comp ? head_cr : head_cb;
 
     // the P block is the ring's stripe above, or rows 29 to 31 from the line buffer
     wire         chroma_boundary = chroma_pass == C_FIRST;
-    wire [159:0] chroma_p_in     = chroma_boundary ? chroma_from_lb : head_own[159:0];
+    wire [159:0] chroma_p_in     = chroma_boundary ? chroma_from_lb : head_own;
     wire [13:0]  chroma_edge     = (chroma_boundary ? chroma_first_row : chroma_band[0]) ? 14'd0 : chroma_in_block[173:160];
     wire [159:0] chroma_p_t      = transpose(chroma_p_in);
     wire [159:0] chroma_q_t      = transpose(chroma_in_block[159:0]);
@@ -448,9 +527,9 @@ module ilf_dbf_hor (
         if (!chroma_filtered)
             chroma_tail = chroma_head;
         else if (chroma_comp)
-            chroma_tail = {chroma_in_block[181:160], chroma_q_out, head_cb};
+            chroma_tail = {chroma_q_out, head_cb};
         else
-            chroma_tail = {head_cr, chroma_in_block[181:160], chroma_q_out};
+            chroma_tail = {head_cr, chroma_q_out};
     end
     assign chroma_lb_data = pack_chroma(chroma_p, chroma_q, lb_write_index);
 
@@ -507,10 +586,8 @@ module ilf_dbf_hor (
                         case (chroma_pass)
                             C_FIRST: begin
                                 if (chroma_first_row) begin
-                                    chroma_from_lb <= 160'd0;
-                                    chroma_state   <= S_GO;
+                                    chroma_state <= S_GO;
                                 end else begin
-                                    chroma_from_lb    <= 160'd0;
                                     chroma_lb_request <= 1'b1;
                                     chroma_lb_write   <= 1'b0;
                                     chroma_lb_word    <= chroma_base + {chroma_column, 2'b00};
@@ -521,8 +598,6 @@ module ilf_dbf_hor (
                                 chroma_state <= S_RUN;
                             end
                             default: begin
-                                chroma_p <= head_cb[159:0];
-                                chroma_q <= head_cr[159:0];
                                 if (!chroma_last_row) begin
                                     chroma_lb_request <= 1'b1;
                                     chroma_lb_write   <= 1'b1;
@@ -534,13 +609,8 @@ module ilf_dbf_hor (
                     end
                 end
                 S_READ: begin
-                    if (chroma_lb_read_valid) begin
-                        chroma_from_lb[40 + 10*lb_read_index +: 10]  <= lb_read_data[10*chroma_slot +: 10];
-                        chroma_from_lb[80 + 10*lb_read_index +: 10]  <= lb_read_data[10*(chroma_slot + 6'd1) +: 10];
-                        chroma_from_lb[120 + 10*lb_read_index +: 10] <= lb_read_data[10*(chroma_slot + 6'd2) +: 10];
-                        if (lb_read_index == 2'd3)
-                            chroma_state <= S_GO;
-                    end
+                    if (chroma_lb_read_valid && lb_read_index == 2'd3)
+                        chroma_state <= S_GO;
                 end
                 S_GO: begin
                     chroma_state <= S_RUN;
@@ -548,21 +618,15 @@ module ilf_dbf_hor (
                 S_RUN: begin
                     if (chroma_finish) begin
                         chroma_column <= chroma_column + 4'd1;
-                        if (chroma_filling) begin
+                        if (chroma_filling)
                             chroma_fill_shift <= chroma_shift_mask;
-                            chroma_fill_cb    <= chroma_p_out;
-                            chroma_fill_cr    <= chroma_p_out;
-                        end
                         chroma_state <= S_STEP;
                     end
                 end
                 S_BACK: begin
                     chroma_column <= chroma_column + 4'd1;
-                    if (chroma_filling) begin
+                    if (chroma_filling)
                         chroma_fill_shift <= chroma_shift_mask;
-                        chroma_fill_cb    <= chroma_p;
-                        chroma_fill_cr    <= chroma_q;
-                    end
                     chroma_state <= S_STEP;
                 end
                 S_END: begin
@@ -580,6 +644,55 @@ module ilf_dbf_hor (
                 default: chroma_state <= S_IDLE;
             endcase
         end
+    end
+
+    // line-buffer rows, flush operands and filter results for emission
+    wire chroma_load_lb    = (chroma_can_step && chroma_pass == C_FIRST) || (chroma_state == S_READ && chroma_lb_read_valid);
+    wire chroma_load_flush = chroma_can_step && chroma_pass == C_FLUSH;
+    wire chroma_load_fill  = chroma_filling && (chroma_filtered || chroma_state == S_BACK);
+    wire chroma_lb_clk;
+    wire chroma_flush_clk;
+    wire chroma_fill_clk;
+
+    ilf_clock_gate u_chroma_lb_gate (
+        .clk         (clk),
+        .enable      (chroma_load_lb),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_lb_clk)
+    );
+
+    always @(posedge chroma_lb_clk) begin
+        if (chroma_state == S_STEP) begin
+            chroma_from_lb <= 160'd0;
+        end else begin
+            chroma_from_lb[40 + 10*lb_read_index +: 10]  <= lb_read_data[10*chroma_slot +: 10];
+            chroma_from_lb[80 + 10*lb_read_index +: 10]  <= lb_read_data[10*(chroma_slot + 6'd1) +: 10];
+            chroma_from_lb[120 + 10*lb_read_index +: 10] <= lb_read_data[10*(chroma_slot + 6'd2) +: 10];
+        end
+    end
+
+    ilf_clock_gate u_chroma_flush_gate (
+        .clk         (clk),
+        .enable      (chroma_load_flush),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_flush_clk)
+    );
+
+    always @(posedge chroma_flush_clk) begin
+        chroma_p <= head_cb;
+        chroma_q <= head_cr;
+    end
+
+    ilf_clock_gate u_chroma_fill_gate (
+        .clk         (clk),
+        .enable      (chroma_load_fill),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_fill_clk)
+    );
+
+    always @(posedge chroma_fill_clk) begin
+        chroma_fill_cb <= chroma_filtered ? chroma_p_out : chroma_p;
+        chroma_fill_cr <= chroma_filtered ? chroma_p_out : chroma_q;
     end
 
     function [255:0] pack_chroma;

@@ -1,20 +1,24 @@
 // Luma edge filter for one 4-line segment: decisions, weak, strong and long filters.
-// A line holds p7..p0 in samples 0..7 and q0..q7 in samples 8..15. The segment starts in
-// the cycle of start, reading lines_in directly, so the caller holds lines_in for four
-// cycles. Decisions take lines 0 and 3 in the first two cycles while the lines enter a
-// four-stage pipeline one a cycle, and the whole segment is out in the seventh cycle.
+// A line holds p7..p0 in samples 0..7 and q0..q7 in samples 8..15. The decisions take
+// three cycles on lines 0 and 3, and the lines follow one a cycle through four stages
+// (sums, references, clipping, select), so every result leaves from a register and the
+// segment is done in the eighth cycle. The later stages read the unchanged samples from
+// lines_in again, so the caller must hold lines_in until finish. The next segment may
+// start in the finish cycle.
 module ilf_dbf_luma_edge (
     input  wire         clk,
     input  wire         core_reset,
     input  wire         scan_en,
     input  wire         start,
     input  wire [639:0] lines_in,
+    input  wire [319:0] lines_first,
     input  wire [13:0]  edge_info,
     input  wire [3:0]   beta_offset,
     input  wire [3:0]   tc_offset,
     input  wire         ctu_boundary,
     input  wire         short_only,
     output wire         finish,
+    output wire         finish_next,
     output wire [639:0] lines_out
 );
 
@@ -23,7 +27,7 @@ module ilf_dbf_luma_edge (
     localparam MODE_STRONG = 2'd2;
     localparam MODE_LONG   = 2'd3;
 
-    // tC and beta tables, 10-bit
+    // tC, 3tC, (5tC + 1) / 2 and 10tC for 10-bit samples
     function [8:0] tc_table;
         input [6:0] index;
         begin
@@ -65,10 +69,10 @@ module ilf_dbf_luma_edge (
         end
     endfunction
 
-    function [10:0] abs_diff;
-        input signed [12:0] value;
+    function signed [12:0] wide;
+        input [9:0] value;
         begin
-            abs_diff = value[12] ? -value : value;
+            wide = $signed({3'b0, value});
         end
     endfunction
 
@@ -84,31 +88,26 @@ module ilf_dbf_luma_edge (
         end
     endfunction
 
+    // The comparisons are the signs of three-term sums, so that each is one adder tree.
     function [9:0] clip_around;
         input signed [13:0] value;
         input [9:0]         center;
         input [11:0]        limit;
-        reg signed [13:0] low;
-        reg signed [13:0] high;
+        reg signed [14:0] below;
+        reg signed [14:0] above;
+        reg signed [14:0] low;
+        reg signed [14:0] high;
         begin
-            low  = $signed({4'b0, center}) - $signed({2'b0, limit});
-            high = $signed({4'b0, center}) + $signed({2'b0, limit});
-            if (value < low)
+            below = value - $signed({5'b0, center}) + $signed({3'b0, limit});
+            above = $signed({5'b0, center}) + $signed({3'b0, limit}) - value;
+            low   = $signed({5'b0, center}) - $signed({3'b0, limit});
+            high  = $signed({5'b0, center}) + $signed({3'b0, limit});
+            if (below[14])
                 clip_around = low[9:0];
-            else if (value > high)
+            else if (above[14])
                 clip_around = high[9:0];
             else
                 clip_around = value[9:0];
-        end
-    endfunction
-
-    function [10:0] half_sum;
-        input [9:0] first;
-        input [9:0] second;
-        reg   [10:0] total;
-        begin
-            total    = first + second + 11'd1;
-            half_sum = total >> 1;
         end
     endfunction
 
@@ -147,431 +146,517 @@ module ilf_dbf_luma_edge (
         end
     endfunction
 
-    function [2:0] long_tc_factor;
-        input [2:0] length;
+    // (tC * f) >> 1 for the factor f of tap k
+    function [10:0] long_limit;
+        input [2:0]  length;
         input integer k;
+        input [8:0]  tc;
+        input [10:0] tc3;
+        input [11:0] tc5;
+        reg   [2:0]  factor;
         begin
             if (length == 3)
-                long_tc_factor = (k == 0) ? 6 : (k == 1) ? 4 : 2;
+                factor = (k == 0) ? 3'd6 : (k == 1) ? 3'd4 : 3'd2;
             else if (k >= 5)
-                long_tc_factor = 1;
+                factor = 3'd1;
             else
-                long_tc_factor = 6 - k;
+                factor = 6 - k;
+            case (factor)
+                3'd6: long_limit = tc3;
+                3'd5: long_limit = tc5[11:1];
+                3'd4: long_limit = {1'b0, tc, 1'b0};
+                3'd3: long_limit = tc3[10:1];
+                3'd2: long_limit = {2'b0, tc};
+                default: long_limit = {3'b0, tc[8:1]};
+            endcase
         end
     endfunction
 
-    // segment registers
-    reg [1:0]   bs;
-    reg [2:0]   length_p;
-    reg [2:0]   length_q;
-    reg [2:0]   step;
-    reg         busy;
+    // segment control: run[i] is cycle i+1 of the segment
+    reg [6:0] run;
+    // Each one-hot line select has 4 copies, one for every 40 bits of a line, to keep the
+    // fanout of a select flop low.
+    reg [15:0] pick1, pick2, pick3, pick4;
+    reg       valid2, valid3, valid4;
+
+    wire       valid1     = start | run[0] | run[1] | run[2];
+    wire [3:0] pick1_next = (start | run[0] | run[1]) ? {pick1[2:0], 1'b0} : 4'b0001;
 
     always @(posedge clk) begin
         if (core_reset) begin
-            busy <= 1'b0;
-            step <= 3'd0;
+            run    <= 7'd0;
+            pick1  <= {4{4'b0001}};
+            pick2  <= {4{4'b0001}};
+            pick3  <= {4{4'b0001}};
+            pick4  <= {4{4'b0001}};
+            valid2 <= 1'b0;
+            valid3 <= 1'b0;
+            valid4 <= 1'b0;
         end else begin
-            if (start) begin
-                busy <= 1'b1;
-                step <= 3'd1;
-            end else if (busy) begin
-                step <= step + 3'd1;
-                if (step == 3'd6)
-                    busy <= 1'b0;
-            end
+            run    <= {run[5:0], start};
+            pick1  <= {4{pick1_next}};
+            pick2  <= pick1;
+            pick3  <= pick2;
+            pick4  <= pick3;
+            valid2 <= valid1;
+            valid3 <= valid2;
+            valid4 <= valid3;
         end
     end
 
-    wire [2:0] phase = start ? 3'd0 : step;
+    assign finish      = run[6];
+    assign finish_next = run[5];
 
-    assign finish = busy && (step == 3'd6);
+    // lines_in as each stage sees it
+    function [159:0] pick_line;
+        input [639:0] lines;
+        input [15:0]  pick;
+        integer r;
+        integer c;
+        begin
+            pick_line = 160'd0;
+            for (r = 0; r < 4; r = r + 1)
+                for (c = 0; c < 4; c = c + 1)
+                    pick_line[40*c +: 40] = pick_line[40*c +: 40] | (lines[160*r + 40*c +: 40] & {40{pick[4*c + r]}});
+        end
+    endfunction
 
-    // lengths after the CTU-row and short-edge limits
+    // Lines 0 and 3 come from lines_first in the start cycle, so that a caller can start
+    // the next segment while its lines_in are still being written back.
+    wire [159:0] line1 = pick_line({lines_in[639:160], lines_first[159:0]}, pick1);
+    wire [159:0] line2 = pick_line(lines_in, pick2);
+    wire [159:0] line3 = pick_line(lines_in, pick3);
+    wire [159:0] line4 = pick_line(lines_in, pick4);
+
+    // segment parameters
     wire [2:0] limit_p = (short_only || ctu_boundary) && (edge_info[4:2] > 3) ? 3'd3 : edge_info[4:2];
     wire [2:0] limit_q = short_only && (edge_info[7:5] > 3) ? 3'd3 : edge_info[7:5];
+
+    wire signed [8:0] tc_sum   = $signed({3'b0, edge_info[13:8]}) + $signed({6'b0, edge_info[1:0], 1'b0}) - 9'sd2
+                               + $signed({{4{tc_offset[3]}}, tc_offset, 1'b0});
+    wire signed [8:0] beta_sum = $signed({3'b0, edge_info[13:8]}) + $signed({{4{beta_offset[3]}}, beta_offset, 1'b0});
+
+    wire [2:0] start_long_p = (limit_p > 3) ? ((limit_p == 7) ? 3'd7 : 3'd5) : 3'd3;
+    wire [2:0] start_long_q = (limit_q > 3) ? ((limit_q == 7) ? 3'd7 : 3'd5) : 3'd3;
+
+    reg [1:0] bs;
+    reg [5:0] middle_case;
+    reg [2:0] length_p;
+    reg [2:0] length_q;
+    reg [2:0] long_p;
+    reg [2:0] long_q;
+    reg [8:0] tc;
+    reg [5:0] beta_index;
 
     wire segment_gate_clk;
 
     ilf_clock_gate u_segment_gate (
         .clk         (clk),
-        .enable      (start | core_reset),
+        .enable      (start),
         .test_enable (scan_en),
         .gated_clk   (segment_gate_clk)
     );
 
     always @(posedge segment_gate_clk) begin
-        bs       <= edge_info[1:0];
-        length_p <= limit_p;
-        length_q <= limit_q;
+        bs             <= edge_info[1:0];
+        length_p       <= limit_p;
+        length_q       <= limit_q;
+        long_p         <= start_long_p;
+        long_q         <= start_long_q;
+        middle_case[0] <= start_long_p == 7 && start_long_q == 7;
+        middle_case[1] <= start_long_p == 5 && start_long_q == 5;
+        middle_case[2] <= (start_long_p == 7 && start_long_q == 5) || (start_long_p == 5 && start_long_q == 7);
+        middle_case[3] <= start_long_p == 7 && start_long_q == 3;
+        middle_case[4] <= start_long_p == 3 && start_long_q == 7;
+        middle_case[5] <= start_long_p != 7 && start_long_q != 7 && !(start_long_p == 5 && start_long_q == 5);
+        tc             <= tc_table(tc_sum < 0 ? 7'd0 : (tc_sum > 65 ? 7'd65 : tc_sum[6:0]));
+        beta_index     <= beta_sum < 0 ? 6'd0 : (beta_sum > 63 ? 6'd63 : beta_sum[5:0]);
     end
 
-    // thresholds and first decision stage, read from the ports in the start cycle
-    wire        large_p = length_p > 3;
-    wire        large_q = length_q > 3;
-    wire        start_large_p = limit_p > 3;
-    wire        start_large_q = limit_q > 3;
-    wire [2:0]  long_p  = start_large_p ? ((limit_p == 7) ? 3'd7 : 3'd5) : 3'd3;
-    wire [2:0]  long_q  = start_large_q ? ((limit_q == 7) ? 3'd7 : 3'd5) : 3'd3;
+    // decisions, cycle 1: signed differences of lines 0 and 3
+    // Index 0 is line 0 and index 1 is line 3.
+    reg signed [11:0] dp_raw [0:1];
+    reg signed [11:0] dq_raw [0:1];
+    reg signed [11:0] dp_far [0:1];
+    reg signed [11:0] dq_far [0:1];
+    reg signed [10:0] side_p_raw [0:1];
+    reg signed [10:0] side_q_raw [0:1];
+    reg signed [10:0] step_raw [0:1];
+    reg signed [11:0] tail_p_raw [0:1];
+    reg signed [11:0] tail_q_raw [0:1];
+    reg signed [10:0] reach_p_raw [0:1];
+    reg signed [10:0] reach_q_raw [0:1];
+    integer side;
 
-    wire signed [8:0] tc_sum   = $signed({3'b0, edge_info[13:8]}) + $signed({6'b0, edge_info[1:0], 1'b0}) - 9'sd2
-                               + $signed({{4{tc_offset[3]}}, tc_offset, 1'b0});
-    wire signed [8:0] beta_sum = $signed({3'b0, edge_info[13:8]}) + $signed({{4{beta_offset[3]}}, beta_offset, 1'b0});
-    wire [6:0] tc_index   = tc_sum < 0 ? 7'd0 : (tc_sum > 65 ? 7'd65 : tc_sum[6:0]);
-    wire [5:0] beta_index = beta_sum < 0 ? 6'd0 : (beta_sum > 63 ? 6'd63 : beta_sum[5:0]);
+    wire [159:0] decision_line [0:1];
 
-    wire [159:0] first_line = lines_in[159:0];
-    wire [159:0] last_line  = lines_in[639:480];
+    assign decision_line[0] = lines_first[159:0];
+    assign decision_line[1] = lines_first[319:160];
 
-    reg [8:0]  tc;
+    always @(posedge segment_gate_clk) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            dp_raw[side]      <= wide(sample(decision_line[side], 5)) - 2 * wide(sample(decision_line[side], 6))
+                               + wide(sample(decision_line[side], 7));
+            dq_raw[side]      <= wide(sample(decision_line[side], 8)) - 2 * wide(sample(decision_line[side], 9))
+                               + wide(sample(decision_line[side], 10));
+            dp_far[side]      <= wide(sample(decision_line[side], 2)) - 2 * wide(sample(decision_line[side], 3))
+                               + wide(sample(decision_line[side], 4));
+            dq_far[side]      <= wide(sample(decision_line[side], 11)) - 2 * wide(sample(decision_line[side], 12))
+                               + wide(sample(decision_line[side], 13));
+            side_p_raw[side]  <= wide(sample(decision_line[side], 4)) - wide(sample(decision_line[side], 7));
+            side_q_raw[side]  <= wide(sample(decision_line[side], 11)) - wide(sample(decision_line[side], 8));
+            step_raw[side]    <= wide(sample(decision_line[side], 7)) - wide(sample(decision_line[side], 8));
+            tail_p_raw[side]  <= wide(sample(decision_line[side], 3)) - wide(sample(decision_line[side], 2))
+                               - wide(sample(decision_line[side], 1)) + wide(sample(decision_line[side], 0));
+            tail_q_raw[side]  <= wide(sample(decision_line[side], 12)) - wide(sample(decision_line[side], 13))
+                               - wide(sample(decision_line[side], 14)) + wide(sample(decision_line[side], 15));
+            reach_p_raw[side] <= wide(sample(decision_line[side], 4))
+                               - ((limit_p == 7) ? wide(sample(decision_line[side], 0)) : wide(sample(decision_line[side], 2)));
+            reach_q_raw[side] <= wide(sample(decision_line[side], 11))
+                               - ((limit_q == 7) ? wide(sample(decision_line[side], 15)) : wide(sample(decision_line[side], 13)));
+        end
+    end
+
+    // decisions, cycle 2: magnitudes, averages for large sides, thresholds
+    function [11:0] magnitude;
+        input signed [11:0] value;
+        begin
+            magnitude = value[11] ? -value : value;
+        end
+    endfunction
+
+    wire large_p = length_p > 3;
+    wire large_q = length_q > 3;
+
+    reg [10:0] dp [0:1];
+    reg [10:0] dq [0:1];
+    reg [10:0] dp_long [0:1];
+    reg [10:0] dq_long [0:1];
+    reg [11:0] sides [0:1];
+    reg [11:0] long_side_p [0:1];
+    reg [11:0] long_side_q [0:1];
+    reg [10:0] steps [0:1];
+    reg [10:0] tc3;
+    reg [11:0] tc5;
+    reg [12:0] tc10;
     reg [8:0]  beta;
-    reg [10:0] dp0, dq0, dp3, dq3;
-    reg [10:0] dp0_ext, dq0_ext, dp3_ext, dq3_ext;
-    reg [11:0] side_p0, side_q0, side_p3, side_q3;
-    reg [11:0] long_side_p0, long_side_q0, long_side_p3, long_side_q3;
-    reg [10:0] step0, step3;
-    reg [2:0]  mode_long_p;
-    reg [2:0]  mode_long_q;
-
-    function [11:0] long_side;
-        input [159:0] line;
-        input         large_side;
-        input [2:0]   length;
-        input         is_p;
-        reg   [12:0]  base;
-        reg   [12:0]  far;
-        begin
-            if (is_p) begin
-                base = abs_diff($signed({3'b0, sample(line, 4)}) - $signed({3'b0, sample(line, 7)}));
-                if (length == 7)
-                    base = base + abs_diff($signed({3'b0, sample(line, 3)}) - $signed({3'b0, sample(line, 2)})
-                                           - $signed({3'b0, sample(line, 1)}) + $signed({3'b0, sample(line, 0)}));
-                far = abs_diff($signed({3'b0, sample(line, 4)}) - $signed({3'b0, sample(line, 7 - length)}));
-            end else begin
-                base = abs_diff($signed({3'b0, sample(line, 11)}) - $signed({3'b0, sample(line, 8)}));
-                if (length == 7)
-                    base = base + abs_diff($signed({3'b0, sample(line, 12)}) - $signed({3'b0, sample(line, 13)})
-                                           - $signed({3'b0, sample(line, 14)}) + $signed({3'b0, sample(line, 15)}));
-                far = abs_diff($signed({3'b0, sample(line, 11)}) - $signed({3'b0, sample(line, 8 + length)}));
-            end
-            if (large_side)
-                long_side = (base + far + 1) >> 1;
-            else
-                long_side = base;
-        end
-    endfunction
-
-    function [10:0] second_p;
-        input [159:0] line;
-        input integer near;
-        begin
-            second_p = abs_diff($signed({3'b0, sample(line, 7 - near - 2)}) - $signed({2'b0, sample(line, 7 - near - 1), 1'b0})
-                                + $signed({3'b0, sample(line, 7 - near)}));
-        end
-    endfunction
-
-    function [10:0] second_q;
-        input [159:0] line;
-        input integer near;
-        begin
-            second_q = abs_diff($signed({3'b0, sample(line, 8 + near)}) - $signed({2'b0, sample(line, 8 + near + 1), 1'b0})
-                                + $signed({3'b0, sample(line, 8 + near + 2)}));
-        end
-    endfunction
+    reg [5:0]  weight_p [0:6];
+    reg [5:0]  weight_q [0:6];
+    integer    tap;
 
     wire decision_gate_clk;
 
     ilf_clock_gate u_decision_gate (
         .clk         (clk),
-        .enable      (start | (busy && step == 3'd1) | core_reset),
+        .enable      (run[0]),
         .test_enable (scan_en),
         .gated_clk   (decision_gate_clk)
     );
 
     always @(posedge decision_gate_clk) begin
-        if (start) begin
-            tc            <= tc_table(tc_index);
-            beta          <= {beta_table(beta_index), 2'b00};
-            dp0           <= second_p(first_line, 0);
-            dq0           <= second_q(first_line, 0);
-            dp3           <= second_p(last_line, 0);
-            dq3           <= second_q(last_line, 0);
-            dp0_ext       <= second_p(first_line, 3);
-            dq0_ext       <= second_q(first_line, 3);
-            dp3_ext       <= second_p(last_line, 3);
-            dq3_ext       <= second_q(last_line, 3);
-            side_p0       <= abs_diff($signed({3'b0, sample(first_line, 4)}) - $signed({3'b0, sample(first_line, 7)}));
-            side_q0       <= abs_diff($signed({3'b0, sample(first_line, 11)}) - $signed({3'b0, sample(first_line, 8)}));
-            side_p3       <= abs_diff($signed({3'b0, sample(last_line, 4)}) - $signed({3'b0, sample(last_line, 7)}));
-            side_q3       <= abs_diff($signed({3'b0, sample(last_line, 11)}) - $signed({3'b0, sample(last_line, 8)}));
-            long_side_p0  <= long_side(first_line, start_large_p, limit_p, 1'b1);
-            long_side_q0  <= long_side(first_line, start_large_q, limit_q, 1'b0);
-            long_side_p3  <= long_side(last_line, start_large_p, limit_p, 1'b1);
-            long_side_q3  <= long_side(last_line, start_large_q, limit_q, 1'b0);
-            step0         <= abs_diff($signed({3'b0, sample(first_line, 7)}) - $signed({3'b0, sample(first_line, 8)}));
-            step3         <= abs_diff($signed({3'b0, sample(last_line, 7)}) - $signed({3'b0, sample(last_line, 8)}));
-            mode_long_p   <= long_p;
-            mode_long_q   <= long_q;
+        tc3  <= 3 * tc;
+        tc5  <= 5 * tc;
+        tc10 <= 10 * tc;
+        beta <= {beta_table(beta_index), 2'b00};
+        for (tap = 0; tap < 7; tap = tap + 1) begin
+            weight_p[tap] <= long_weight(long_p, tap);
+            weight_q[tap] <= long_weight(long_q, tap);
+        end
+
+        for (side = 0; side < 2; side = side + 1) begin
+            dp[side]          <= magnitude(dp_raw[side]);
+            dq[side]          <= magnitude(dq_raw[side]);
+            dp_long[side]     <= large_p ? (magnitude(dp_raw[side]) + magnitude(dp_far[side]) + 12'd1) >> 1
+                                         : magnitude(dp_raw[side]);
+            dq_long[side]     <= large_q ? (magnitude(dq_raw[side]) + magnitude(dq_far[side]) + 12'd1) >> 1
+                                         : magnitude(dq_raw[side]);
+            sides[side]       <= magnitude(side_p_raw[side]) + magnitude(side_q_raw[side]);
+            steps[side]       <= magnitude(step_raw[side]);
+            long_side_p[side] <= large_p ? (magnitude(side_p_raw[side]) + ((length_p == 7) ? magnitude(tail_p_raw[side]) : 12'd0)
+                                            + magnitude(reach_p_raw[side]) + 13'd1) >> 1
+                                         : magnitude(side_p_raw[side]);
+            long_side_q[side] <= large_q ? (magnitude(side_q_raw[side]) + ((length_q == 7) ? magnitude(tail_q_raw[side]) : 12'd0)
+                                            + magnitude(reach_q_raw[side]) + 13'd1) >> 1
+                                         : magnitude(side_q_raw[side]);
         end
     end
 
-    // second decision stage
-    wire [11:0] dp0_long = large_p ? ((dp0 + dp0_ext + 1) >> 1) : dp0;
-    wire [11:0] dp3_long = large_p ? ((dp3 + dp3_ext + 1) >> 1) : dp3;
-    wire [11:0] dq0_long = large_q ? ((dq0 + dq0_ext + 1) >> 1) : dq0;
-    wire [11:0] dq3_long = large_q ? ((dq3 + dq3_ext + 1) >> 1) : dq3;
-    wire [13:0] d_long   = dp0_long + dq0_long + dp3_long + dq3_long;
-    wire [13:0] d_short  = dp0 + dq0 + dp3 + dq3;
-    wire [13:0] d_long0  = dp0_long + dq0_long;
-    wire [13:0] d_long3  = dp3_long + dq3_long;
-    wire [13:0] d_short0 = dp0 + dq0;
-    wire [13:0] d_short3 = dp3 + dq3;
-    wire [13:0] d_p      = dp0 + dp3;
-    wire [13:0] d_q      = dq0 + dq3;
-    wire [13:0] long_sides0 = long_side_p0 + long_side_q0;
-    wire [13:0] long_sides3 = long_side_p3 + long_side_q3;
-    wire [13:0] sides0   = side_p0 + side_q0;
-    wire [13:0] sides3   = side_p3 + side_q3;
-    wire [11:0] tc_step  = (5 * tc + 1) >> 1;
+    // decisions, cycle 3: filter mode and the long filter's limits
+    // Each comparison is written as the sign of one sum, so it maps onto one adder tree.
+    wire [11:0] tc_step        = (tc5 + 12'd1) >> 1;
     wire [9:0]  side_threshold = (beta + (beta >> 1)) >> 3;
+    wire [9:0]  long_beta      = (beta * 3) >> 5;
 
-    wire long_line0 = (long_sides0 < ((beta * 3) >> 5)) && (2 * d_long0 < (beta >> 4)) && (step0 < tc_step);
-    wire long_line3 = (long_sides3 < ((beta * 3) >> 5)) && (2 * d_long3 < (beta >> 4)) && (step3 < tc_step);
-    wire use_long   = (large_p || large_q) && (d_long < beta) && long_line0 && long_line3;
+    wire signed [15:0] long_total  = dp_long[0] + dq_long[0] + dp_long[1] + dq_long[1] - beta;
+    wire signed [15:0] short_total = dp[0] + dq[0] + dp[1] + dq[1] - beta;
+    wire signed [15:0] p_total     = dp[0] + dp[1] - side_threshold;
+    wire signed [15:0] q_total     = dq[0] + dq[1] - side_threshold;
 
-    wire strong_line0 = (sides0 < (beta >> 3)) && (2 * d_short0 < (beta >> 2)) && (step0 < tc_step);
-    wire strong_line3 = (sides3 < (beta >> 3)) && (2 * d_short3 < (beta >> 2)) && (step3 < tc_step);
-    wire use_strong   = (length_p > 2) && (length_q > 2) && strong_line0 && strong_line3;
+    reg long_line [0:1];
+    reg strong_line [0:1];
 
-    reg [1:0] mode;
-    reg       second_p_on;
-    reg       second_q_on;
-
-    always @(posedge decision_gate_clk) begin
-        if (busy && step == 3'd1) begin
-            if (bs == 2'd0)
-                mode <= MODE_NONE;
-            else if (use_long)
-                mode <= MODE_LONG;
-            else if (d_short < beta)
-                mode <= use_strong ? MODE_STRONG : MODE_WEAK;
-            else
-                mode <= MODE_NONE;
-            second_p_on <= (length_p > 1) && (length_q > 1) && (d_p < side_threshold);
-            second_q_on <= (length_p > 1) && (length_q > 1) && (d_q < side_threshold);
+    always @(*) begin
+        for (side = 0; side < 2; side = side + 1) begin
+            long_line[side]   = (long_side_p[side] + long_side_q[side] < long_beta)
+                             && (2 * (dp_long[side] + dq_long[side]) < (beta >> 4)) && (steps[side] < tc_step);
+            strong_line[side] = (sides[side] < (beta >> 3))
+                             && (2 * (dp[side] + dq[side]) < (beta >> 2)) && (steps[side] < tc_step);
         end
     end
 
-    // line pipeline
-    wire line_gate_clk;
+    wire use_long   = (large_p || large_q) && long_total[15] && long_line[0] && long_line[1];
+    wire use_strong = (length_p > 2) && (length_q > 2) && strong_line[0] && strong_line[1];
 
-    ilf_clock_gate u_line_gate (
+    reg [1:0]  mode;
+    reg        second_p_on;
+    reg        second_q_on;
+    reg [10:0] limit_long_p [0:6];
+    reg [10:0] limit_long_q [0:6];
+
+    wire mode_gate_clk;
+
+    ilf_clock_gate u_mode_gate (
         .clk         (clk),
-        .enable      (start | busy | core_reset),
+        .enable      (run[1]),
         .test_enable (scan_en),
-        .gated_clk   (line_gate_clk)
+        .gated_clk   (mode_gate_clk)
     );
 
-    wire [1:0]   line_select = phase[1:0];
-    wire [159:0] line_enter  = lines_in[160*line_select +: 160];
-
-    // stage 1: prefix sums and short-filter raw values
-    reg  [159:0] line1;
-    reg  [12:0]  sum_p1 [1:7];
-    reg  [12:0]  sum_q1 [1:7];
-    reg  signed [14:0] weak_raw1;
-    reg  signed [11:0] weak_p_half;
-    reg  signed [11:0] weak_q_half;
-    reg  [9:0]   strong_stage1 [0:5];
-
-    integer k;
-    integer stage3_index;
-    integer prefix_index;
-    integer tap;
-    reg [12:0] prefix_p [1:7];
-    reg [12:0] prefix_q [1:7];
-
-    always @(*) begin
-        prefix_p[1] = sample(line_enter, 7);
-        prefix_q[1] = sample(line_enter, 8);
-        for (prefix_index = 2; prefix_index < 8; prefix_index = prefix_index + 1) begin
-            prefix_p[prefix_index] = prefix_p[prefix_index - 1] + sample(line_enter, 8 - prefix_index);
-            prefix_q[prefix_index] = prefix_q[prefix_index - 1] + sample(line_enter, 7 + prefix_index);
+    always @(posedge mode_gate_clk) begin
+        if (bs == 2'd0)
+            mode <= MODE_NONE;
+        else if (use_long)
+            mode <= MODE_LONG;
+        else if (short_total[15])
+            mode <= use_strong ? MODE_STRONG : MODE_WEAK;
+        else
+            mode <= MODE_NONE;
+        second_p_on <= (length_p > 1) && (length_q > 1) && p_total[15];
+        second_q_on <= (length_p > 1) && (length_q > 1) && q_total[15];
+        for (tap = 0; tap < 7; tap = tap + 1) begin
+            limit_long_p[tap] <= long_limit(long_p, tap, tc, tc3, tc5);
+            limit_long_q[tap] <= long_limit(long_q, tap, tc, tc3, tc5);
         end
     end
 
-    always @(posedge line_gate_clk) begin
-        line1 <= line_enter;
-        for (k = 1; k < 8; k = k + 1) begin
-            sum_p1[k] <= prefix_p[k];
-            sum_q1[k] <= prefix_q[k];
+    // line stage 1: prefix sums and weak-filter raw values
+    reg  [12:0]        sum_p1 [2:7];
+    reg  [12:0]        sum_q1 [2:7];
+    reg  signed [11:0] weak_raw1;
+    reg  signed [11:0] weak_p_half1;
+    reg  signed [11:0] weak_q_half1;
+    integer            count;
+
+    function [12:0] side_sum;
+        input [159:0] line;
+        input         is_p;
+        input integer length;
+        integer i;
+        begin
+            side_sum = 13'd0;
+            for (i = 0; i < 7; i = i + 1)
+                if (i < length)
+                    side_sum = side_sum + (is_p ? sample(line, 7 - i) : sample(line, 8 + i));
         end
-        weak_raw1 <= (9 * ($signed({5'b0, sample(line_enter, 8)}) - $signed({5'b0, sample(line_enter, 7)}))
-                    - 3 * ($signed({5'b0, sample(line_enter, 9)}) - $signed({5'b0, sample(line_enter, 6)})) + 8) >>> 4;
-        weak_p_half   <= $signed({1'b0, half_sum(sample(line_enter, 5), sample(line_enter, 7))}) - $signed({2'b0, sample(line_enter, 6)});
-        weak_q_half   <= $signed({1'b0, half_sum(sample(line_enter, 10), sample(line_enter, 8))}) - $signed({2'b0, sample(line_enter, 9)});
-        strong_stage1[0] <= (sample(line_enter, 5) + 2 * sample(line_enter, 6) + 2 * sample(line_enter, 7)
-                     + 2 * sample(line_enter, 8) + sample(line_enter, 9) + 13'd4) >> 3;
-        strong_stage1[1] <= (sample(line_enter, 6) + 2 * sample(line_enter, 7) + 2 * sample(line_enter, 8)
-                     + 2 * sample(line_enter, 9) + sample(line_enter, 10) + 13'd4) >> 3;
-        strong_stage1[2] <= (sample(line_enter, 5) + sample(line_enter, 6) + sample(line_enter, 7)
-                     + sample(line_enter, 8) + 13'd2) >> 2;
-        strong_stage1[3] <= (sample(line_enter, 7) + sample(line_enter, 8) + sample(line_enter, 9)
-                     + sample(line_enter, 10) + 13'd2) >> 2;
-        strong_stage1[4] <= (2 * sample(line_enter, 4) + 3 * sample(line_enter, 5) + sample(line_enter, 6)
-                     + sample(line_enter, 7) + sample(line_enter, 8) + 13'd4) >> 3;
-        strong_stage1[5] <= (sample(line_enter, 7) + sample(line_enter, 8) + sample(line_enter, 9)
-                     + 3 * sample(line_enter, 10) + 2 * sample(line_enter, 11) + 13'd4) >> 3;
+    endfunction
+
+    wire stage1_gate_clk;
+
+    ilf_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (valid1),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_gate_clk)
+    );
+
+    always @(posedge stage1_gate_clk) begin
+        for (count = 2; count < 8; count = count + 1) begin
+            sum_p1[count] <= side_sum(line1, 1'b1, count);
+            sum_q1[count] <= side_sum(line1, 1'b0, count);
+        end
+        weak_raw1    <= (9 * (wide(sample(line1, 8)) - wide(sample(line1, 7)))
+                       - 3 * (wide(sample(line1, 9)) - wide(sample(line1, 6))) + 13'sd8) >>> 4;
+        weak_p_half1 <= $signed({1'b0, ({1'b0, sample(line1, 5)} + sample(line1, 7) + 11'd1) >> 1}) - wide(sample(line1, 6));
+        weak_q_half1 <= $signed({1'b0, ({1'b0, sample(line1, 10)} + sample(line1, 8) + 11'd1) >> 1}) - wide(sample(line1, 9));
     end
 
-    // stage 2: long-filter references, weak deltas, strong clipping
-    reg [14:0] middle_operand [0:3];
-
-    always @(*) begin
-        if (mode_long_p == 7 && mode_long_q == 7) begin
-            middle_operand[0] = sample(line1, 7);
-            middle_operand[1] = sample(line1, 8);
-            middle_operand[2] = sum_p1[7];
-            middle_operand[3] = sum_q1[7];
-        end else if (mode_long_p == 5 && mode_long_q == 5) begin
-            middle_operand[0] = sum_p1[3];
-            middle_operand[1] = sum_q1[3];
-            middle_operand[2] = sum_p1[5];
-            middle_operand[3] = sum_q1[5];
-        end else if ((mode_long_p == 7 && mode_long_q == 5) || (mode_long_p == 5 && mode_long_q == 7)) begin
-            middle_operand[0] = sum_p1[2];
-            middle_operand[1] = sum_q1[2];
-            middle_operand[2] = sum_p1[6];
-            middle_operand[3] = sum_q1[6];
-        end else if (mode_long_p == 7) begin
-            middle_operand[0] = sample(line1, 7);
-            middle_operand[1] = sum_p1[7];
-            middle_operand[2] = {sum_q1[3], 1'b0};
-            middle_operand[3] = sum_q1[2];
-        end else if (mode_long_q == 7) begin
-            middle_operand[0] = sample(line1, 8);
-            middle_operand[1] = sum_q1[7];
-            middle_operand[2] = {sum_p1[3], 1'b0};
-            middle_operand[3] = sum_p1[2];
-        end else begin
-            middle_operand[0] = {sum_p1[4], 1'b0};
-            middle_operand[1] = {sum_q1[4], 1'b0};
-            middle_operand[2] = 0;
-            middle_operand[3] = 0;
+    // line stage 2: long-filter middle value and references, strong-filter sums
+    // middle_case is one-hot: 7 and 7, 5 and 5, 7 and 5, 7 and 3, 3 and 7, the rest
+    function [14:0] middle_pick;
+        input [5:0]  select;
+        input [14:0] case77, case55, case75, case73, case37, case_rest;
+        begin
+            middle_pick = ({15{select[0]}} & case77) | ({15{select[1]}} & case55) | ({15{select[2]}} & case75)
+                        | ({15{select[3]}} & case73) | ({15{select[4]}} & case37) | ({15{select[5]}} & case_rest);
         end
-    end
+    endfunction
 
-    reg  [159:0] line2;
-    reg  [9:0]   middle2;
-    reg  [9:0]   reference_p2;
-    reg  [9:0]   reference_q2;
-    reg  [9:0]   weak_stage2 [0:3];
-    reg          weak_ok2;
-    reg  [9:0]   strong_stage2 [0:5];
+    wire [14:0] middle_operand0 = middle_pick(middle_case, sample(line2, 7), sum_p1[3], sum_p1[2],
+                                              sample(line2, 7), sample(line2, 8), {sum_p1[4], 1'b0});
+    wire [14:0] middle_operand1 = middle_pick(middle_case, sample(line2, 8), sum_q1[3], sum_q1[2],
+                                              sum_p1[7], sum_q1[7], {sum_q1[4], 1'b0});
+    wire [14:0] middle_operand2 = middle_pick(middle_case, sum_p1[7], sum_p1[5], sum_p1[6],
+                                              {sum_q1[3], 1'b0}, {sum_p1[3], 1'b0}, 15'd0);
+    wire [14:0] middle_operand3 = middle_pick(middle_case, sum_q1[7], sum_q1[5], sum_q1[6],
+                                              sum_q1[2], sum_p1[2], 15'd0);
 
-    wire [15:0] middle_sum = middle_operand[0] + middle_operand[1] + middle_operand[2] + middle_operand[3] + 16'd8;
-    wire signed [14:0] tc_signed = $signed({6'b0, tc});
-    wire signed [14:0] weak_delta = (weak_raw1 < -tc_signed) ? -tc_signed : ((weak_raw1 > tc_signed) ? tc_signed : weak_raw1);
-    wire signed [14:0] half_tc = $signed({7'b0, tc[8:1]});
-    wire signed [14:0] weak_p_raw = ($signed({{3{weak_p_half[11]}}, weak_p_half}) + weak_delta) >>> 1;
-    wire signed [14:0] weak_q_raw = ($signed({{3{weak_q_half[11]}}, weak_q_half}) - weak_delta) >>> 1;
-    wire signed [14:0] weak_p_delta = (weak_p_raw < -half_tc) ? -half_tc : ((weak_p_raw > half_tc) ? half_tc : weak_p_raw);
-    wire signed [14:0] weak_q_delta = (weak_q_raw < -half_tc) ? -half_tc : ((weak_q_raw > half_tc) ? half_tc : weak_q_raw);
-    wire [14:0] weak_magnitude = weak_raw1[14] ? -weak_raw1 : weak_raw1;
+    wire [15:0] middle_sum = middle_operand0 + middle_operand1 + middle_operand2 + middle_operand3 + 16'd8;
 
-    always @(posedge line_gate_clk) begin
-        line2        <= line1;
+    wire signed [13:0] tc_signed  = $signed({5'b0, tc});
+    wire signed [13:0] weak_delta = (weak_raw1 < -tc_signed) ? -tc_signed : ((weak_raw1 > tc_signed) ? tc_signed : weak_raw1);
+
+    reg  [9:0]         middle2;
+    reg  [9:0]         reference_p2;
+    reg  [9:0]         reference_q2;
+    reg  signed [11:0] weak_raw2;
+    reg  signed [9:0]  weak_delta2;
+    reg  signed [11:0] weak_p_half2;
+    reg  signed [11:0] weak_q_half2;
+    reg  [9:0]         strong_raw2 [0:5];
+
+    wire stage2_gate_clk;
+
+    ilf_clock_gate u_stage2_gate (
+        .clk         (clk),
+        .enable      (valid2),
+        .test_enable (scan_en),
+        .gated_clk   (stage2_gate_clk)
+    );
+
+    always @(posedge stage2_gate_clk) begin
         middle2      <= middle_sum >> 4;
-        reference_p2 <= (sample(line1, 7 - mode_long_p + 1) + sample(line1, 7 - mode_long_p) + 11'd1) >> 1;
-        reference_q2 <= (sample(line1, 8 + mode_long_q - 1) + sample(line1, 8 + mode_long_q) + 11'd1) >> 1;
-        weak_ok2     <= weak_magnitude < 10 * tc;
-        weak_stage2[0]     <= clip_sample($signed({4'b0, sample(line1, 7)}) + weak_delta);
-        weak_stage2[1]     <= clip_sample($signed({4'b0, sample(line1, 8)}) - weak_delta);
-        weak_stage2[2]     <= clip_sample($signed({4'b0, sample(line1, 6)}) + weak_p_delta);
-        weak_stage2[3]     <= clip_sample($signed({4'b0, sample(line1, 9)}) + weak_q_delta);
-        strong_stage2[0]   <= clip_around($signed({4'b0, strong_stage1[0]}), sample(line1, 7), 3 * tc);
-        strong_stage2[1]   <= clip_around($signed({4'b0, strong_stage1[1]}), sample(line1, 8), 3 * tc);
-        strong_stage2[2]   <= clip_around($signed({4'b0, strong_stage1[2]}), sample(line1, 6), 2 * tc);
-        strong_stage2[3]   <= clip_around($signed({4'b0, strong_stage1[3]}), sample(line1, 9), 2 * tc);
-        strong_stage2[4]   <= clip_around($signed({4'b0, strong_stage1[4]}), sample(line1, 5), {3'b0, tc});
-        strong_stage2[5]   <= clip_around($signed({4'b0, strong_stage1[5]}), sample(line1, 10), {3'b0, tc});
+        reference_p2 <= (sample(line2, 7 - long_p + 1) + sample(line2, 7 - long_p) + 11'd1) >> 1;
+        reference_q2 <= (sample(line2, 8 + long_q - 1) + sample(line2, 8 + long_q) + 11'd1) >> 1;
+        weak_raw2    <= weak_raw1;
+        weak_delta2  <= weak_delta;
+        weak_p_half2 <= weak_p_half1;
+        weak_q_half2 <= weak_q_half1;
+        strong_raw2[0] <= (sample(line2, 5) + 2 * sample(line2, 6) + 2 * sample(line2, 7)
+                          + 2 * sample(line2, 8) + sample(line2, 9) + 13'd4) >> 3;
+        strong_raw2[1] <= (sample(line2, 6) + 2 * sample(line2, 7) + 2 * sample(line2, 8)
+                          + 2 * sample(line2, 9) + sample(line2, 10) + 13'd4) >> 3;
+        strong_raw2[2] <= (sample(line2, 5) + sample(line2, 6) + sample(line2, 7)
+                          + sample(line2, 8) + 13'd2) >> 2;
+        strong_raw2[3] <= (sample(line2, 7) + sample(line2, 8) + sample(line2, 9)
+                          + sample(line2, 10) + 13'd2) >> 2;
+        strong_raw2[4] <= (2 * sample(line2, 4) + 3 * sample(line2, 5) + sample(line2, 6)
+                          + sample(line2, 7) + sample(line2, 8) + 13'd4) >> 3;
+        strong_raw2[5] <= (sample(line2, 7) + sample(line2, 8) + sample(line2, 9)
+                          + 3 * sample(line2, 10) + 2 * sample(line2, 11) + 13'd4) >> 3;
     end
 
-    // stage 3: long-filter taps
-    reg  [159:0] line3;
-    reg  signed [13:0] long_p3 [0:6];
-    reg  signed [13:0] long_q3 [0:6];
-    reg  [9:0]   weak_stage3 [0:3];
-    reg          weak_ok3;
-    reg  [9:0]   strong_stage3 [0:5];
+    // line stage 3: clipping of the strong values, weak results, long-filter values
+    wire [11:0]        weak_size = weak_raw2[11] ? -weak_raw2 : weak_raw2;
+    wire signed [12:0] half_tc   = $signed({5'b0, tc[8:1]});
+    wire signed [12:0] weak_p1_raw = ($signed({weak_p_half2[11], weak_p_half2}) + weak_delta2) >>> 1;
+    wire signed [12:0] weak_q1_raw = ($signed({weak_q_half2[11], weak_q_half2}) - weak_delta2) >>> 1;
 
-    wire signed [11:0] difference_p = $signed({2'b0, middle2}) - $signed({2'b0, reference_p2});
-    wire signed [11:0] difference_q = $signed({2'b0, middle2}) - $signed({2'b0, reference_q2});
+    reg  [9:0]         strong_clip3 [0:5];
+    reg  [9:0]         weak_p0_3;
+    reg  [9:0]         weak_q0_3;
+    reg  signed [8:0]  weak_p1_3;
+    reg  signed [8:0]  weak_q1_3;
+    reg                weak_ok3;
+    reg  [9:0]         long_p3 [0:6];
+    reg  [9:0]         long_q3 [0:6];
 
-    always @(posedge line_gate_clk) begin
-        line3    <= line2;
-        weak_ok3 <= weak_ok2;
-        for (stage3_index = 0; stage3_index < 4; stage3_index = stage3_index + 1)
-            weak_stage3[stage3_index] <= weak_stage2[stage3_index];
-        for (stage3_index = 0; stage3_index < 6; stage3_index = stage3_index + 1)
-            strong_stage3[stage3_index] <= strong_stage2[stage3_index];
-        for (stage3_index = 0; stage3_index < 7; stage3_index = stage3_index + 1) begin
-            long_p3[stage3_index] <= $signed({4'b0, reference_p2})
-                + (($signed({{6{difference_p[11]}}, difference_p}) * $signed({1'b0, long_weight(mode_long_p, stage3_index)}) + 18'sd32) >>> 6);
-            long_q3[stage3_index] <= $signed({4'b0, reference_q2})
-                + (($signed({{6{difference_q[11]}}, difference_q}) * $signed({1'b0, long_weight(mode_long_q, stage3_index)}) + 18'sd32) >>> 6);
+    // (w * middle + (64 - w) * reference + 32) / 64
+    function [9:0] long_value;
+        input [9:0] middle;
+        input [9:0] reference;
+        input [5:0] weight;
+        reg   [16:0] total;
+        begin
+            total      = middle * weight + reference * (7'd64 - weight) + 17'd32;
+            long_value = total >> 6;
+        end
+    endfunction
+
+    wire stage3_gate_clk;
+
+    ilf_clock_gate u_stage3_gate (
+        .clk         (clk),
+        .enable      (valid3),
+        .test_enable (scan_en),
+        .gated_clk   (stage3_gate_clk)
+    );
+
+    always @(posedge stage3_gate_clk) begin
+        strong_clip3[0] <= clip_around($signed({4'b0, strong_raw2[0]}), sample(line3, 7), {1'b0, tc3});
+        strong_clip3[1] <= clip_around($signed({4'b0, strong_raw2[1]}), sample(line3, 8), {1'b0, tc3});
+        strong_clip3[2] <= clip_around($signed({4'b0, strong_raw2[2]}), sample(line3, 6), {2'b0, tc, 1'b0});
+        strong_clip3[3] <= clip_around($signed({4'b0, strong_raw2[3]}), sample(line3, 9), {2'b0, tc, 1'b0});
+        strong_clip3[4] <= clip_around($signed({4'b0, strong_raw2[4]}), sample(line3, 5), {3'b0, tc});
+        strong_clip3[5] <= clip_around($signed({4'b0, strong_raw2[5]}), sample(line3, 10), {3'b0, tc});
+        weak_ok3        <= weak_size < tc10;
+        weak_p0_3       <= clip_sample($signed({4'b0, sample(line3, 7)}) + weak_delta2);
+        weak_q0_3       <= clip_sample($signed({4'b0, sample(line3, 8)}) - weak_delta2);
+        weak_p1_3       <= (weak_p1_raw < -half_tc) ? -half_tc : ((weak_p1_raw > half_tc) ? half_tc : weak_p1_raw);
+        weak_q1_3       <= (weak_q1_raw < -half_tc) ? -half_tc : ((weak_q1_raw > half_tc) ? half_tc : weak_q1_raw);
+        for (tap = 0; tap < 7; tap = tap + 1) begin
+            long_p3[tap] <= long_value(middle2, reference_p2, weight_p[tap]);
+            long_q3[tap] <= long_value(middle2, reference_q2, weight_q[tap]);
         end
     end
 
-    // stage 4: clip and select
+    // line stage 4: select and write the result line
     reg [159:0] line_result;
 
     always @(*) begin
-        line_result = line3;
-        tap         = 0;
+        line_result = line4;
         case (mode)
             MODE_WEAK: begin
                 if (weak_ok3) begin
-                    line_result[70 +: 10] = weak_stage3[0];
-                    line_result[80 +: 10] = weak_stage3[1];
+                    line_result[70 +: 10] = weak_p0_3;
+                    line_result[80 +: 10] = weak_q0_3;
                     if (second_p_on)
-                        line_result[60 +: 10] = weak_stage3[2];
+                        line_result[60 +: 10] = clip_sample($signed({4'b0, sample(line4, 6)}) + weak_p1_3);
                     if (second_q_on)
-                        line_result[90 +: 10] = weak_stage3[3];
+                        line_result[90 +: 10] = clip_sample($signed({4'b0, sample(line4, 9)}) + weak_q1_3);
                 end
             end
             MODE_STRONG: begin
-                line_result[70 +: 10]  = strong_stage3[0];
-                line_result[80 +: 10]  = strong_stage3[1];
-                line_result[60 +: 10]  = strong_stage3[2];
-                line_result[90 +: 10]  = strong_stage3[3];
-                line_result[50 +: 10]  = strong_stage3[4];
-                line_result[100 +: 10] = strong_stage3[5];
+                line_result[70 +: 10]  = strong_clip3[0];
+                line_result[80 +: 10]  = strong_clip3[1];
+                line_result[60 +: 10]  = strong_clip3[2];
+                line_result[90 +: 10]  = strong_clip3[3];
+                line_result[50 +: 10]  = strong_clip3[4];
+                line_result[100 +: 10] = strong_clip3[5];
             end
             MODE_LONG: begin
                 for (tap = 0; tap < 7; tap = tap + 1) begin
-                    if (tap < mode_long_p)
-                        line_result[10*(7-tap) +: 10] = clip_around(long_p3[tap], sample(line3, 7 - tap),
-                                                                    (tc * long_tc_factor(mode_long_p, tap)) >> 1);
-                    if (tap < mode_long_q)
-                        line_result[10*(8+tap) +: 10] = clip_around(long_q3[tap], sample(line3, 8 + tap),
-                                                                    (tc * long_tc_factor(mode_long_q, tap)) >> 1);
+                    if (tap < long_p)
+                        line_result[10*(7-tap) +: 10] = clip_around($signed({4'b0, long_p3[tap]}), sample(line4, 7 - tap),
+                                                                    {1'b0, limit_long_p[tap]});
+                    if (tap < long_q)
+                        line_result[10*(8+tap) +: 10] = clip_around($signed({4'b0, long_q3[tap]}), sample(line4, 8 + tap),
+                                                                    {1'b0, limit_long_q[tap]});
                 end
             end
             default: begin
-                line_result = line3;
+                line_result = line4;
             end
         endcase
     end
 
-    // lines 0 to 2 wait for line 3, which leaves straight from the last stage
-    reg [479:0] lines_held;
+    genvar line_index;
+    generate
+        for (line_index = 0; line_index < 4; line_index = line_index + 1) begin : g_out
+            wire        out_gate_clk;
+            reg [159:0] out_line;
 
-    always @(posedge line_gate_clk) begin
-        if (step >= 3'd3 && step <= 3'd5)
-            lines_held[160*(step - 3'd3) +: 160] <= line_result;
-    end
+            ilf_clock_gate u_out_gate (
+                .clk         (clk),
+                .enable      (valid4 & pick4[line_index]),
+                .test_enable (scan_en),
+                .gated_clk   (out_gate_clk)
+            );
 
-    assign lines_out = {line_result, lines_held};
+            always @(posedge out_gate_clk)
+                out_line <= line_result;
+
+            assign lines_out[160*line_index +: 160] = out_line;
+        end
+    endgenerate
 
 endmodule

@@ -6,19 +6,20 @@ module ilf_dbf_tbuf (
     input  wire         scan_en,
 
     input  wire         luma_rotate,
-    input  wire [523:0] luma_tail,
-    output wire [523:0] luma_head,
+    input  wire [501:0] luma_tail,
+    output wire [501:0] luma_head,
+    output wire [501:0] luma_next,
 
     input  wire         chroma_rotate,
-    input  wire [363:0] chroma_tail,
-    output wire [363:0] chroma_head
+    input  wire [319:0] chroma_tail,
+    output wire [319:0] chroma_head
 );
 
     localparam LUMA_COLUMNS   = 18;
     localparam CHROMA_COLUMNS = 9;
 
-    reg [523:0] luma_ring [0:LUMA_COLUMNS-1];
-    reg [363:0] chroma_ring [0:CHROMA_COLUMNS-1];
+    reg [501:0] luma_ring [0:LUMA_COLUMNS-1];
+    reg [319:0] chroma_ring [0:CHROMA_COLUMNS-1];
     integer     luma_index;
     integer     chroma_index;
 
@@ -52,6 +53,7 @@ module ilf_dbf_tbuf (
     end
 
     assign luma_head   = luma_ring[0];
+    assign luma_next   = luma_ring[1];
     assign chroma_head = chroma_ring[0];
 
 endmodule

@@ -2,8 +2,8 @@
 // each block's left edge is filtered when the block after it has arrived, so every edge
 // sees the results of the edge before it. Chroma uses a window of two blocks. The last
 // columns of each stripe go to the lag store and come back for the next unit's left edge.
-// A step takes seven cycles when the next block is waiting: the results go back into the
-// window in the filter's last cycle, together with the next block.
+// A luma step takes seven cycles when the next block is waiting, because the next segment
+// starts from the filter's results while they are written back into the window.
 module ilf_dbf_ver (
     input  wire         clk,
     input  wire         core_reset,
@@ -30,6 +30,8 @@ module ilf_dbf_ver (
     input  wire         luma_out_pop,
     output wire [181:0] luma_out_block,
     output wire [21:0]  luma_out_info,
+    output wire         luma_out_deep,
+    output wire [181:0] luma_out_next_block,
     output wire         chroma_out_valid,
     input  wire         chroma_out_pop,
     output wire [181:0] chroma_out_block,
@@ -45,6 +47,7 @@ module ilf_dbf_ver (
     localparam L_RUN  = 3'd3;
     localparam L_END  = 3'd4;
     localparam L_PAD  = 3'd5;
+    localparam L_HOLD = 3'd6;
 
     // luma window: block, horizontal edge, offsets and vertical edge
     reg  [195:0] window0, window1, window2, window3;
@@ -74,8 +77,16 @@ module ilf_dbf_ver (
     wire [1:0] luma_level = luma_queue_count + (luma_push ? 2'd1 : 2'd0) - (luma_out_pop ? 2'd1 : 2'd0);
     wire       luma_room  = luma_level < 2'd2;
 
-    wire         luma_start = (luma_state == L_GO) && luma_room;
+    // A step that follows on in the same stripe starts in the cycle its predecessor
+    // finishes. Row 0 of the window is shifted a cycle early for it, since the filter is done
+    // with that row by then, and row 3 comes from the filter's results. The decision is
+    // made a cycle ahead, so the select is a register.
+    reg          luma_chain;
+    reg          luma_chain_zero;
+
     wire         luma_finish;
+    wire         luma_finish_next;
+    wire         luma_start = (luma_state == L_GO) || luma_chain;
     wire [639:0] luma_lines_out;
     wire [639:0] luma_lines_in;
 
@@ -88,6 +99,11 @@ module ilf_dbf_ver (
     endgenerate
 
     wire [159:0] result0, result1, result2, result3;
+    wire [159:0] chain_block = luma_chain_zero ? 160'd0 : luma_data;
+    wire [159:0] luma_row3_chain  = {chain_block[120 +: 40], result3[120 +: 40], result2[120 +: 40], result1[120 +: 40]};
+    wire [319:0] luma_lines_first = {luma_chain ? luma_row3_chain : luma_lines_in[639:480], luma_lines_in[159:0]};
+    wire [13:0]  luma_start_edge = luma_chain ? window3[195:182] : luma_edge;
+    wire [7:0]   luma_start_offsets = luma_chain ? window3[181:174] : window2[181:174];
 
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_luma_results
@@ -104,12 +120,14 @@ module ilf_dbf_ver (
         .scan_en      (scan_en),
         .start        (luma_start),
         .lines_in     (luma_lines_in),
-        .edge_info    (luma_edge),
-        .beta_offset  (window2[177:174]),
-        .tc_offset    (window2[181:178]),
+        .lines_first  (luma_lines_first),
+        .edge_info    (luma_start_edge),
+        .beta_offset  (luma_start_offsets[3:0]),
+        .tc_offset    (luma_start_offsets[7:4]),
         .ctu_boundary (1'b0),
         .short_only   (1'b0),
         .finish       (luma_finish),
+        .finish_next  (luma_finish_next),
         .lines_out    (luma_lines_out)
     );
 
@@ -117,6 +135,32 @@ module ilf_dbf_ver (
     wire [4:0]   luma_step_next = luma_step + 5'd1;
     wire         luma_take      = luma_valid && !luma_pop;
     wire [195:0] luma_in_block  = {luma_tag[13:0], luma_tag[35:28], luma_tag[27:14], luma_data};
+
+    // The results wait in the filter while the output queue is full.
+    wire       luma_retire      = ((luma_state == L_RUN && luma_finish) || luma_state == L_HOLD)
+                               && (!luma_emit_now || luma_room);
+    wire       luma_more        = luma_step + 5'd1 != luma_blocks;
+    wire       luma_zero_next   = luma_step + 5'd2 == luma_blocks;
+
+    wire luma_chain_next = luma_finish_next && luma_state == L_RUN && luma_more
+                        && (luma_zero_next || luma_take) && (!luma_emit_now || luma_room);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            luma_chain      <= 1'b0;
+            luma_chain_zero <= 1'b0;
+        end else begin
+            luma_chain      <= luma_chain_next;
+            luma_chain_zero <= luma_zero_next;
+        end
+    end
+
+    // window, push and lag loads
+    wire luma_load_first = luma_state == L_IDLE && luma_valid && !luma_pop && !lag_luma_push;
+    wire luma_load_far   = luma_state == L_FILL && (luma_step_next == luma_blocks || luma_take);
+    wire luma_load_end   = luma_state == L_END && (!luma_last_col || luma_room);
+    wire luma_load_push  = (luma_retire && luma_emit_now) || (luma_load_end && luma_last_col);
+    wire luma_load_lag   = luma_load_end || luma_state == L_PAD;
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -129,61 +173,41 @@ module ilf_dbf_ver (
             luma_pad_count <= 6'd0;
         end else begin
             luma_pop      <= 1'b0;
-            luma_push     <= 1'b0;
-            lag_luma_push <= 1'b0;
+            luma_push     <= luma_load_push;
+            lag_luma_push <= luma_load_lag;
 
             case (luma_state)
                 L_IDLE: begin
-                    if (luma_valid && !luma_pop && !lag_luma_push) begin
-                        luma_flags  <= luma_tag[61:44];
-                        luma_stripe <= luma_tag[43:40];
-                        luma_step   <= 5'd0;
-                        if (luma_tag[46]) begin
-                            window0 <= 196'd0;
-                            window1 <= 196'd0;
-                        end else begin
-                            window0 <= {14'd0, lag_luma_head0};
-                            window1 <= {14'd0, lag_luma_head1};
-                        end
-                        window2    <= luma_in_block;
+                    if (luma_load_first) begin
+                        luma_step  <= 5'd0;
                         luma_pop   <= 1'b1;
                         luma_state <= L_FILL;
                     end
                 end
                 L_FILL: begin
                     if (luma_step_next == luma_blocks) begin
-                        window3    <= 196'd0;
                         luma_state <= L_GO;
                     end else if (luma_take) begin
-                        window3    <= luma_in_block;
                         luma_pop   <= 1'b1;
                         luma_state <= L_GO;
                     end
                 end
                 L_GO: begin
-                    if (luma_room)
-                        luma_state <= L_RUN;
+                    luma_state <= L_RUN;
                 end
-                L_RUN: begin
-                    if (luma_finish) begin
-                        if (luma_emit_now) begin
-                            luma_push       <= 1'b1;
-                            luma_push_block <= {window0[181:160], result0};
-                        end
-                        window0   <= {window1[195:160], result1};
-                        window1   <= {window2[195:160], result2};
-                        window2   <= {window3[195:160], result3};
+                L_RUN, L_HOLD: begin
+                    if (luma_state == L_RUN && luma_finish && !luma_retire)
+                        luma_state <= L_HOLD;
+                    if (luma_retire) begin
                         luma_step <= luma_step_next;
                         if (luma_step_next == luma_blocks) begin
                             luma_end_count <= 2'd0;
                             luma_state     <= L_END;
                         end else if (luma_step_next + 5'd1 == luma_blocks) begin
-                            window3    <= 196'd0;
-                            luma_state <= L_GO;
+                            luma_state <= luma_chain ? L_RUN : L_GO;
                         end else if (luma_take) begin
-                            window3    <= luma_in_block;
                             luma_pop   <= 1'b1;
-                            luma_state <= L_GO;
+                            luma_state <= luma_chain ? L_RUN : L_GO;
                         end else begin
                             luma_state <= L_FILL;
                         end
@@ -192,14 +216,7 @@ module ilf_dbf_ver (
                 L_END: begin
                     // Every unit pushes its last two blocks, including the last column, so the
                     // store advances by exactly one unit between the reads of consecutive units.
-                    if (!luma_last_col || luma_room) begin
-                        if (luma_last_col) begin
-                            luma_push       <= 1'b1;
-                            luma_push_block <= window0[181:0];
-                        end
-                        lag_luma_push  <= 1'b1;
-                        lag_luma_entry <= window0[181:0];
-                        window0        <= window1;
+                    if (luma_load_end) begin
                         luma_end_count <= luma_end_count + 2'd1;
                         if (luma_end_count == 2'd1) begin
                             luma_pad_count <= 6'd32 - {luma_stripes, 1'b0};
@@ -211,8 +228,6 @@ module ilf_dbf_ver (
                     end
                 end
                 L_PAD: begin
-                    lag_luma_push  <= 1'b1;
-                    lag_luma_entry <= 182'd0;
                     luma_pad_count <= luma_pad_count - 6'd1;
                     if (luma_pad_count == 6'd1)
                         luma_state <= L_IDLE;
@@ -222,11 +237,82 @@ module ilf_dbf_ver (
         end
     end
 
-    always @(posedge clk) begin
-        if (luma_push) begin
-            luma_queue_block[luma_queue_write] <= luma_push_block;
-            luma_queue_info[luma_queue_write]  <= {luma_flags, luma_stripe};
+    wire luma_window_clk;
+
+    ilf_clock_gate u_luma_window_gate (
+        .clk         (clk),
+        .enable      (luma_load_first | luma_load_far | luma_retire | luma_load_end | luma_chain_next),
+        .test_enable (scan_en),
+        .gated_clk   (luma_window_clk)
+    );
+
+    always @(posedge luma_window_clk) begin
+        if (luma_chain_next) begin
+            window0[39:0] <= result1[39:0];
+            window1[39:0] <= result2[39:0];
+            window2[39:0] <= result3[39:0];
+            window3[39:0] <= luma_zero_next ? 40'd0 : luma_data[39:0];
         end
+        if (luma_load_first) begin
+            luma_flags  <= luma_tag[61:44];
+            luma_stripe <= luma_tag[43:40];
+            window0     <= luma_tag[46] ? 196'd0 : {14'd0, lag_luma_head0};
+            window1     <= luma_tag[46] ? 196'd0 : {14'd0, lag_luma_head1};
+            window2     <= luma_in_block;
+        end
+        if (luma_load_far)
+            window3 <= (luma_step_next == luma_blocks) ? 196'd0 : luma_in_block;
+        if (luma_retire) begin
+            window0 <= {window1[195:160], result1};
+            window1 <= {window2[195:160], result2};
+            window2 <= {window3[195:160], result3};
+            if (luma_step_next != luma_blocks) begin
+                if (luma_step_next + 5'd1 == luma_blocks)
+                    window3 <= 196'd0;
+                else if (luma_take)
+                    window3 <= luma_in_block;
+            end
+        end
+        if (luma_load_end)
+            window0 <= window1;
+    end
+
+    wire luma_push_clk;
+
+    ilf_clock_gate u_luma_push_gate (
+        .clk         (clk),
+        .enable      (luma_load_push),
+        .test_enable (scan_en),
+        .gated_clk   (luma_push_clk)
+    );
+
+    always @(posedge luma_push_clk)
+        luma_push_block <= (luma_state == L_END) ? window0[181:0] : {window0[181:160], result0};
+
+    wire luma_lag_clk;
+
+    ilf_clock_gate u_luma_lag_gate (
+        .clk         (clk),
+        .enable      (luma_load_lag),
+        .test_enable (scan_en),
+        .gated_clk   (luma_lag_clk)
+    );
+
+    always @(posedge luma_lag_clk)
+        lag_luma_entry <= (luma_state == L_PAD) ? 182'd0 : window0[181:0];
+
+    wire luma_queue_clk;
+
+    ilf_clock_gate u_luma_queue_gate (
+        .clk         (clk),
+        .enable      (luma_push),
+        .test_enable (scan_en),
+        .gated_clk   (luma_queue_clk)
+    );
+
+    always @(posedge luma_queue_clk) begin
+        luma_queue_block[luma_queue_write] <= luma_push_block;
+        luma_queue_info[luma_queue_write]  <= {luma_flags, luma_stripe};
     end
 
     always @(posedge clk) begin
@@ -244,6 +330,9 @@ module ilf_dbf_ver (
     assign luma_out_valid = luma_queue_count != 2'd0;
     assign luma_out_block = luma_queue_block[luma_queue_read];
     assign luma_out_info  = luma_queue_info[luma_queue_read];
+
+    assign luma_out_deep       = luma_level == 2'd2;
+    assign luma_out_next_block = luma_queue_block[!luma_queue_read];
 
     assign luma_idle = (luma_queue_count == 2'd0) && !luma_push && !luma_valid
                      && (luma_state == L_IDLE || luma_state == L_FILL);
@@ -324,6 +413,14 @@ module ilf_dbf_ver (
     wire [13:0] chroma_fill_edge = (chroma_step[0] || (chroma_first_col && chroma_step == 4'd0)) ? 14'd0 : chroma_tag[13:0];
     wire [13:0] chroma_next_edge = chroma_step_next[0] ? 14'd0 : chroma_tag[13:0];
 
+    // window, push and lag loads
+    wire chroma_load_first = chroma_state == C_IDLE && chroma_valid && !chroma_pop && !lag_chroma_push;
+    wire chroma_load_next  = chroma_state == C_FILL && chroma_take;
+    wire chroma_retire     = chroma_state == C_RUN && chroma_finish;
+    wire chroma_load_end   = chroma_state == C_END && (!chroma_last_col || chroma_room);
+    wire chroma_load_push  = (chroma_retire && chroma_emit_now) || (chroma_load_end && chroma_last_col);
+    wire chroma_load_lag   = chroma_load_end || chroma_state == C_PAD;
+
     always @(posedge clk) begin
         if (core_reset) begin
             chroma_state     <= C_IDLE;
@@ -334,24 +431,18 @@ module ilf_dbf_ver (
             chroma_pad_count <= 5'd0;
         end else begin
             chroma_pop      <= 1'b0;
-            chroma_push     <= 1'b0;
-            lag_chroma_push <= 1'b0;
+            chroma_push     <= chroma_load_push;
+            lag_chroma_push <= chroma_load_lag;
 
             case (chroma_state)
                 C_IDLE: begin
-                    if (chroma_valid && !chroma_pop && !lag_chroma_push) begin
-                        chroma_flags <= chroma_tag[61:44];
-                        chroma_band  <= chroma_tag[43:41];
-                        chroma_comp  <= chroma_tag[40];
+                    if (chroma_load_first) begin
                         chroma_step  <= 4'd0;
-                        previous     <= chroma_tag[46] ? 182'd0 : lag_chroma_head;
                         chroma_state <= C_FILL;
                     end
                 end
                 C_FILL: begin
                     if (chroma_take) begin
-                        current      <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
-                        chroma_edge  <= chroma_fill_edge;
                         chroma_pop   <= 1'b1;
                         chroma_state <= C_GO;
                     end
@@ -362,17 +453,10 @@ module ilf_dbf_ver (
                 end
                 C_RUN: begin
                     if (chroma_finish) begin
-                        if (chroma_emit_now) begin
-                            chroma_push       <= 1'b1;
-                            chroma_push_block <= {previous[181:160], chroma_result_p};
-                        end
-                        previous    <= {current[181:160], chroma_result_q};
                         chroma_step <= chroma_step_next;
                         if (chroma_step_next == chroma_blocks) begin
                             chroma_state <= C_END;
                         end else if (chroma_take) begin
-                            current      <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
-                            chroma_edge  <= chroma_next_edge;
                             chroma_pop   <= 1'b1;
                             chroma_state <= C_GO;
                         end else begin
@@ -381,13 +465,7 @@ module ilf_dbf_ver (
                     end
                 end
                 C_END: begin
-                    if (!chroma_last_col || chroma_room) begin
-                        if (chroma_last_col) begin
-                            chroma_push       <= 1'b1;
-                            chroma_push_block <= previous;
-                        end
-                        lag_chroma_push  <= 1'b1;
-                        lag_chroma_entry <= previous;
+                    if (chroma_load_end) begin
                         chroma_pad_count <= 5'd16 - {chroma_bands, 1'b0};
                         if (chroma_comp && chroma_band == chroma_bands - 4'd1 && chroma_bands != 4'd8)
                             chroma_state <= C_PAD;
@@ -396,8 +474,6 @@ module ilf_dbf_ver (
                     end
                 end
                 C_PAD: begin
-                    lag_chroma_push  <= 1'b1;
-                    lag_chroma_entry <= 182'd0;
                     chroma_pad_count <= chroma_pad_count - 5'd1;
                     if (chroma_pad_count == 5'd1)
                         chroma_state <= C_IDLE;
@@ -407,11 +483,71 @@ module ilf_dbf_ver (
         end
     end
 
-    always @(posedge clk) begin
-        if (chroma_push) begin
-            chroma_queue_block[chroma_queue_write] <= chroma_push_block;
-            chroma_queue_info[chroma_queue_write]  <= {chroma_flags, chroma_band, chroma_comp};
+    wire chroma_window_clk;
+
+    ilf_clock_gate u_chroma_window_gate (
+        .clk         (clk),
+        .enable      (chroma_load_first | chroma_load_next | chroma_retire),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_window_clk)
+    );
+
+    always @(posedge chroma_window_clk) begin
+        if (chroma_load_first) begin
+            chroma_flags <= chroma_tag[61:44];
+            chroma_band  <= chroma_tag[43:41];
+            chroma_comp  <= chroma_tag[40];
+            previous     <= chroma_tag[46] ? 182'd0 : lag_chroma_head;
         end
+        if (chroma_load_next) begin
+            current     <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
+            chroma_edge <= chroma_fill_edge;
+        end
+        if (chroma_retire) begin
+            previous <= {current[181:160], chroma_result_q};
+            if (chroma_step_next != chroma_blocks && chroma_take) begin
+                current     <= {chroma_tag[35:28], chroma_tag[27:14], chroma_data};
+                chroma_edge <= chroma_next_edge;
+            end
+        end
+    end
+
+    wire chroma_push_clk;
+
+    ilf_clock_gate u_chroma_push_gate (
+        .clk         (clk),
+        .enable      (chroma_load_push),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_push_clk)
+    );
+
+    always @(posedge chroma_push_clk)
+        chroma_push_block <= (chroma_state == C_END) ? previous : {previous[181:160], chroma_result_p};
+
+    wire chroma_lag_clk;
+
+    ilf_clock_gate u_chroma_lag_gate (
+        .clk         (clk),
+        .enable      (chroma_load_lag),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_lag_clk)
+    );
+
+    always @(posedge chroma_lag_clk)
+        lag_chroma_entry <= (chroma_state == C_PAD) ? 182'd0 : previous;
+
+    wire chroma_queue_clk;
+
+    ilf_clock_gate u_chroma_queue_gate (
+        .clk         (clk),
+        .enable      (chroma_push),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_queue_clk)
+    );
+
+    always @(posedge chroma_queue_clk) begin
+        chroma_queue_block[chroma_queue_write] <= chroma_push_block;
+        chroma_queue_info[chroma_queue_write]  <= {chroma_flags, chroma_band, chroma_comp};
     end
 
     always @(posedge clk) begin

@@ -99,6 +99,8 @@ module ilf_front (
     wire         ver_luma_pop;
     wire [181:0] ver_luma_block;
     wire [21:0]  ver_luma_info;
+    wire         ver_luma_deep;
+    wire [181:0] ver_luma_next_block;
     wire         ver_chroma_valid;
     wire         ver_chroma_pop;
     wire [181:0] ver_chroma_block;
@@ -106,11 +108,12 @@ module ilf_front (
 
     // transpose buffer
     wire         luma_rotate;
-    wire [523:0] luma_tail;
-    wire [523:0] luma_head;
+    wire [501:0] luma_tail;
+    wire [501:0] luma_head;
+    wire [501:0] luma_next;
     wire         chroma_rotate;
-    wire [363:0] chroma_tail;
-    wire [363:0] chroma_head;
+    wire [319:0] chroma_tail;
+    wire [319:0] chroma_head;
 
     // line buffer
     wire         luma_lb_request;
@@ -227,6 +230,8 @@ module ilf_front (
         .luma_out_pop     (ver_luma_pop),
         .luma_out_block   (ver_luma_block),
         .luma_out_info    (ver_luma_info),
+        .luma_out_deep    (ver_luma_deep),
+        .luma_out_next_block (ver_luma_next_block),
         .chroma_out_valid (ver_chroma_valid),
         .chroma_out_pop   (ver_chroma_pop),
         .chroma_out_block (ver_chroma_block),
@@ -254,6 +259,7 @@ module ilf_front (
         .luma_rotate   (luma_rotate),
         .luma_tail     (luma_tail),
         .luma_head     (luma_head),
+        .luma_next     (luma_next),
         .chroma_rotate (chroma_rotate),
         .chroma_tail   (chroma_tail),
         .chroma_head   (chroma_head)
@@ -267,6 +273,8 @@ module ilf_front (
         .luma_in_pop            (ver_luma_pop),
         .luma_in_block          (ver_luma_block),
         .luma_in_info           (ver_luma_info),
+        .luma_in_deep           (ver_luma_deep),
+        .luma_in_next_block     (ver_luma_next_block),
         .chroma_in_valid        (ver_chroma_valid),
         .chroma_in_pop          (ver_chroma_pop),
         .chroma_in_block        (ver_chroma_block),
@@ -274,6 +282,7 @@ module ilf_front (
         .luma_rotate            (luma_rotate),
         .luma_tail              (luma_tail),
         .luma_head              (luma_head),
+        .luma_next              (luma_next),
         .chroma_rotate          (chroma_rotate),
         .chroma_tail            (chroma_tail),
         .chroma_head            (chroma_head),

@@ -1,6 +1,6 @@
 // Footprint emission. Finished stripes are shifted in column by column and read out row
-// by row from the head of each row register. Luma uses four stripe slots, filled in pairs,
-// chroma two sets of one Cb and one Cr stripe. The last pair and the last chroma sample
+// by row from the head of each row register. Luma uses three stripe slots, filled in pairs
+// that wrap round, chroma two sets of one Cb and one Cr stripe. The last pair and the last chroma sample
 // of a unit wait until the unit's last input beat has been taken.
 module ilf_front_emit (
     input  wire         clk,
@@ -53,23 +53,36 @@ module ilf_front_emit (
     end
 
     // luma slots
-    reg [1:0]   luma_slot_state [0:3];
-    reg [9:0]   luma_descriptor [0:3];
+    reg [1:0]   luma_slot_state [0:2];
+    reg [9:0]   luma_descriptor [0:2];
     reg [1:0]   luma_fill_slot;
     reg [1:0]   luma_emit_slot;
-    wire [39:0] luma_row_head [0:15];
+    wire [39:0] luma_row_head [0:11];
 
-    wire [1:0] luma_fill_next  = luma_fill_slot + 2'd1;
-    wire [1:0] luma_fill_after = luma_fill_slot + 2'd2;
+    wire [1:0] luma_fill_next  = (luma_fill_slot == 2'd2) ? 2'd0 : luma_fill_slot + 2'd1;
+    wire [1:0] luma_fill_after = (luma_fill_next == 2'd2) ? 2'd0 : luma_fill_next + 2'd1;
 
-    assign luma_fill_ready = luma_slot_state[luma_fill_slot] == FREE && luma_slot_state[luma_fill_next] == FREE;
+    // Slot numbers run 0 to 2. The reads select among the three explicitly, so that no
+    // index can reach past the arrays in synthesis.
+    function [1:0] state_of;
+        input [1:0] slot;
+        input [5:0] states;
+        begin
+            state_of = (slot == 2'd0) ? states[1:0] : ((slot == 2'd1) ? states[3:2] : states[5:4]);
+        end
+    endfunction
+
+    wire [5:0] luma_states = {luma_slot_state[2], luma_slot_state[1], luma_slot_state[0]};
+
+    assign luma_fill_ready = state_of(luma_fill_slot, luma_states) == FREE && state_of(luma_fill_next, luma_states) == FREE;
 
     reg  [1:0] luma_row;
     reg  [4:0] luma_position;
     reg        luma_half;
     reg        luma_busy;
 
-    wire [9:0] emit_descriptor = luma_descriptor[luma_emit_slot];
+    wire [9:0] emit_descriptor = (luma_emit_slot == 2'd0) ? luma_descriptor[0]
+                               : ((luma_emit_slot == 2'd1) ? luma_descriptor[1] : luma_descriptor[2]);
     wire [4:0] emit_columns    = emit_descriptor[4:0];
     wire [1:0] emit_row_low    = emit_descriptor[6:5];
     wire [1:0] emit_row_high   = emit_descriptor[8:7];
@@ -78,13 +91,18 @@ module ilf_front_emit (
                               && luma_position == emit_columns - 5'd1 && luma_half;
     wire       luma_released   = taken_count != luma_done_count;
     wire       luma_go         = luma_busy && (!luma_final_pair || luma_released);
-    wire [39:0] luma_head      = luma_row_head[{luma_emit_slot, 2'b00} + luma_row];
+    wire [159:0] luma_slot_heads = (luma_emit_slot == 2'd0)
+                                 ? {luma_row_head[3], luma_row_head[2], luma_row_head[1], luma_row_head[0]}
+                                 : ((luma_emit_slot == 2'd1)
+                                    ? {luma_row_head[7], luma_row_head[6], luma_row_head[5], luma_row_head[4]}
+                                    : {luma_row_head[11], luma_row_head[10], luma_row_head[9], luma_row_head[8]});
+    wire [39:0]  luma_head       = luma_slot_heads[40*luma_row +: 40];
 
     // Rows not yet emitted keep their place, so a row register shifts only while it is
     // filled or read. The emitted row is left rotated out, and the next fill replaces it.
     genvar index;
     generate
-        for (index = 0; index < 16; index = index + 1) begin : g_luma_rows
+        for (index = 0; index < 12; index = index + 1) begin : g_luma_rows
             wire filling_first  = luma_fill_shift && (index / 4) == luma_fill_slot;
             wire filling_second = luma_fill_shift && (index / 4) == luma_fill_next;
             wire emitting       = luma_go && luma_half && (index / 4) == luma_emit_slot && (index % 4) == luma_row;
@@ -112,7 +130,7 @@ module ilf_front_emit (
 
     always @(posedge clk) begin
         if (core_reset) begin
-            for (slot = 0; slot < 4; slot = slot + 1)
+            for (slot = 0; slot < 3; slot = slot + 1)
                 luma_slot_state[slot] <= FREE;
             luma_fill_slot  <= 2'd0;
             luma_emit_slot  <= 2'd0;
@@ -140,7 +158,7 @@ module ilf_front_emit (
             end
 
             if (!luma_busy) begin
-                if (luma_slot_state[luma_emit_slot] == FILLED) begin
+                if (state_of(luma_emit_slot, luma_states) == FILLED) begin
                     luma_busy     <= 1'b1;
                     luma_row      <= emit_row_low;
                     luma_position <= 5'd0;
@@ -159,7 +177,7 @@ module ilf_front_emit (
                         if (luma_row == emit_row_high) begin
                             luma_busy <= 1'b0;
                             luma_slot_state[luma_emit_slot] <= FREE;
-                            luma_emit_slot <= luma_emit_slot + 2'd1;
+                            luma_emit_slot <= (luma_emit_slot == 2'd2) ? 2'd0 : luma_emit_slot + 2'd1;
                         end else begin
                             luma_row <= luma_row + 2'd1;
                         end

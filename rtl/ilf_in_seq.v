@@ -75,8 +75,8 @@ module ilf_in_seq (
     localparam REC_NEXT    = 2'd3;
 
     // picture geometry
-    wire [6:0] picture_cols = (cur_width + 13'd63) >> 6;
-    wire [6:0] picture_rows = (cur_height + 13'd63) >> 6;
+    reg  [6:0] picture_cols;
+    reg  [6:0] picture_rows;
 
     // side path state
     reg  [2:0]  side_state;
@@ -90,23 +90,44 @@ module ilf_in_seq (
     reg  [63:0] above_word [0:2];
     reg  [3:0]  above_step;
 
-    wire        side_last_col = (side_col == picture_cols - 7'd1);
-    wire        side_last_row = (side_row == picture_rows - 7'd1);
-    wire [6:0]  side_unit_width  = side_last_col ? (cur_width - {side_col, 6'b0}) : 7'd64;
-    wire [6:0]  side_unit_height = side_last_row ? (cur_height - {side_row, 6'b0}) : 7'd64;
-    wire [3:0]  side_groups = side_unit_width[6:3];
-    wire [8:0]  side_words  = 9'd4 + 3 * side_unit_width[6:3] * side_unit_height[6:3];
+    // The unit geometry is registered in two steps after each move of side_col or side_row.
+    // It is settled before the fifth word of the unit, and no earlier word needs it.
+    reg         side_last_col;
+    reg         side_last_row;
+    reg  [6:0]  side_unit_width;
+    reg  [6:0]  side_unit_height;
+    reg  [3:0]  side_groups;
+    reg  [8:0]  side_words;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            side_last_col    <= 1'b0;
+            side_last_row    <= 1'b0;
+            side_unit_width  <= 7'd0;
+            side_unit_height <= 7'd0;
+            side_groups      <= 4'd0;
+            side_words       <= 9'd0;
+        end else begin
+            side_last_col    <= side_col == picture_cols - 7'd1;
+            side_last_row    <= side_row == picture_rows - 7'd1;
+            side_unit_width  <= (side_col == picture_cols - 7'd1) ? (cur_width - {side_col, 6'b0}) : 7'd64;
+            side_unit_height <= (side_row == picture_rows - 7'd1) ? (cur_height - {side_row, 6'b0}) : 7'd64;
+            side_groups      <= side_unit_width[6:3];
+            side_words       <= 9'd4 + 3 * side_unit_width[6:3] * side_unit_height[6:3];
+        end
+    end
 
     // edge-word FIFOs
-    reg  [55:0] even_fifo [0:15];
-    reg  [55:0] odd_fifo [0:15];
-    reg  [27:0] cb_fifo [0:15];
-    reg  [27:0] cr_fifo [0:15];
-    reg  [3:0]  even_write, even_read;
-    reg  [3:0]  odd_write, odd_read;
-    reg  [3:0]  cb_write, cb_read;
-    reg  [3:0]  cr_write, cr_read;
-    reg  [4:0]  even_count, odd_count, cb_count, cr_count;
+    // One band of edge words per FIFO: the samples of a band wait for all its words anyway.
+    reg  [55:0] even_fifo [0:7];
+    reg  [55:0] odd_fifo [0:7];
+    reg  [27:0] cb_fifo [0:7];
+    reg  [27:0] cr_fifo [0:7];
+    reg  [2:0]  even_write, even_read;
+    reg  [2:0]  odd_write, odd_read;
+    reg  [2:0]  cb_write, cb_read;
+    reg  [2:0]  cr_write, cr_read;
+    reg  [3:0]  even_count, odd_count, cb_count, cr_count;
     reg  [3:0]  bands_ready;
 
     // unit descriptors for the rec path
@@ -129,15 +150,15 @@ module ilf_in_seq (
     wire side_take_pad    = side_pad && in_picture_state && side_space_now;
     wire side_word_taken  = (side_take_port && in_picture_state) || side_take_pad;
     wire [63:0] side_word = side_pad ? 64'd0 : side_data;
-    wire side_is_final    = (side_index == side_words - 9'd1);
+    wire side_is_final    = (side_index >= 9'd4) && (side_index == side_words - 9'd1);
 
     always @(*) begin
         side_space_now = 1'b1;
         if (side_state == SIDE_BANDS) begin
             case (side_type)
-                2'd0: side_space_now = even_count < 5'd15;
-                2'd1: side_space_now = odd_count < 5'd15;
-                default: side_space_now = (cb_count < 5'd15) && (cr_count < 5'd15);
+                2'd0: side_space_now = even_count < 4'd8;
+                2'd1: side_space_now = odd_count < 4'd8;
+                default: side_space_now = (cb_count < 4'd8) && (cr_count < 4'd8);
             endcase
         end
     end
@@ -195,9 +216,10 @@ module ilf_in_seq (
     end
 
     // next-cycle FIFO levels, ignoring pops to stay on the safe side
-    wire [4:0] even_count_next = even_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd0) ? 5'd1 : 5'd0);
-    wire [4:0] odd_count_next  = odd_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd1) ? 5'd1 : 5'd0);
-    wire [4:0] cb_count_next   = cb_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd2) ? 5'd1 : 5'd0);
+    // The Cr FIFO is popped a half band after the Cb FIFO, so it is the fuller of the two.
+    wire [3:0] even_count_next = even_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd0) ? 4'd1 : 4'd0);
+    wire [3:0] odd_count_next  = odd_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd1) ? 4'd1 : 4'd0);
+    wire [3:0] cr_count_next   = cr_count + ((side_word_taken && side_state == SIDE_BANDS && side_type == 2'd2) ? 4'd1 : 4'd0);
 
     reg side_ready_next;
 
@@ -209,9 +231,9 @@ module ilf_in_seq (
             SIDE_BANDS: begin
                 if (!side_pad_next) begin
                     case (side_type_next)
-                        2'd0: side_ready_next = even_count_next < 5'd15;
-                        2'd1: side_ready_next = odd_count_next < 5'd15;
-                        default: side_ready_next = cb_count_next < 5'd15;
+                        2'd0: side_ready_next = even_count_next < 4'd8;
+                        2'd1: side_ready_next = odd_count_next < 4'd8;
+                        default: side_ready_next = cr_count_next < 4'd8;
                     endcase
                 end
             end
@@ -245,6 +267,8 @@ module ilf_in_seq (
             cur_width       <= 13'd0;
             cur_height      <= 13'd0;
             cur_reach       <= 10'd0;
+            picture_cols    <= 7'd0;
+            picture_rows    <= 7'd0;
             err_side_last   <= 1'b0;
             err_side_first  <= 1'b0;
             above_step      <= 4'd0;
@@ -262,6 +286,8 @@ module ilf_in_seq (
                 cur_width     <= next_width;
                 cur_height    <= next_height;
                 cur_reach     <= next_reach;
+                picture_cols  <= (next_width + 13'd63) >> 6;
+                picture_rows  <= (next_height + 13'd63) >> 6;
                 side_row      <= 6'd0;
                 side_col      <= 6'd0;
                 side_index    <= 9'd1;
@@ -324,9 +350,23 @@ module ilf_in_seq (
         end
     end
 
-    always @(posedge clk) begin
-        if (side_state == SIDE_ABOVE && above_step >= 4'd2 && above_step <= 4'd4)
-            above_word[above_step - 4'd2] <= (side_row == 6'd0) ? 64'd0 : side_above_read_data;
+    wire [63:0] above_read = (side_row == 6'd0) ? 64'd0 : side_above_read_data;
+    wire        above_clk;
+
+    ilf_clock_gate u_above_gate (
+        .clk         (clk),
+        .enable      (side_state == SIDE_ABOVE && above_step >= 4'd2 && above_step <= 4'd4),
+        .test_enable (scan_en),
+        .gated_clk   (above_clk)
+    );
+
+    always @(posedge above_clk) begin
+        if (above_step == 4'd2)
+            above_word[0] <= above_read;
+        if (above_step == 4'd3)
+            above_word[1] <= above_read;
+        if (above_step == 4'd4)
+            above_word[2] <= above_read;
     end
 
     // edge-word FIFO writes
@@ -338,44 +378,69 @@ module ilf_in_seq (
     wire cb_pop;
     wire cr_pop;
 
-    always @(posedge clk) begin
-        if (even_push)
-            even_fifo[even_write] <= side_word[55:0];
-        if (odd_push)
-            odd_fifo[odd_write] <= side_word[55:0];
-        if (pair_push) begin
-            cb_fifo[cb_write] <= side_word[27:0];
-            cr_fifo[cr_write] <= side_word[55:28];
-        end
+    wire even_fifo_clk;
+    wire odd_fifo_clk;
+    wire pair_fifo_clk;
+
+    ilf_clock_gate u_even_fifo_gate (
+        .clk         (clk),
+        .enable      (even_push),
+        .test_enable (scan_en),
+        .gated_clk   (even_fifo_clk)
+    );
+
+    ilf_clock_gate u_odd_fifo_gate (
+        .clk         (clk),
+        .enable      (odd_push),
+        .test_enable (scan_en),
+        .gated_clk   (odd_fifo_clk)
+    );
+
+    ilf_clock_gate u_pair_fifo_gate (
+        .clk         (clk),
+        .enable      (pair_push),
+        .test_enable (scan_en),
+        .gated_clk   (pair_fifo_clk)
+    );
+
+    always @(posedge even_fifo_clk)
+        even_fifo[even_write] <= side_word[55:0];
+
+    always @(posedge odd_fifo_clk)
+        odd_fifo[odd_write] <= side_word[55:0];
+
+    always @(posedge pair_fifo_clk) begin
+        cb_fifo[cb_write] <= side_word[27:0];
+        cr_fifo[cr_write] <= side_word[55:28];
     end
 
     always @(posedge clk) begin
         if (core_reset) begin
-            even_write <= 4'd0;
-            even_read  <= 4'd0;
-            even_count <= 5'd0;
-            odd_write  <= 4'd0;
-            odd_read   <= 4'd0;
-            odd_count  <= 5'd0;
-            cb_write   <= 4'd0;
-            cb_read    <= 4'd0;
-            cb_count   <= 5'd0;
-            cr_write   <= 4'd0;
-            cr_read    <= 4'd0;
-            cr_count   <= 5'd0;
+            even_write <= 3'd0;
+            even_read  <= 3'd0;
+            even_count <= 4'd0;
+            odd_write  <= 3'd0;
+            odd_read   <= 3'd0;
+            odd_count  <= 4'd0;
+            cb_write   <= 3'd0;
+            cb_read    <= 3'd0;
+            cb_count   <= 4'd0;
+            cr_write   <= 3'd0;
+            cr_read    <= 3'd0;
+            cr_count   <= 4'd0;
         end else begin
-            even_write <= even_write + (even_push ? 4'd1 : 4'd0);
-            even_read  <= even_read + (even_pop ? 4'd1 : 4'd0);
-            even_count <= even_count + (even_push ? 5'd1 : 5'd0) - (even_pop ? 5'd1 : 5'd0);
-            odd_write  <= odd_write + (odd_push ? 4'd1 : 4'd0);
-            odd_read   <= odd_read + (odd_pop ? 4'd1 : 4'd0);
-            odd_count  <= odd_count + (odd_push ? 5'd1 : 5'd0) - (odd_pop ? 5'd1 : 5'd0);
-            cb_write   <= cb_write + (pair_push ? 4'd1 : 4'd0);
-            cb_read    <= cb_read + (cb_pop ? 4'd1 : 4'd0);
-            cb_count   <= cb_count + (pair_push ? 5'd1 : 5'd0) - (cb_pop ? 5'd1 : 5'd0);
-            cr_write   <= cr_write + (pair_push ? 4'd1 : 4'd0);
-            cr_read    <= cr_read + (cr_pop ? 4'd1 : 4'd0);
-            cr_count   <= cr_count + (pair_push ? 5'd1 : 5'd0) - (cr_pop ? 5'd1 : 5'd0);
+            even_write <= even_write + (even_push ? 3'd1 : 3'd0);
+            even_read  <= even_read + (even_pop ? 3'd1 : 3'd0);
+            even_count <= even_count + (even_push ? 4'd1 : 4'd0) - (even_pop ? 4'd1 : 4'd0);
+            odd_write  <= odd_write + (odd_push ? 3'd1 : 3'd0);
+            odd_read   <= odd_read + (odd_pop ? 3'd1 : 3'd0);
+            odd_count  <= odd_count + (odd_push ? 4'd1 : 4'd0) - (odd_pop ? 4'd1 : 4'd0);
+            cb_write   <= cb_write + (pair_push ? 3'd1 : 3'd0);
+            cb_read    <= cb_read + (cb_pop ? 3'd1 : 3'd0);
+            cb_count   <= cb_count + (pair_push ? 4'd1 : 4'd0) - (cb_pop ? 4'd1 : 4'd0);
+            cr_write   <= cr_write + (pair_push ? 3'd1 : 3'd0);
+            cr_read    <= cr_read + (cr_pop ? 3'd1 : 3'd0);
+            cr_count   <= cr_count + (pair_push ? 4'd1 : 4'd0) - (cr_pop ? 4'd1 : 4'd0);
         end
     end
 
@@ -387,14 +452,21 @@ module ilf_in_seq (
 
     reg [23:0] unit_offsets [0:1];
 
-    always @(posedge clk) begin
-        if (unit_push) begin
-            unit_fifo[unit_fifo_write] <= unit_entry;
-            unit_offsets[unit_fifo_write] <= header_word[3][23:0];
-            header_fifo[header_fifo_write] <= {side_row, side_col, cur_width, cur_height,
-                                               header_word[2][63:0], header_word[1][63:0], header_word[0][63:0],
-                                               above_word[2], above_word[1], above_word[0]};
-        end
+    wire unit_queue_clk;
+
+    ilf_clock_gate u_unit_queue_gate (
+        .clk         (clk),
+        .enable      (unit_push),
+        .test_enable (scan_en),
+        .gated_clk   (unit_queue_clk)
+    );
+
+    always @(posedge unit_queue_clk) begin
+        unit_fifo[unit_fifo_write]     <= unit_entry;
+        unit_offsets[unit_fifo_write]  <= header_word[3][23:0];
+        header_fifo[header_fifo_write] <= {side_row, side_col, cur_width, cur_height,
+                                           header_word[2][63:0], header_word[1][63:0], header_word[0][63:0],
+                                           above_word[2], above_word[1], above_word[0]};
     end
 
     wire unit_pop;
@@ -577,16 +649,32 @@ module ilf_in_seq (
     wire [3:0]  luma_block = {rec_group[2:0], rec_tri[0]};
     wire [3:0]  luma_stripe = {rec_band, rec_half};
 
-    always @(posedge clk) begin
-        if (rec_accept && !rec_is_chroma) begin
-            luma_fifo_data[luma_fifo_write] <= rec_word;
-            luma_fifo_tag[luma_fifo_write]  <= {unit_flags, luma_stripe, luma_block, luma_offsets, luma_horizontal, luma_vertical};
-        end
-        if (rec_accept && rec_is_chroma) begin
-            chroma_fifo_data[chroma_fifo_write] <= rec_word;
-            chroma_fifo_tag[chroma_fifo_write]  <= {unit_flags, rec_band, rec_half, rec_group, chroma_offsets,
-                                                    chroma_word[27:14], chroma_word[13:0]};
-        end
+    wire luma_fifo_clk;
+    wire chroma_fifo_clk;
+
+    ilf_clock_gate u_luma_fifo_gate (
+        .clk         (clk),
+        .enable      (rec_accept && !rec_is_chroma),
+        .test_enable (scan_en),
+        .gated_clk   (luma_fifo_clk)
+    );
+
+    ilf_clock_gate u_chroma_fifo_gate (
+        .clk         (clk),
+        .enable      (rec_accept && rec_is_chroma),
+        .test_enable (scan_en),
+        .gated_clk   (chroma_fifo_clk)
+    );
+
+    always @(posedge luma_fifo_clk) begin
+        luma_fifo_data[luma_fifo_write] <= rec_word;
+        luma_fifo_tag[luma_fifo_write]  <= {unit_flags, luma_stripe, luma_block, luma_offsets, luma_horizontal, luma_vertical};
+    end
+
+    always @(posedge chroma_fifo_clk) begin
+        chroma_fifo_data[chroma_fifo_write] <= rec_word;
+        chroma_fifo_tag[chroma_fifo_write]  <= {unit_flags, rec_band, rec_half, rec_group, chroma_offsets,
+                                                chroma_word[27:14], chroma_word[13:0]};
     end
 
     always @(posedge clk) begin

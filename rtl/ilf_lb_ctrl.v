@@ -1,7 +1,4 @@
 // Line-buffer control: eight banks of 256 words, one word per pair of luma columns and
-// the chroma column above which they sit, and the side-above memory. Every write is a
-// read-modify-write of the whole word, because the macros have no write mask.
-// Line-buffer control: eight banks of 256 words, one word per pair of luma columns and
 // the chroma column above which they sit, and the side-above memory. A request covers
 // the words of one block column (two for luma, four for chroma, one for the back), read
 // one a cycle. Every write is a read-modify-write, because the macros have no write mask,
@@ -141,7 +138,6 @@ module ilf_lb_ctrl (
                 stage_enable  <= 8'd1 << write_word[10:8];
                 stage_write   <= 1'b1;
                 stage_address <= write_word[7:0];
-                stage_data    <= (read_register & ~client_mask) | (client_value & client_mask);
             end else if (issue_more) begin
                 stage_enable  <= 8'd1 << issue_word[10:8];
                 stage_address <= issue_word[7:0];
@@ -169,10 +165,29 @@ module ilf_lb_ctrl (
                        stage_enable[7] | stage_enable[5] | stage_enable[3] | stage_enable[1]};
     end
 
-    always @(posedge clk) begin
-        if (track2_valid)
-            read_register <= bank_read[macro_bank];
-    end
+    wire stage_data_clk;
+
+    ilf_clock_gate u_stage_data_gate (
+        .clk         (clk),
+        .enable      (write_slot),
+        .test_enable (scan_en),
+        .gated_clk   (stage_data_clk)
+    );
+
+    always @(posedge stage_data_clk)
+        stage_data <= (read_register & ~client_mask) | (client_value & client_mask);
+
+    wire read_register_clk;
+
+    ilf_clock_gate u_read_register_gate (
+        .clk         (clk),
+        .enable      (track2_valid),
+        .test_enable (scan_en),
+        .gated_clk   (read_register_clk)
+    );
+
+    always @(posedge read_register_clk)
+        read_register <= bank_read[macro_bank];
 
     assign read_data = read_register;
     assign fin_rdata = read_register[199:160];

@@ -4,6 +4,7 @@
 module tb_front;
 
     parameter CASE_DIR = "build/front/basic";
+    parameter OUT_DIR  = CASE_DIR;
     parameter STALL    = 0;
     // A core reset at RESET_AT, or GAP_AT starts an input gap of 3,000 cycles that ends in
     // a core reset. Either way both streams then start again from the case's first beat.
@@ -128,8 +129,8 @@ module tb_front;
     integer chroma_file;
 
     initial begin
-        luma_file   = $fopen({CASE_DIR, "/dbl_got.txt"}, "w");
-        chroma_file = $fopen({CASE_DIR, "/dbc_got.txt"}, "w");
+        luma_file   = $fopen({OUT_DIR, "/dbl_got.txt"}, "w");
+        chroma_file = $fopen({OUT_DIR, "/dbc_got.txt"}, "w");
     end
     integer chroma_tail;
 
