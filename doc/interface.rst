@@ -245,7 +245,9 @@ address   name           type  fields
 0x02      NEXT_SIZE      RW    [12:0] width, [28:16] height of the next picture
 0x03      NEXT_REACH     RW    [9:0] motion vertical reach of the next picture, luma rows
 0x04      STATUS         W1C   [0] rec_last error, [1] side_last error,
-                               [2] rec_first error, [3] side_first error
+                               [2] rec_first error, [3] side_first error,
+                               [4] internal queue overflow (never set in a
+                               working block)
 0x05      PICTURES_DONE  RO    [15:0] pictures whose last beat has been sent, wrapping
 0x06      SIZE           RO    [12:0] width, [28:16] height of the picture being taken in
 0x07      REACH          RO    [9:0] reach of the picture being taken in

@@ -105,8 +105,12 @@ dbc_last               1      last sample of the unit's chroma footprint
 
 Luma pairs run through the footprint row by row, left to right. Chroma
 samples run row by row too, each footprint row as a Cb row followed by the Cr
-row of the same index. The back never stalls the front: it takes at most one
-pair and one chroma sample in every cycle.
+row of the same index. The back takes at most one pair and one chroma sample
+in every cycle. It drives ``back_ready`` low while its input queues could not
+take everything the front may still send, and the front then stops its
+emission, and through it ``rec_ready``. This happens while the output stage
+holds a region's last beat to the fixed latency. ``back_overflow`` sets
+STATUS bit 4 if a queue ever overflows, which a working block never does.
 
 The back stores the finished Cb and Cr rows 28 and 29 of every CTU row in the
 line buffer, and reads them back for the next CTU row's output region,
@@ -162,10 +166,11 @@ Clock gating
 
 Every pipeline stage has its own clock gate, instantiated through
 ``ilf_clock_gate``. Its enable is decoded in one cycle from registered
-flags: the stage's valid and the filter enables in the tag of the block the
-stage is working on, ORed with the synchronized core reset, so that a
-synchronous reset reaches flops behind a closed gate. The test enable of
-every gate is ``scan_en``.
+flags, the stage's load condition and, in the filters, the enables in the
+tag of the block the stage is working on. Where a gate covers flops with a
+synchronous reset, the enable is ORed with the synchronized core reset, so
+that the reset reaches them behind a closed gate. The test enable of every
+gate is ``scan_en``.
 
 Resets
 ------

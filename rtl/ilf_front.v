@@ -50,6 +50,7 @@ module ilf_front (
     output wire         dbc_valid,
     output wire [9:0]   dbc_data,
     output wire         dbc_last,
+    input  wire         back_ready,
 
     input  wire         fin_req,
     input  wire         fin_write,
@@ -374,6 +375,7 @@ module ilf_front (
         .chroma_fill_cr         (chroma_fill_cr),
         .chroma_fill_end        (chroma_fill_end),
         .unit_last_taken        (unit_last_taken),
+        .back_ready             (back_ready),
         .dbl_valid              (dbl_valid),
         .dbl_data               (dbl_data),
         .dbl_last               (dbl_last),

@@ -25,6 +25,7 @@ module ilf_front_emit (
     input  wire         chroma_fill_end,
 
     input  wire         unit_last_taken,
+    input  wire         back_ready,
 
     output reg          dbl_valid,
     output reg  [19:0]  dbl_data,
@@ -90,7 +91,7 @@ module ilf_front_emit (
     wire       luma_final_pair = emit_unit_last && luma_row == emit_row_high
                               && luma_position == emit_columns - 5'd1 && luma_half;
     wire       luma_released   = taken_count != luma_done_count;
-    wire       luma_go         = luma_busy && (!luma_final_pair || luma_released);
+    wire       luma_go         = luma_busy && back_ready && (!luma_final_pair || luma_released);
     wire [159:0] luma_slot_heads = (luma_emit_slot == 2'd0)
                                  ? {luma_row_head[3], luma_row_head[2], luma_row_head[1], luma_row_head[0]}
                                  : ((luma_emit_slot == 2'd1)
@@ -212,7 +213,7 @@ module ilf_front_emit (
     wire       chroma_final     = chroma_unit_last && chroma_row == chroma_row_high && chroma_comp
                                && chroma_position == chroma_columns - 4'd1 && chroma_sample == 2'd3;
     wire       chroma_released  = taken_count != chroma_done_count;
-    wire       chroma_go        = chroma_busy && (!chroma_final || chroma_released);
+    wire       chroma_go        = chroma_busy && back_ready && (!chroma_final || chroma_released);
     wire [39:0] chroma_head     = chroma_row_head[{chroma_emit_set, chroma_comp, chroma_row}];
 
     generate

@@ -32,6 +32,7 @@ module ilf_regs (
     input  wire         err_side_last,
     input  wire         err_rec_first,
     input  wire         err_side_first,
+    input  wire         err_overflow,
     input  wire         picture_done,
 
     output reg          alf_commit,
@@ -153,7 +154,7 @@ module ilf_regs (
     reg         set_next_valid;
     reg         load_next_size;
     reg         load_next_reach;
-    reg  [3:0]  clear_status;
+    reg  [4:0]  clear_status;
     reg  [3:0]  load_stage;
     reg  [15:0] load_chroma;
     reg  [15:0] load_ccalf;
@@ -182,7 +183,7 @@ module ilf_regs (
             set_next_valid  <= 1'b0;
             load_next_size  <= 1'b0;
             load_next_reach <= 1'b0;
-            clear_status    <= 4'd0;
+            clear_status    <= 5'd0;
             alf_commit      <= 1'b0;
             load_stage      <= 4'd0;
             load_chroma     <= 16'd0;
@@ -191,7 +192,7 @@ module ilf_regs (
             set_next_valid  <= write_go & (access_addr == ADDR_CONTROL) & access_wdata[0];
             load_next_size  <= write_go & (access_addr == ADDR_NEXT_SIZE);
             load_next_reach <= write_go & (access_addr == ADDR_NEXT_REACH);
-            clear_status    <= {4{write_go & (access_addr == ADDR_STATUS)}} & access_wdata[3:0];
+            clear_status    <= {5{write_go & (access_addr == ADDR_STATUS)}} & access_wdata[4:0];
             alf_commit      <= write_go & commit_hit;
             for (i = 0; i < 4; i = i + 1) begin
                 load_stage[i] <= write_go & alf_page & (access_addr[1:0] == i[1:0]);
@@ -256,14 +257,14 @@ module ilf_regs (
     end
 
     // status and picture count
-    reg [3:0]  status;
+    reg [4:0]  status;
     reg [15:0] pictures_done;
 
-    wire [3:0] new_errors = {err_side_first, err_rec_first, err_side_last, err_rec_last};
+    wire [4:0] new_errors = {err_overflow, err_side_first, err_rec_first, err_side_last, err_rec_last};
 
     always @(posedge clk) begin
         if (core_reset) begin
-            status <= 4'd0;
+            status <= 5'd0;
         end else begin
             status <= new_errors | (status & ~clear_status);
         end
@@ -379,7 +380,7 @@ module ilf_regs (
             ADDR_CONTROL:       read_value = {31'd0, next_valid};
             ADDR_NEXT_SIZE:     read_value = {3'd0, next_height, 3'd0, next_width};
             ADDR_NEXT_REACH:    read_value = {22'd0, next_reach};
-            ADDR_STATUS:        read_value = {28'd0, status};
+            ADDR_STATUS:        read_value = {27'd0, status};
             ADDR_PICTURES_DONE: read_value = {16'd0, pictures_done};
             ADDR_SIZE:          read_value = {3'd0, cur_height, 3'd0, cur_width};
             ADDR_REACH:         read_value = {22'd0, cur_reach};

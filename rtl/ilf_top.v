@@ -97,6 +97,8 @@ module ilf_top (
     wire         dbc_valid;
     wire [9:0]   dbc_data;
     wire         dbc_last;
+    wire         back_ready;
+    wire         back_overflow;
     wire         fin_req;
     wire         fin_write;
     wire [10:0]  fin_col;
@@ -128,6 +130,7 @@ module ilf_top (
         .err_side_last    (err_side_last),
         .err_rec_first    (err_rec_first),
         .err_side_first   (err_side_first),
+        .err_overflow     (back_overflow),
         .picture_done     (picture_done),
         .alf_commit       (alf_commit),
         .alf_commit_index (alf_commit_index),
@@ -179,6 +182,7 @@ module ilf_top (
         .dbc_valid           (dbc_valid),
         .dbc_data            (dbc_data),
         .dbc_last            (dbc_last),
+        .back_ready          (back_ready),
         .fin_req             (fin_req),
         .fin_write           (fin_write),
         .fin_col             (fin_col),
@@ -223,7 +227,9 @@ module ilf_top (
         .flt_last            (flt_last),
         .flt_comp            (flt_comp),
         .flt_data            (flt_data),
-        .picture_done        (picture_done)
+        .picture_done        (picture_done),
+        .back_ready          (back_ready),
+        .back_overflow       (back_overflow)
     );
 
     ilf_progress u_progress (

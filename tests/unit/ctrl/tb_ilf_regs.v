@@ -95,6 +95,7 @@ module tb_ilf_regs;
         .err_side_last    (error_pulse[1]),
         .err_rec_first    (error_pulse[2]),
         .err_side_first   (error_pulse[3]),
+        .err_overflow     (1'b0),
         .picture_done     (picture_done),
         .alf_commit       (alf_commit),
         .alf_commit_index (alf_commit_index),
