@@ -5,9 +5,10 @@
 // the luma and chroma windows, the filters and the output stage. Every stage
 // finds the CTB of its own sample among the unit's four and takes its filter
 // settings from there. The output stage sends each region's last beat
-// LATENCY cycles after the unit's last input beat was taken.
+// LATENCY cycles after the unit's last input beat was taken, and back_ready
+// asks the front to stop while the queues are nearly full.
 module ilf_back #(
-    parameter LATENCY = 800
+    parameter LATENCY = 1000
 ) (
     input  wire         clk,
     input  wire         core_reset,
@@ -48,12 +49,18 @@ module ilf_back #(
     output wire         flt_last,
     output wire [1:0]   flt_comp,
     output wire [159:0] flt_data,
-    output wire         picture_done
+    output wire         picture_done,
+    output wire         back_ready,
+    output wire         back_overflow
 );
 
     // input queues
     wire        luma_ready;
     wire        chroma_ready;
+    wire        luma_room;
+    wire        chroma_room;
+    wire        luma_overflow;
+    wire        chroma_overflow;
     wire        pop_luma;
     wire        pop_chroma;
     wire [19:0] luma_head;
@@ -68,7 +75,8 @@ module ilf_back #(
         .pop        (pop_luma),
         .head       (luma_head),
         .not_empty  (luma_ready),
-        .overflow   ()
+        .has_room   (luma_room),
+        .overflow   (luma_overflow)
     );
 
     ilf_back_fifo #(.WIDTH(10), .DEPTH_LOG2(6)) u_chroma_fifo (
@@ -80,8 +88,14 @@ module ilf_back #(
         .pop        (pop_chroma),
         .head       (chroma_head),
         .not_empty  (chroma_ready),
-        .overflow   ()
+        .has_room   (chroma_room),
+        .overflow   (chroma_overflow)
     );
+
+    // The front may still send up to 16 pairs and 16 chroma samples after
+    // back_ready falls, so it falls once either queue holds 48 entries.
+    assign back_ready    = luma_room & chroma_room;
+    assign back_overflow = luma_overflow | chroma_overflow;
 
     // tick grid
     wire         tick;

@@ -1,7 +1,8 @@
 // Deblocked-sample queue in front of the back pipeline
 module ilf_back_fifo #(
     parameter WIDTH      = 20,
-    parameter DEPTH_LOG2 = 6
+    parameter DEPTH_LOG2 = 6,
+    parameter MARGIN     = 16
 ) (
     input  wire             clk,
     input  wire             core_reset,
@@ -11,6 +12,7 @@ module ilf_back_fifo #(
     input  wire             pop,
     output wire [WIDTH-1:0] head,
     output reg              not_empty,
+    output reg              has_room,
     output reg              overflow
 );
 
@@ -30,6 +32,7 @@ module ilf_back_fifo #(
             read_pointer  <= {DEPTH_LOG2{1'b0}};
             count         <= {(DEPTH_LOG2+1){1'b0}};
             not_empty     <= 1'b0;
+            has_room      <= 1'b1;
             overflow      <= 1'b0;
         end else begin
             if (push) begin
@@ -40,6 +43,7 @@ module ilf_back_fifo #(
             end
             count     <= count_next;
             not_empty <= (count_next != {(DEPTH_LOG2+1){1'b0}});
+            has_room  <= (count_next < DEPTH - MARGIN);
             if (push && !pop && count[DEPTH_LOG2]) begin
                 overflow <= 1'b1;
             end
