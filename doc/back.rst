@@ -61,18 +61,65 @@ the region's right edge (``Wu+16`` columns from ``Wu+8`` deblocked ones). In
 the last CTU row two tick rows after the last chroma input finish the chroma
 SAO of the picture's bottom row.
 
+Input queues and back_ready
+---------------------------
+
+Deblocked pairs and chroma samples wait in two queues (``ilf_back_fifo``) of
+128 pairs and 256 chroma samples until their tick takes them. The back never
+refuses a sample, so the front has to stop on its own, and ``back_ready``
+tells it when. It is low in every cycle in which either queue has only 16
+free entries or fewer (112 pairs, 240 chroma samples). From the first cycle
+in which ``back_ready`` is low, the front may still send up to 16 pairs and
+16 chroma samples, which is the time it needs to stop its emission. The 16
+free entries of each queue take them even while the back is stopped.
+
+=================  =====  ==========================================================
+port               width  meaning
+=================  =====  ==========================================================
+``back_ready``     1      both input queues have more than 16 free entries
+``back_overflow``  1      a sample was pushed into a full queue. Stays set until
+                          ``core_reset``
+=================  =====  ==========================================================
+
+A full queue overwrites its oldest entry, so an overflow corrupts the output.
+``back_overflow`` sets a STATUS bit, and it is the only sign of a front that
+ignores ``back_ready``.
+
+The depths come from the front's emission order, not from the back's rate.
+The back takes a pair and a chroma sample in the same tick, but the front
+sends its chroma up to about 120 samples ahead of its luma, and in the last
+unit of a picture its luma about 50 pairs ahead of its chroma. A queue that
+reaches its limit while the other one is empty stops both streams through
+``back_ready`` and leaves the ticks waiting for samples that never come. With
+64 entries in each queue the whole block stopped in this way in the second
+unit of every run, and with 64 pairs and 256 chroma samples in the last unit.
+
+The back runs slower than the front in three places. The output stage holds
+a region's last beat until its deadline and stops the ticks meanwhile (see
+Output stage), a unit of the last CTU column takes four ticks per row more
+than it has input pairs, and a unit that follows a unit of another width
+waits for it to drain. In each case the queues fill and ``back_ready``
+falls. In steady state inside a CTU row the back needs 2,176 cycles a unit
+against the front's 2,255, and in the last CTU row 2,304 against 2,272.
+
 Units in flight
 ---------------
 
 The filters and the output stage still work on a unit for up to 13 tick rows
 after its last input row. The sequencer keeps two descriptor slots, and two
 more places for units announced ahead. It starts the next unit's rows while
-the previous one finishes, provided both units have the same row width and
-the next unit's first samples are already queued. Every stage picks its slot
-from the position bus, one tick ahead, so a stage never mixes two units.
-When the widths differ (first and last column of a CTU row), the next unit
-waits until the previous one has drained, and its samples wait in the input
+the previous one finishes, provided both units have the same row width, lie
+in the same kind of CTU row (first or not) and the next unit's first samples
+are already queued. Every stage picks its slot from the position bus, one
+tick ahead, so a stage never mixes two units. Otherwise the next unit waits
+until the previous one has drained, and its samples wait in the input
 queues.
+
+The CTU-row condition matters only for a picture whose last CTU column is 40
+samples wide (W = 64k + 40, for example 232), where the last unit of CTU row 0
+and the first unit of CTU row 1 both have 28 ticks per row. The chroma order
+of the output and the lag depth follow the newest unit, so those two units
+must not overlap.
 
 The columns left of a unit come from the previous unit through *lag stores*:
 one entry per input tick row, holding the last pairs of the row, read back by
@@ -123,19 +170,24 @@ The 7x7 window is read from rows 4 to 10 of ten SAO row lines. Rows are
 clamped at the picture edges and, next to the virtual boundary, on both
 sides as the standard's padding requires. Columns are clamped at the
 picture's left and right edges. The clamps are worked out one tick ahead.
-Two lanes filter the pair at the window centre:
+Two lanes (``ilf_alf_filter``) filter the pair at the window centre:
 
 =====  ======================================================================
 stage  work
 =====  ======================================================================
 0      window, coefficients and clip indices after the transposition, CTB
        fields and rounding shift registered
-1      24 clipped differences and 12 pair sums per lane
-2      12 products (12-bit sum by 8-bit coefficient) added in pairs, with both
-       inputs ANDed with the block's enable
-3      final sum, rounding by 7 bits (10 next to the virtual boundary), add to
-       the centre, clip
+1      24 differences from the centre per lane
+2      clipping and 12 pair sums, zeroed with the coefficients when the
+       block has ALF off
+3      12 products (12-bit sum by 8-bit coefficient)
+4      three sums of four products
+5      final sum, rounding by 7 bits (10 next to the virtual boundary), add
+       to the centre, clip
 =====  ======================================================================
+
+The operands of the products are zeroed one stage early, so that stage 3
+reads nothing but flops.
 
 The filter comes from the fixed table (sets 0 to 15, from
 ``ilf_alf_fixed_table.vh``) or from ``u_alf_sets`` (sets 16 to 23, entry
@@ -147,8 +199,8 @@ read, which is at most one cycle later, and answered with a one-cycle
 ``alf_commit_done``. A read and a commit of the same entry therefore see
 either the whole old or the whole new entry.
 
-A block whose CTB has ALF off still passes its samples through all four
-stages. Its products are not clocked (the stage-2 gate opens only with the
+A block whose CTB has ALF off still passes its samples through all stages.
+Its products and sums are not clocked (those stage gates open only with the
 block's enable) and the output takes the centre sample.
 
 Chroma ALF and CC-ALF
@@ -158,71 +210,103 @@ Chroma ALF and CC-ALF
 alternate by tick row, so the five rows of one component are on the odd
 lines. The 5x5 window is clamped for the chroma virtual boundary (2 rows
 above the CTU-row boundary) and the picture edges and filtered with the
-alternative of its CTB. ``ilf_ccalf`` takes its eight luma samples from the
-luma window of the same tick, so it stores nothing of its own, and its
-stages end together with the chroma filter's. The correction is limited to
--512 to 511 and added with a final clip.
+alternative of its CTB, by the same five-stage filter with six taps (two sums
+of products in stage 4). ``ilf_ccalf`` takes its eight luma samples from the
+luma window of the same tick, so it stores nothing of its own. Its six
+stages (isolated samples, differences, products, sums of four and three
+products, sum, rounding and range) end together with the chroma filter's.
+The correction is limited to -512 to 511 and added with a final clip.
 
 Output stage
 ------------
 
-``ilf_out`` sends a 4x4 block in the tick in which its last sample arrives,
-with the three rows above it taken from short row lines. To keep the order
-of the interface (luma stripes ``2k`` and ``2k+1``, then Cb and Cr stripe
+``ilf_out`` forms a 4x4 block in the tick in which its last sample arrives,
+with the three rows above it taken from short row lines, and registers it.
+The beat goes out from that register in the next cycle. To keep the order of
+the interface (luma stripes ``2k`` and ``2k+1``, then Cb and Cr stripe
 ``k``), chroma passes six more comp-row lines before it is placed, two in the
 first CTU row, where the chroma region starts four luma rows later relative
 to luma. Output band ``k`` then comes out in four separate tick rows, and no
 beat needs a buffer. The valid, slot and first-sample flags travel in their
 own lines, which the reset clears.
 
-Chroma rows 28 and 29 of a CTU row are written through the ``fin_*`` port
-when the Cr row 29 sample of a column arrives, and the ticks wait for each
-write to be acknowledged. A unit of a later CTU row reads its top two chroma
-rows back at its start into two shift registers, which give up one column
-per tick while its first chroma stripe is placed.
+The last band of a unit in the last CTU row has no second luma stripe, so its
+chroma can go out four comp-rows earlier. When the first Cb sample of the
+last chroma stripe's top row reaches the long tap, the output switches to the
+short tap (the one of the first CTU row) and skips the four comp-rows in
+between, which place no blocks. It switches back with the region's last
+beat. This takes four tick rows off the tail of every last-row unit.
 
 The last beat of a region (Cr of the last band, or luma for a unit of the
 first CTU row, whose last band has no chroma) goes out exactly ``LATENCY``
 cycles after the unit's ``unit_last_taken``. A two-entry queue counts the
 cycles since each pulse. A last beat that is ready earlier is held. While it
-is held, the ticks stop once the next unit reaches the rows that place
-blocks (tick row 12). ``picture_done`` goes with the last beat of a picture's
-last unit.
+is registered or held, the ticks stop once the next unit reaches the rows
+that place blocks (tick row 12). ``picture_done`` goes with the last beat of
+a picture's last unit.
+
+Finished chroma rows
+~~~~~~~~~~~~~~~~~~~~
+
+Chroma rows 28 and 29 of a CTU row are written through the ``fin_*`` port
+when the Cr row 29 sample of a column is placed. The 40 bits of a column go
+into a write queue of 32 entries, because a whole row of them comes at one a
+tick and the port needs five cycles or more for each. The columns of a row
+are consecutive and follow on from the region to the left, so only the
+column of the queue's head is kept. A write is issued only when the port is
+idle, so that the data register loads from the queue alone.
+
+Below CTU row 0 an interior unit now takes 2,176 cycles in the back, against
+2,400 when the ticks waited for every write (unit testbench, a port that
+answers five cycles after a request). With a two-cycle port the queue peaks
+at 30 entries. With a five-cycle port it fills on the 40-column rows of the
+last CTU column and holds the ticks for about 20 cycles there.
+
+A unit of a later CTU row reads its top two chroma rows back at its start
+into two shift registers, which give up one column per tick while its first
+chroma stripe is placed. Reads go ahead of queued writes, and a read may
+follow an acknowledge in the same cycle. The ticks stop only when the write
+queue is full, or when the newest unit reaches tick row 12 before its reads
+are done.
 
 Storage
 -------
 
-Bits per buffer, all flops. The lines are 40 entries long, the row of the
-widest unit (last CTU column with ``Wu = 64``).
+Bits per buffer, all flops, as counted in a synthesis of ``ilf_back`` alone.
+The lines are 40 entries long, the row of the widest unit (last CTU column
+with ``Wu = 64``).
 
 ==================================  ========================  =======
 buffer                              size                      bits
 ==================================  ========================  =======
-input queues                        64 x 20, 64 x 10          1,920
-unit descriptors                    4 x 524                   2,096
+input queues                        128 x 20, 256 x 10        5,120
+unit descriptors                    4 places                  2,078
 SAO lines                           2 x 40 x 20, 4 x 40 x 10  3,200
-SAO lag stores                      72 x 40, 72 x 20          4,320
+SAO lag stores                      luma and chroma           3,690
 luma window lines                   10 x 40 x 20              8,000
-luma lag store and copies           72 x 100, 10 x 100        8,200
-luma window pairs and context                                 1,250
+luma lag store and copies                                     8,100
+luma window pairs and context                                 956
 chroma lines                        9 x 40 x 10               3,600
-chroma lag store and copies         72 x 50, 9 x 50           4,050
-chroma window samples and context                             550
-classification                                                4,700
-luma ALF stages and entry                                     1,550
-chroma ALF and CC-ALF stages                                  750
+chroma lag store and copies                                   4,000
+chroma window samples and context                             571
+classification                                                4,679
+luma ALF stages and entry                                     2,639
+chroma ALF and CC-ALF stages        534 and 476               1,010
 output luma lines                   3 x 40 x 20               2,400
-output chroma lines and flags       12 x 40 x 13              6,240
+output chroma lines and flags       12 lines                  5,520
 top-row shift registers             2 x 40 x 20               1,600
-other registers (SAO stage, out)                              about 900
-total                                                         about 53,500
+finished-row write queue            32 x 40                   1,280
+other registers                     output control, SAO       1,322
+                                    stage, sequencer,
+                                    queue pointers
+total                                                         59,765
 ==================================  ========================  =======
 
-A trial synthesis of ``ilf_back`` alone against a plain 941 ps clock gives
-53,426 registers and 94 clock gates. The library's flops have only an
-inverted output, and with the polarity of stored data kept, every flop takes
-an inverter as well, so the back alone comes to about 163,000 cells and
-26,500 um2. That is well above what a 50,000-cell block allows. The lines
+That is 6,339 bits more than before (53,426): the deeper input queues
+(3,200), the write queue, and the two extra filter stages in three filters.
+The library's flops have only an inverted output, and with the polarity of
+stored data kept, every flop takes an inverter as well, so the back alone
+comes to about 178,000 cells and 29,100 um2. That is well above what a 50,000-cell block allows. The lines
 and lag stores are most of it (see Open points).
 
 Clock gates
@@ -243,13 +327,17 @@ unit selectors (3), windows, lag copies  tick, tick at a row end
 classification stages                    tick
 block-sum stores                         tick with a block sum pushed
 class store                              tick with a class written
-ALF stage 0, lane stages 1 and 3         tick
-ALF lane stage 2 (products)              tick with the block's ALF enable
+ALF stage 0, filter stages 1, 2 and 5    tick
+filter stages 3 and 4 (products, sums)   tick with the block's ALF enable one and
+                                         two stages back
 filter-set entry register                cycle after a memory read
-CC-ALF stages 1, 2, 3                    tick with the sample's CC-ALF enable,
+CC-ALF stages 1 to 5                     tick with the sample's CC-ALF enable,
                                          then with the stage before
+output beat register                     block formed
 output top-row shift registers           read data, placement of a stripe's row 3
-held last beat                           last beat formed
+finished-row write queue                 push
+``fin_wdata``                            write issued
+held last beat                           last beat registered
 =======================================  =========================================
 
 Latency and tails
@@ -261,61 +349,122 @@ testbench feeding the model's deblocked streams with at most four samples
 queued, so that the back takes every sample as soon as it may. Units of the
 same kind in a picture give the same tail.
 
-===================================  ======================  ======
-unit                                 picture                 tail
-===================================  ======================  ======
-first row, first column              200x176                 149
-first row, inside                    200x176, 512x128        169
-first row, last column Wu=8          200x176                 73
-first row, last column Wu=64         128x128, 512x128        213
-inside, first column                 200x176, 192x192        206
-inside                               200x176, 192x192        234
-inside, last column Wu=8             200x176                 98
-inside, last column Wu=64            192x192                 294
-last row, first column               200x176, 512x128        374
-last row Hu=48 or 64, inside         200x176, 512x128        426
-bottom-right, Hu=48, Wu=8            200x176                 170
-bottom-right, Hu=64, Wu=64           128x128, 512x128        534
-===================================  ======================  ======
+===================================  ======================  ===========  ======
+unit                                 picture                 before       tail
+===================================  ======================  ===========  ======
+first row, first column              200x176                 149          152
+first row, inside                    200x176, 512x128        169          172
+first row, last column Wu=8          200x176                 73           76
+first row, last column Wu=64         128x128, 512x128        213          216
+inside, first column                 200x176, 192x192        206          209
+inside                               200x176, 192x192        234          237
+inside, last column Wu=8             200x176                 98           101
+inside, last column Wu=64            192x192                 294          297
+last row, first column               200x176, 512x128        374          265
+last row Hu=48 or 64, inside         200x176, 512x128        426          301
+bottom-right, Hu=48, Wu=8            200x176                 170          125
+bottom-right, Hu=64, Wu=64           128x128, 512x128        534          377
+===================================  ======================  ===========  ======
 
-The longest tail is that of the bottom-right unit of a picture whose height
-and width are multiples of 64 (534 cycles). ``LATENCY`` must cover the
-front's part of the tail plus this figure. It is 800 for now.
+The short chroma tap saves four tick rows in the last CTU row (112 cycles in
+the first column, 128 inside and 160 with ``Wu = 64``). The two filter
+stages and the output beat register add three cycles to every tail.
+
+``LATENCY`` must cover the front's part of the tail plus the back's. The
+longest sum is that of the bottom-right unit, 601 + 377 = 978 cycles, so
+``LATENCY`` is 1,000. That is 22 cycles above the longest tail and 24 below
+the limit of 1,024.
 
 A unit that the next unit joins finishes with the next unit's first tick
 rows, so its tail holds only while the next unit's deblocked samples keep
 coming at the front's rate during those rows.
 
+Timing
+------
+
+The filter stages were split so that no arithmetic stage holds more than one
+carry chain: the clip moved out of the difference stage, the multiply away
+from the pair sums and the sum of the products, and the final sum lost a
+level of adders. The output beat selection got a register of its own, the
+tap select of the chroma lines became a single flop, and the write data of
+the ``fin_*`` port loads from the queue alone.
+
+The table gives the worst slack by path group in a synthesis of ``ilf_back``
+alone at the slow corner (941 ps, 28 ps uncertainty, 200 ps at the ports,
+ideal clocks, wires by fan-out and no repair), before and after, with the
+same script. A change anywhere in the text moves these figures by up to
+about 40 ps, because synthesis then places the gates anew.
+
+=========================================  ========  =======
+path group                                 before    after
+=========================================  ========  =======
+chroma ALF clip-and-add                    -197      -2
+luma ALF clip-and-add                      -147      -14
+CC-ALF differences and products            -124      -44
+luma ALF products (stage 2, now 3)         -55       -62
+chroma ALF products (stage 2, now 3)       -44       -50
+luma ALF final sums and clip               -55       -34
+chroma ALF final sums and clip             -51       10
+output beat selection and deadline         -22       62
+worst of the back                          -197      -142
+endpoints below zero                       796       432
+=========================================  ========  =======
+
+The worst path after the change runs from the SAO position to the pairs
+behind the luma window, and the second from the fixed filter index to the
+coefficients of stage 0. Neither was changed. In an earlier run of the same
+design with 64-entry queues both were above -33 ps, the worst path was the
+geometry decode of ``unit_width`` at -93 ps, and 237 endpoints were below
+zero. The figures outside the filters therefore say more about the spread of
+synthesis than about the design. By the synthesis estimate of the
+layout the back meets 941 ps with 39 ps to spare (17 before). The raw
+figures above are the ones that missed after placement, and most groups
+are still short of the aim of 100 ps (see Open points).
+
 Decisions the specification leaves open
 ----------------------------------------
 
-* The back queues up to 64 luma pairs and 64 chroma samples. A unit of the
-  last CTU column needs four more ticks per row than it has input pairs, and
-  a unit that follows a unit of another width waits up to 13 tick rows, so
-  the front must not run more than the queue depth ahead of the back there.
-  An overflow sets a flag in the queue, which the testbench checks.
+* ``back_ready`` leaves a margin of 16 entries in each queue. The front must
+  stop within 16 samples of each kind once it sees ``back_ready`` low.
+* The queues hold 128 pairs and 256 chroma samples, which covers the skew
+  between the front's two streams (see Input queues and back_ready).
 * ``dbl_last`` and ``dbc_last`` are not used. The sequencer counts the
   footprint from the unit's geometry.
-* Data registers (lines, lag stores, windows) have no reset. Control flags
-  and the flag lines of the output stage do.
+* Data registers (lines, lag stores, windows, queue storage, ``fin_col``
+  and ``fin_wdata``) have no reset. Control flags and the flag lines of the
+  output stage do.
 * The lag stores also shift on the two tick rows after a last-row unit's
   last input, so that the chroma SAO of the picture's bottom row has its left
   columns.
+* ``LATENCY`` is 1,000 cycles.
 
 Open points
 -----------
 
-* Size. The lines are sized for the 40-tick rows of the last CTU column, and
-  the output stage spends 6,240 bits on chroma order. Shorter rows for the
-  last column (its right edge as a pass of its own) and chroma order kept in
-  the line buffer's spare slots would each save several thousand bits.
+* Size. The back holds 59,765 flop bits. The lines are sized for the
+  40-tick rows of the last CTU column, the lag stores keep five luma pairs
+  and five chroma samples of every tick row, and the output stage spends
+  5,520 bits on chroma order. Shorter rows for the last column (its right
+  edge as a pass of its own) and chroma order kept in the line buffer's
+  spare slots would each save several thousand bits. The five lag pairs are
+  all read by the next unit's window, so the luma lag cannot be narrowed.
+  If the front kept its two streams within 32 samples of each other, the
+  queues could go back to 64 entries and save 3,200 bits.
+* Timing. The products and the final sums of the filters, the
+  classification (Laplacians, quarter sums and direction, down to about
+  -50 ps), the descriptor decode and the SAO parameter select still miss the
+  aim of 100 ps. Products split by coefficient halves were tried and gave
+  no gain here, for 12 more flop bits per tap.
 * A unit's tail depends on the next unit's samples once that unit has
   joined, as said above. If the input stops in the next unit's first rows,
   the region's last beat comes late.
-* In the trial synthesis, before placement and repair, a few hundred
-  endpoints miss by up to 100 to 150 ps (the figure moves from run to run),
-  nearly all in the clip-and-add stage of the filter lanes and in the
-  output beat selection.
+* In the whole block, the bottom-right unit of a picture misses ``LATENCY``
+  by 78 to 117 cycles. Every held last beat stops the back, so the back
+  enters the last CTU row with its queues near the limit, and there it is
+  slower than the front (2,304 against 2,272 cycles a unit), so the backlog
+  stays. The bottom-right unit then takes its natural tail (978 cycles)
+  plus the backlog. The front must take a unit's last beat only when the
+  back has caught up, or the backlog must be bounded in another way.
 
 Verification
 ------------
@@ -323,11 +472,15 @@ Verification
 The unit testbench (``tests/unit/back``) feeds the model's deblocked
 footprint streams and unit descriptors into ``ilf_back``, programs the filter
 sets and coefficient buses per picture, models the line-buffer port, and
-compares every output beat with the model's output. It also checks that no
-control output is unknown after reset and, when ``LATENCY`` is above the
-tails, that every region's last beat comes exactly ``LATENCY`` cycles after
-its ``unit_last_taken``. ``check_trace.py`` compares the SAO, luma ALF,
-chroma ALF and CC-ALF outputs of a run with the model stage by stage.
+compares every output beat with the model's output. Its front model sends
+as fast as the queue limit allows and sees ``back_ready`` a number of cycles
+late (``+ready_delay``, 16 by default), and its line-buffer model answers a
+request after a number of cycles (``+fin_wait``, 1 by default). It checks
+that no control output is unknown after reset, that ``back_overflow`` never
+rises and, when ``LATENCY`` is above the tails, that every region's last
+beat comes exactly ``LATENCY`` cycles after its ``unit_last_taken``.
+``check_trace.py`` compares the SAO, luma ALF, chroma ALF and CC-ALF outputs
+of a run with the model stage by stage.
 
 ===========  ==========================  ======  ==============================
 case         pictures                    units   result
@@ -343,13 +496,37 @@ first_flags  128x128, 128x128            8       3,072 beats equal
 long_edge    192x192                     9       3,456 beats equal
 ===========  ==========================  ======  ==============================
 
-All nine cases pass in Verilator and in the four-state simulator, and the
-latency check passes with ``LATENCY`` = 700 on basic, edges, workload and
-sizes. With ``+early`` the testbench announces every unit together with the
-one before it, and all nine cases pass that way too. The checks were seen to
-fail on a changed expected beat, on ``LATENCY`` = 400 (below the longest
-tail) and, in the four-state simulator, on a design whose held-beat flag has
-no reset.
+All nine cases pass in Verilator with ``LATENCY`` = 1 (no holds) and 1,000
+(latency checked, with ``back_ready`` throttling the front model), with
+``+early +fin_wait=4`` as well, and in the four-state simulator with
+``LATENCY`` = 1,000. With no queue limit, a front that stops 16 samples
+after ``back_ready`` falls never overflows a queue, and one that stops after
+17 does, which the testbench reports as a failure. ``check_trace.py`` finds
+every stage equal on basic and edges. It reads the model of one picture
+only, so it does not apply to the cases with several pictures.
+
+In the top-level testbench (``scripts/run_bench.sh``), with the front
+stopping on ``back_ready``, the runs give:
+
+==========================  ======  ================================================
+run                         result  first error
+==========================  ======  ================================================
+edges, framing              pass
+basic, filters_off,         fail    bottom-right unit 3 at 1,107 cycles against
+first_flags, core_reset,            1,001
+reg_reset
+long_edge, sizes, ctb_mix   fail    bottom-right unit at 1,078 cycles
+workload                    fail    bottom-right unit 15 at 1,117 cycles
+stalls, seed 1              fail    no progress after 551 beats: a queue at its
+                                    limit while the other one is empty
+==========================  ======  ================================================
+
+Every beat before the first error is equal to the model's, and no run
+overflows a queue. With 64 entries in each queue, every run stopped in its
+second unit in the same way as the stalls run does. A ``back_ready`` that
+stays high while the ticks wait for the other stream avoids that stop, but
+then the stalls run overflows both queues, so the skew under input gaps is
+larger than any queue that fits the block.
 
 Run it with ``tests/unit/back/run_back.sh CASE ...`` (Verilator). The
 simulation models of the clock gate and the SRAM are in

@@ -397,51 +397,30 @@ module ilf_alf_chroma (
     );
 
     // add the correction
-    reg       s1_valid;
-    reg       s2_valid;
-    reg       s3_valid;
-    reg       s1_slot;
-    reg       s2_slot;
-    reg       s3_slot;
-    reg       s4_valid;
-    reg       s4_slot;
-    reg       s4_first;
-    reg       s1_first;
-    reg       s2_first;
-    reg       s3_first;
+    reg [5:0] stage_valid;
+    reg [5:0] stage_slot;
+    reg [5:0] stage_first;
     reg [9:0] corrected;
 
     wire signed [11:0] corrected_sum = $signed({2'b00, filtered}) + $signed({correction[10], correction});
 
     always @(posedge stage_gated_clk) begin
         if (core_reset) begin
-            s1_valid <= 1'b0;
-            s2_valid <= 1'b0;
-            s3_valid <= 1'b0;
-            s4_valid <= 1'b0;
+            stage_valid <= 6'd0;
         end else begin
-            s1_valid <= s0_valid;
-            s2_valid <= s1_valid;
-            s3_valid <= s2_valid;
-            s4_valid <= s3_valid;
+            stage_valid <= {stage_valid[4:0], s0_valid};
         end
     end
 
     always @(posedge stage_gated_clk) begin
-        s1_slot   <= s0_slot;
-        s2_slot   <= s1_slot;
-        s3_slot   <= s2_slot;
-        s1_first  <= s0_first;
-        s2_first  <= s1_first;
-        s3_first  <= s2_first;
-        s4_slot   <= s3_slot;
-        s4_first  <= s3_first;
-        corrected <= corrected_sum[11] ? 10'd0 : (corrected_sum[10] ? 10'd1023 : corrected_sum[9:0]);
+        stage_slot  <= {stage_slot[4:0], s0_slot};
+        stage_first <= {stage_first[4:0], s0_first};
+        corrected   <= corrected_sum[11] ? 10'd0 : (corrected_sum[10] ? 10'd1023 : corrected_sum[9:0]);
     end
 
-    assign chroma_valid  = s4_valid;
-    assign chroma_slot   = s4_slot;
-    assign chroma_first  = s4_first;
+    assign chroma_valid  = stage_valid[5];
+    assign chroma_slot   = stage_slot[5];
+    assign chroma_first  = stage_first[5];
     assign chroma_sample = corrected;
 
 endmodule

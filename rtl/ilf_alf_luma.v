@@ -300,38 +300,29 @@ module ilf_alf_luma (
 
     assign luma_pair = {result1, result0};
 
-    // position beside the three filter stages
-    reg        s1_valid;
-    reg        s2_valid;
-    reg [6:0]  s1_row;
-    reg [6:0]  s2_row;
-    reg [13:0] s1_x;
-    reg [13:0] s2_x;
-    reg        s1_slot;
-    reg        s2_slot;
+    // position beside the five filter stages
+    reg [3:0]  stage_valid;
+    reg [27:0] stage_row;
+    reg [55:0] stage_x;
+    reg [3:0]  stage_slot;
 
     always @(posedge stage_gated_clk) begin
         if (core_reset) begin
-            s1_valid   <= 1'b0;
-            s2_valid   <= 1'b0;
-            luma_valid <= 1'b0;
+            stage_valid <= 4'd0;
+            luma_valid  <= 1'b0;
         end else begin
-            s1_valid   <= s0_valid;
-            s2_valid   <= s1_valid;
-            luma_valid <= s2_valid;
+            stage_valid <= {stage_valid[2:0], s0_valid};
+            luma_valid  <= stage_valid[3];
         end
     end
 
     always @(posedge stage_gated_clk) begin
-        s1_row    <= s0_row;
-        s2_row    <= s1_row;
-        luma_row  <= s2_row;
-        s1_x      <= s0_x;
-        s2_x      <= s1_x;
-        luma_x    <= s2_x;
-        s1_slot   <= s0_slot;
-        s2_slot   <= s1_slot;
-        luma_slot <= s2_slot;
+        stage_row  <= {stage_row[20:0], s0_row};
+        stage_x    <= {stage_x[41:0], s0_x};
+        stage_slot <= {stage_slot[2:0], s0_slot};
+        luma_row   <= stage_row[27:21];
+        luma_x     <= stage_x[55:42];
+        luma_slot  <= stage_slot[3];
     end
 
 endmodule

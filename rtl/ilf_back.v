@@ -66,7 +66,11 @@ module ilf_back #(
     wire [19:0] luma_head;
     wire [9:0]  chroma_head;
 
-    ilf_back_fifo #(.WIDTH(20), .DEPTH_LOG2(6)) u_luma_fifo (
+    // The front's luma and chroma streams run up to about 50 and 120 samples
+    // ahead of each other, so the queues are deeper than the skew plus the
+    // margin. A shallower queue fills, drops back_ready and stops the other
+    // stream, which the ticks are waiting for.
+    ilf_back_fifo #(.WIDTH(20), .DEPTH_LOG2(7)) u_luma_fifo (
         .clk        (clk),
         .core_reset (core_reset),
         .scan_en    (scan_en),
@@ -79,7 +83,7 @@ module ilf_back #(
         .overflow   (luma_overflow)
     );
 
-    ilf_back_fifo #(.WIDTH(10), .DEPTH_LOG2(6)) u_chroma_fifo (
+    ilf_back_fifo #(.WIDTH(10), .DEPTH_LOG2(8)) u_chroma_fifo (
         .clk        (clk),
         .core_reset (core_reset),
         .scan_en    (scan_en),
@@ -93,7 +97,8 @@ module ilf_back #(
     );
 
     // The front may still send up to 16 pairs and 16 chroma samples after
-    // back_ready falls, so it falls once either queue holds 48 entries.
+    // back_ready falls, so it falls once either queue has only 16 entries
+    // left (112 luma, 240 chroma).
     assign back_ready    = luma_room & chroma_room;
     assign back_overflow = luma_overflow | chroma_overflow;
 

@@ -210,8 +210,11 @@ module ilf_back_seq (
     // nothing is running. Waiting for the samples keeps a unit that is still
     // draining from being held up by a next unit whose input has not begun.
     wire newest_inputs_done = ~newest_live | (newest_row >= last_inputs);
-    wire same_width = (pending_ticks - 6'd1 == last_column);
-    wire join_running = pending & newest_live & ~other_live & newest_inputs_done & same_width
+    // Units of two CTU rows never overlap, even when a last column is as wide
+    // as a first one (Wu = 40), because the chroma order of the output and
+    // the lag depth depend on the row.
+    wire joinable = (pending_ticks - 6'd1 == last_column) & (pending_geometry[47] == newest_first_row);
+    wire join_running = pending & newest_live & ~other_live & newest_inputs_done & joinable
                         & luma_ready & chroma_ready & tick & row_end;
     wire join_idle = pending & ~any_live;
     assign start_unit = join_running | join_idle;

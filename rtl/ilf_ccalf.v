@@ -78,13 +78,18 @@ module ilf_ccalf (
     reg        s1_enable;
     reg        s2_enable;
     reg        s3_enable;
+    reg        s4_enable;
+    reg        s5_enable;
     reg [9:0]  s1_centre;
     reg [69:0] s1_sample;
     reg [55:0] s1_coefficient;
+    reg [55:0] s2_coefficient;
 
     wire stage_gated_clk;
     wire sample_gated_clk;
+    wire difference_gated_clk;
     wire product_gated_clk;
+    wire partial_gated_clk;
     wire sum_gated_clk;
 
     ilf_clock_gate u_stage_gate (
@@ -101,16 +106,30 @@ module ilf_ccalf (
         .gated_clk   (sample_gated_clk)
     );
 
-    ilf_clock_gate u_product_gate (
+    ilf_clock_gate u_difference_gate (
         .clk         (clk),
         .enable      ((tick & s1_enable) | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (difference_gated_clk)
+    );
+
+    ilf_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      ((tick & s2_enable) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (product_gated_clk)
     );
 
+    ilf_clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      ((tick & s3_enable) | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (partial_gated_clk)
+    );
+
     ilf_clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      ((tick & s2_enable) | core_reset),
+        .enable      ((tick & s4_enable) | core_reset),
         .test_enable (scan_en),
         .gated_clk   (sum_gated_clk)
     );
@@ -129,48 +148,79 @@ module ilf_ccalf (
         end
     end
 
-    // stage 2: differences and products
-    reg [132:0] s2_product;
+    // stage 2: differences
+    reg [76:0] s2_difference;
 
     always @(posedge stage_gated_clk) begin
         s2_enable <= s1_enable;
     end
 
-    always @(posedge product_gated_clk) begin
+    always @(posedge difference_gated_clk) begin
         for (k = 0; k < 7; k = k + 1) begin
-            s2_product[19*k +: 19] <= $signed({1'b0, s1_sample[10*k +: 10]} - {1'b0, s1_centre})
-                                      * $signed(s1_coefficient[8*k +: 8]);
+            s2_difference[11*k +: 11] <= {1'b0, s1_sample[10*k +: 10]} - {1'b0, s1_centre};
         end
+        s2_coefficient <= s1_coefficient;
     end
 
-    // stage 3: sum
-    reg signed [21:0] sum;
-
-    always @(*) begin
-        sum = 22'sd0;
-        for (k = 0; k < 7; k = k + 1) begin
-            sum = sum + $signed(s2_product[19*k +: 19]);
-        end
-    end
-
-    reg signed [21:0] s3_sum;
+    // stage 3: products
+    reg [132:0] s3_product;
 
     always @(posedge stage_gated_clk) begin
         s3_enable <= s2_enable;
     end
 
-    always @(posedge sum_gated_clk) begin
-        s3_sum <= sum;
+    always @(posedge product_gated_clk) begin
+        for (k = 0; k < 7; k = k + 1) begin
+            s3_product[19*k +: 19] <= $signed(s2_difference[11*k +: 11]) * $signed(s2_coefficient[8*k +: 8]);
+        end
     end
 
-    // stage 3: rounding and range
-    wire signed [21:0] rounded = (s3_sum + 22'sd64) >>> 7;
+    // stage 4: sums of four and three products
+    reg signed [20:0] low_sum;
+    reg signed [20:0] high_sum;
+
+    always @(*) begin
+        low_sum  = 21'sd0;
+        high_sum = 21'sd0;
+        for (k = 0; k < 4; k = k + 1) begin
+            low_sum = low_sum + $signed(s3_product[19*k +: 19]);
+        end
+        for (k = 4; k < 7; k = k + 1) begin
+            high_sum = high_sum + $signed(s3_product[19*k +: 19]);
+        end
+    end
+
+    reg signed [20:0] s4_low;
+    reg signed [20:0] s4_high;
+
+    always @(posedge stage_gated_clk) begin
+        s4_enable <= s3_enable;
+    end
+
+    always @(posedge partial_gated_clk) begin
+        s4_low  <= low_sum;
+        s4_high <= high_sum;
+    end
+
+    // stage 5: sum
+    reg signed [21:0] s5_sum;
+
+    always @(posedge stage_gated_clk) begin
+        s5_enable <= s4_enable;
+    end
+
+    always @(posedge sum_gated_clk) begin
+        s5_sum <= s4_low + s4_high;
+    end
+
+    // stage 6: rounding and range
+    wire signed [21:0] rounded = (s5_sum + 22'sd64) >>> 7;
     wire [10:0] limited = (rounded > 22'sd511) ? 11'd511
                         : (rounded < -22'sd512) ? 11'h600
                                                 : rounded[10:0];
 
     always @(posedge stage_gated_clk) begin
-        correction <= s3_enable ? limited : 11'd0;
+        correction <= s5_enable ? limited : 11'd0;
     end
 
 endmodule

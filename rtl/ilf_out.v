@@ -7,7 +7,8 @@
 // out in the order of the interface. The region's last beat waits until
 // LATENCY cycles after the unit's last input beat.
 module ilf_out #(
-    parameter LATENCY = 800
+    parameter LATENCY     = 1000,
+    parameter WRITE_DEPTH = 32
 ) (
     input  wire         clk,
     input  wire         core_reset,
@@ -133,13 +134,20 @@ module ilf_out #(
         end
     endgenerate
 
+    // The last band of a last-row unit has no second luma stripe, so its
+    // chroma is placed from the short tap, four comp-rows earlier. The tap
+    // goes back with the region's last beat, well before the next unit's
+    // chroma reaches the short tap.
+    reg  last_band;
+    reg  short_tap;
+
     // the sample being placed and the three rows above, and rows 29, 28, 28 behind
-    wire [12:0] chroma_live = first_ctu_row ? chroma_line[2] : chroma_line[6];
-    wire [9:0]  chroma_up1  = first_ctu_row ? chroma_line[4][9:0] : chroma_line[8][9:0];
-    wire [9:0]  chroma_up2  = first_ctu_row ? chroma_line[6][9:0] : chroma_line[10][9:0];
-    wire [9:0]  chroma_up3  = first_ctu_row ? chroma_line[8][9:0] : chroma_line[12][9:0];
-    wire [9:0]  back_one    = first_ctu_row ? chroma_line[3][9:0] : chroma_line[7][9:0];
-    wire [9:0]  back_three  = first_ctu_row ? chroma_line[5][9:0] : chroma_line[9][9:0];
+    wire [12:0] chroma_live = short_tap ? chroma_line[2] : chroma_line[6];
+    wire [9:0]  chroma_up1  = short_tap ? chroma_line[4][9:0] : chroma_line[8][9:0];
+    wire [9:0]  chroma_up2  = short_tap ? chroma_line[6][9:0] : chroma_line[10][9:0];
+    wire [9:0]  chroma_up3  = short_tap ? chroma_line[8][9:0] : chroma_line[12][9:0];
+    wire [9:0]  back_one    = short_tap ? chroma_line[3][9:0] : chroma_line[7][9:0];
+    wire [9:0]  back_three  = short_tap ? chroma_line[5][9:0] : chroma_line[9][9:0];
 
     wire        live_first  = chroma_live[12];
     wire        live_slot   = chroma_live[11];
@@ -160,6 +168,17 @@ module ilf_out #(
     wire [5:0] width_of_row = chroma_geometry[50] ? 6'd24 : chroma_geometry[43:38];
     wire       wrap = (comp_col == width_of_row - 6'd1);
 
+    wire [6:0] live_row = live_first ? 7'd0 : comp_row;
+    wire [5:0] live_col = live_first ? 6'd0 : comp_col;
+    wire       live_cr  = live_row[0];
+    wire [6:0] live_m   = chroma_top_row ? {1'b0, live_row[6:1]} : {1'b0, live_row[6:1]} + 7'd2;
+
+    // switch on the first Cb sample of the last stripe's row 0, which places
+    // no block
+    wire to_short_tap = live_valid && chroma_last_row && !last_band && !live_cr
+                        && (live_m == chroma_last - 7'd3) && (live_col == 6'd0);
+    wire [6:0] row_skip = to_short_tap ? 7'd4 : 7'd0;
+
     always @(posedge gated_clk) begin
         if (core_reset) begin
             comp_row <= 7'd0;
@@ -169,18 +188,14 @@ module ilf_out #(
                 comp_row <= 7'd0;
                 comp_col <= 6'd1;
             end else if (wrap) begin
-                comp_row <= comp_row + 7'd1;
+                comp_row <= comp_row + 7'd1 + row_skip;
                 comp_col <= 6'd0;
             end else begin
+                comp_row <= comp_row + row_skip;
                 comp_col <= comp_col + 6'd1;
             end
         end
     end
-
-    wire [6:0] live_row = live_first ? 7'd0 : comp_row;
-    wire [5:0] live_col = live_first ? 6'd0 : comp_col;
-    wire       live_cr  = live_row[0];
-    wire [6:0] live_m   = chroma_top_row ? {1'b0, live_row[6:1]} : {1'b0, live_row[6:1]} + 7'd2;
 
     // fin data for the top two rows of the region
     reg  [19:0] fin_cb [0:39];
@@ -224,7 +239,17 @@ module ilf_out #(
     // the oldest column sits at the region width in columns
     wire [5:0] region_columns = newest_geometry[50] ? 6'd24 : newest_geometry[43:38];
 
-    wire [5:0] head_index = (region_columns > 6'd40) ? 6'd39 : region_columns - 6'd1;
+    // registered, because the newest slot changes long before its first
+    // stripe is placed
+    reg [5:0] head_index;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            head_index <= 6'd0;
+        end else begin
+            head_index <= (region_columns > 6'd40) ? 6'd39 : region_columns - 6'd1;
+        end
+    end
 
     always @(*) begin
         fin_cb_head = 20'd0;
@@ -277,16 +302,52 @@ module ilf_out #(
                                      : $signed({3'b000, chroma_geometry[37:32], 5'd0}) - 15'sd8;
     wire [10:0] write_col = chroma_left[10:0] + {5'd0, live_col};
 
+    // Beats formed in a tick are registered here first, and the hold and
+    // output logic work from this register. A luma and a chroma block never
+    // form in the same tick, and the luma decode is the shallower select.
+    reg         beat_valid;
+    reg         beat_last;
+    reg         beat_picture_end;
+    reg [1:0]   beat_comp;
+    reg [159:0] beat_data;
+
+    wire picture_end = chroma_last_row && chroma_geometry[49];
+    wire formed      = tick & (luma_block | chroma_block);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            beat_valid <= 1'b0;
+            beat_last  <= 1'b0;
+        end else begin
+            beat_valid <= formed;
+            beat_last  <= tick & (chroma_region_last | luma_region_last);
+        end
+    end
+
+    wire beat_gated_clk;
+
+    ilf_clock_gate u_beat_gate (
+        .clk (clk), .enable (formed | core_reset), .test_enable (scan_en),
+        .gated_clk (beat_gated_clk)
+    );
+
+    always @(posedge beat_gated_clk) begin
+        beat_picture_end <= picture_end;
+        beat_comp        <= luma_block ? 2'd0 : (live_cr ? 2'd2 : 2'd1);
+        beat_data        <= luma_block ? luma_beat : chroma_beat;
+    end
+
     // deadlines: cycles since each unit's last input beat
-    reg [10:0] deadline [0:1];
-    reg [1:0]  deadline_count;
-    reg        hold;
+    reg [10:0]  deadline [0:1];
+    reg [1:0]   deadline_count;
+    reg         hold;
     reg [159:0] hold_beat;
-    reg        hold_picture_end;
+    reg [1:0]   hold_comp;
+    reg         hold_picture_end;
 
     wire       waiting      = (deadline_count != 2'd0) && (deadline[0] >= LATENCY - 1);
     wire       release_now  = hold && waiting;
-    wire       last_formed  = tick & (chroma_region_last | luma_region_last);
+    wire       last_formed  = beat_valid & beat_last;
     wire       last_now     = last_formed && !hold && waiting;
     wire       pop_deadline = release_now | last_now;
 
@@ -322,7 +383,29 @@ module ilf_out #(
         end
     end
 
-    wire picture_end = chroma_last_row && chroma_geometry[49];
+    reg last_band_next;
+
+    always @(*) begin
+        last_band_next = last_band;
+        if (tick && chroma_region_last) begin
+            last_band_next = 1'b0;
+        end else if (tick && to_short_tap) begin
+            last_band_next = 1'b1;
+        end
+    end
+
+    // The tap follows first_ctu_row one cycle late. That register changes
+    // only when a unit starts on an empty pipeline, long before its chroma
+    // reaches the taps.
+    always @(posedge clk) begin
+        if (core_reset) begin
+            last_band <= 1'b0;
+            short_tap <= 1'b0;
+        end else begin
+            last_band <= last_band_next;
+            short_tap <= first_ctu_row | last_band_next;
+        end
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin
@@ -341,12 +424,10 @@ module ilf_out #(
         .gated_clk (hold_gated_clk)
     );
 
-    reg hold_luma;
-
     always @(posedge hold_gated_clk) begin
-        hold_beat        <= luma_region_last ? luma_beat : chroma_beat;
-        hold_luma        <= luma_region_last;
-        hold_picture_end <= picture_end;
+        hold_beat        <= beat_data;
+        hold_comp        <= beat_comp;
+        hold_picture_end <= beat_picture_end;
     end
 
     // output register
@@ -357,73 +438,105 @@ module ilf_out #(
             flt_comp     <= 2'd0;
             picture_done <= 1'b0;
         end else begin
-            flt_valid    <= release_now | (tick & (luma_block | chroma_block) & ~(last_formed & ~last_now));
+            flt_valid    <= release_now | (beat_valid & ~(last_formed & ~last_now));
             flt_last     <= release_now | last_now;
-            if (release_now) begin
-                flt_comp <= hold_luma ? 2'd0 : 2'd2;
-            end else if (chroma_block) begin
-                flt_comp <= live_cr ? 2'd2 : 2'd1;
-            end else begin
-                flt_comp <= 2'd0;
-            end
-            picture_done <= (release_now & hold_picture_end) | (last_now & picture_end);
+            flt_comp     <= release_now ? hold_comp : beat_comp;
+            picture_done <= (release_now & hold_picture_end) | (last_now & beat_picture_end);
         end
     end
 
     always @(posedge clk) begin
         if (release_now) begin
             flt_data <= hold_beat;
-        end else if (tick & chroma_block) begin
-            flt_data <= chroma_beat;
-        end else if (tick & luma_block) begin
-            flt_data <= luma_beat;
+        end else if (beat_valid) begin
+            flt_data <= beat_data;
         end
     end
 
-    // line-buffer port: writes first, then the reads of a new unit's top rows
-    reg        write_pending;
-    reg [10:0] write_column;
-    reg [39:0] write_data;
+    // Finished-row writes wait in a queue, because a row of them comes one a
+    // tick and the port takes one every four cycles at best. The columns of a
+    // row are consecutive and follow on from the region to the left, so only
+    // the head column is kept.
+    reg  [39:0] write_queue [0:WRITE_DEPTH-1];
+    reg  [4:0]  write_head;
+    reg  [4:0]  write_tail;
+    reg  [5:0]  write_count;
+    reg  [10:0] write_column;
+
+    wire write_push = tick & fin_row;
+    wire write_full = (write_count == WRITE_DEPTH);
+
+    wire write_gated_clk;
+
+    ilf_clock_gate u_write_gate (
+        .clk (clk), .enable (write_push | core_reset), .test_enable (scan_en),
+        .gated_clk (write_gated_clk)
+    );
+
+    always @(posedge write_gated_clk) begin
+        write_queue[write_tail] <= {live_sample, chroma_up1, back_one, back_three};
+    end
+
+    // top-row reads of a new unit
     reg        reads_pending;
     reg [5:0]  reads_left;
+    reg [5:0]  reads_to_issue;
     reg [10:0] read_column;
 
     wire unit_begins = tick && newest_live && (column == 6'd0) && (newest_row == 7'd0)
                        && !newest_geometry[47];
 
-    always @(posedge clk) begin
-        if (core_reset) begin
-            write_pending <= 1'b0;
-        end else if (tick && fin_row) begin
-            write_pending <= 1'b1;
-        end else if (fin_req && fin_write && fin_ack) begin
-            write_pending <= 1'b0;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (tick && fin_row) begin
-            write_column <= write_col;
-            write_data   <= {live_sample, chroma_up1, back_one, back_three};
-        end
-    end
-
     wire signed [14:0] newest_left = newest_geometry[50] ? 15'sd0
                                      : $signed({3'b000, newest_geometry[37:32], 5'd0}) - 15'sd8;
 
+    // port requests, reads ahead of queued writes
+    // A read may follow an acknowledge at once. A write waits for an idle
+    // port, so that the 40 data flops load from registers alone.
+    wire port_free   = ~fin_req | fin_ack;
+    wire issue_read  = port_free & (reads_to_issue != 6'd0);
+    wire issue_write = ~fin_req & (reads_to_issue == 6'd0) & (write_count != 6'd0);
+
     always @(posedge clk) begin
         if (core_reset) begin
-            reads_pending <= 1'b0;
-            reads_left    <= 6'd0;
-            read_column   <= 11'd0;
+            write_head   <= 5'd0;
+            write_tail   <= 5'd0;
+            write_count  <= 6'd0;
+            write_column <= 11'd0;
+        end else begin
+            if (write_push) begin
+                write_tail <= write_tail + 5'd1;
+            end
+            if (issue_write) begin
+                write_head   <= write_head + 5'd1;
+                write_column <= write_column + 11'd1;
+            end
+            if (write_push && (write_count == 6'd0 || (write_count == 6'd1 && issue_write))) begin
+                write_column <= write_col;
+            end
+            write_count <= write_count + {5'd0, write_push} - {5'd0, issue_write};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            reads_pending  <= 1'b0;
+            reads_left     <= 6'd0;
+            reads_to_issue <= 6'd0;
+            read_column    <= 11'd0;
         end else if (unit_begins) begin
-            reads_pending <= 1'b1;
-            reads_left    <= region_columns;
-            read_column   <= newest_left[10:0];
-        end else if (fin_req && !fin_write && fin_ack) begin
-            reads_left    <= reads_left - 6'd1;
-            read_column   <= read_column + 11'd1;
-            reads_pending <= (reads_left != 6'd1);
+            reads_pending  <= 1'b1;
+            reads_left     <= region_columns;
+            reads_to_issue <= region_columns;
+            read_column    <= newest_left[10:0];
+        end else begin
+            if (issue_read) begin
+                reads_to_issue <= reads_to_issue - 6'd1;
+                read_column    <= read_column + 11'd1;
+            end
+            if (fin_push) begin
+                reads_left    <= reads_left - 6'd1;
+                reads_pending <= (reads_left != 6'd1);
+            end
         end
     end
 
@@ -431,28 +544,40 @@ module ilf_out #(
         if (core_reset) begin
             fin_req   <= 1'b0;
             fin_write <= 1'b0;
-            fin_col   <= 11'd0;
-            fin_wdata <= 40'd0;
-        end else if (fin_req) begin
-            if (fin_ack) begin
-                fin_req <= 1'b0;
-            end
-        end else if (write_pending) begin
-            fin_req   <= 1'b1;
-            fin_write <= 1'b1;
-            fin_col   <= write_column;
-            fin_wdata <= write_data;
-        end else if (reads_pending) begin
+        end else if (issue_read) begin
             fin_req   <= 1'b1;
             fin_write <= 1'b0;
-            fin_col   <= read_column;
+        end else if (issue_write) begin
+            fin_req   <= 1'b1;
+            fin_write <= 1'b1;
+        end else if (fin_ack) begin
+            fin_req <= 1'b0;
         end
     end
 
-    // Ticks stop while a row-29 write is outstanding, and, once the newest
-    // unit has reached the rows that place blocks, while the top rows of its
-    // region are still being read or while the previous region's last beat
-    // waits. Blocks of a unit are placed from tick row 12 on.
+    always @(posedge clk) begin
+        if (issue_read) begin
+            fin_col <= read_column;
+        end else if (issue_write) begin
+            fin_col <= write_column;
+        end
+    end
+
+    wire fin_data_gated_clk;
+
+    ilf_clock_gate u_fin_data_gate (
+        .clk (clk), .enable (issue_write | core_reset), .test_enable (scan_en),
+        .gated_clk (fin_data_gated_clk)
+    );
+
+    always @(posedge fin_data_gated_clk) begin
+        fin_wdata <= write_queue[write_head];
+    end
+
+    // Ticks stop only when the write queue is full, and, once the newest
+    // unit has reached the rows that place blocks (tick row 12), while the
+    // top rows of its region are still being read or while the previous
+    // region's last beat is registered or waits.
     reg placing_rows;
 
     // one cycle late is early enough: the first block comes several ticks
@@ -465,6 +590,6 @@ module ilf_out #(
         end
     end
 
-    assign out_stall = write_pending | (placing_rows & (reads_pending | hold));
+    assign out_stall = write_full | (placing_rows & (reads_pending | hold | last_formed));
 
 endmodule

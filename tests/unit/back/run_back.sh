@@ -2,7 +2,8 @@
 # Build the back's unit bench in Verilator and run it on model cases.
 # usage: tests/unit/back/run_back.sh [CASE ...]   (default: basic)
 # REGEN=1 rewrites the vectors, LATENCY sets the parameter, QUEUE the bench's
-# queue limit, TRACE=+trace writes a stage trace for check_trace.py.
+# queue limit, TRACE=+trace writes a stage trace for check_trace.py, and
+# PLUSARGS passes more plusargs (+early, +ready_delay=N, +fin_wait=N).
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/back
@@ -22,7 +23,7 @@ for name in ${*:-basic}; do
     if [ -n "$REGEN" ] || [ ! -f "$build/vectors/$name/flt.hex" ]; then
         python3 "$bench/gen_back_vectors.py" "$name" --out "$build/vectors"
     fi
-    "$build/sim/obj_$latency/tb_back" +case="$build/vectors/$name" $TRACE ${QUEUE:+"+queue=$QUEUE"} | tee "$build/sim/$name.log"
+    "$build/sim/obj_$latency/tb_back" +case="$build/vectors/$name" $TRACE ${QUEUE:+"+queue=$QUEUE"} $PLUSARGS | tee "$build/sim/$name.log"
     grep -q "^PASS" "$build/sim/$name.log" || status=1
 done
 exit $status

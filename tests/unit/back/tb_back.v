@@ -4,6 +4,7 @@ module tb_back;
 
     parameter LATENCY = 1;
     integer queue_limit = 40;
+    integer ready_delay = 16;
 
     reg clk = 1'b0;
     always #0.5 clk = ~clk;
@@ -38,6 +39,8 @@ module tb_back;
     wire [1:0]   flt_comp;
     wire [159:0] flt_data;
     wire         picture_done;
+    wire         back_ready;
+    wire         back_overflow;
 
     ilf_back #(.LATENCY(LATENCY)) dut (
         .clk                 (clk),
@@ -75,7 +78,9 @@ module tb_back;
         .flt_last            (flt_last),
         .flt_comp            (flt_comp),
         .flt_data            (flt_data),
-        .picture_done        (picture_done)
+        .picture_done        (picture_done),
+        .back_ready          (back_ready),
+        .back_overflow       (back_overflow)
     );
 
     // vectors
@@ -99,6 +104,9 @@ module tb_back;
         if ($value$plusargs("queue=%d", queue_limit)) begin
             $display("queue limit %0d", queue_limit);
         end
+        if ($value$plusargs("ready_delay=%d", ready_delay)) begin
+            $display("ready delay %0d", ready_delay);
+        end
         $readmemh({folder, "/units.hex"}, units);
         $readmemh({folder, "/dbl.hex"}, pairs);
         $readmemh({folder, "/dbc.hex"}, samples);
@@ -120,17 +128,33 @@ module tb_back;
         cycle <= cycle + 1;
     end
 
+    // The front model sees back_ready ready_delay cycles late, so it sends up
+    // to ready_delay more entries to each queue after the flag falls.
+    reg [255:0] ready_history = {256{1'b1}};
+    wire        front_go = (ready_delay == 0) ? back_ready : ready_history[ready_delay-1];
+
+    always @(posedge clk) begin
+        ready_history <= {ready_history[254:0], back_ready};
+    end
+
     // line buffer slots behind the fin port
     reg [39:0] line_buffer [0:2047];
-    reg [1:0]  fin_delay = 2'd0;
+    integer    fin_delay = 0;
+    integer    fin_wait = 1;
+
+    initial begin
+        if ($value$plusargs("fin_wait=%d", fin_wait)) begin
+            $display("line-buffer wait %0d", fin_wait);
+        end
+    end
 
     always @(posedge clk) begin
         fin_ack <= 1'b0;
         if (fin_req && !fin_ack) begin
-            fin_delay <= fin_delay + 2'd1;
-            if (fin_delay == 2'd1) begin
+            fin_delay <= fin_delay + 1;
+            if (fin_delay >= fin_wait) begin
                 fin_ack   <= 1'b1;
-                fin_delay <= 2'd0;
+                fin_delay <= 0;
                 if (fin_write) begin
                     line_buffer[fin_col] <= fin_wdata;
                 end else begin
@@ -175,6 +199,35 @@ module tb_back;
         end
     endtask
 
+    // cycles between the starts of consecutive units in the back
+    integer unit_start_cycle = -1;
+    integer held_output = 0;
+    integer held_input = 0;
+    integer write_queue_peak = 0;
+
+    always @(posedge clk) begin
+        if (dut.u_out.write_count > write_queue_peak) begin
+            write_queue_peak = dut.u_out.write_count;
+        end
+        if (dut.u_seq.any_live && !dut.tick) begin
+            if (dut.out_stall) begin
+                held_output = held_output + 1;
+            end else begin
+                held_input = held_input + 1;
+            end
+        end
+        if (dut.u_seq.start_unit) begin
+            if (unit_start_cycle >= 0) begin
+                $display("UNIT start after %0d cycles, row %0d col %0d, held %0d by output, %0d by input",
+                         cycle - unit_start_cycle, dut.u_seq.pending_geometry[31:26],
+                         dut.u_seq.pending_geometry[37:32], held_output, held_input);
+            end
+            unit_start_cycle = cycle;
+            held_output = 0;
+            held_input = 0;
+        end
+    end
+
     always @(posedge clk) begin
         if (picture_done) begin
             pictures_done <= pictures_done + 1;
@@ -216,12 +269,12 @@ module tb_back;
             while (pair_index < pair_end || sample_index < sample_end) begin
                 dbl_valid <= 1'b0;
                 dbc_valid <= 1'b0;
-                if (pair_index < pair_end && dut.u_luma_fifo.count < queue_limit) begin
+                if (pair_index < pair_end && front_go && dut.u_luma_fifo.count < queue_limit) begin
                     dbl_valid  <= 1'b1;
                     dbl_data   <= pairs[pair_index];
                     pair_index = pair_index + 1;
                 end
-                if (sample_index < sample_end && dut.u_chroma_fifo.count < queue_limit) begin
+                if (sample_index < sample_end && front_go && dut.u_chroma_fifo.count < queue_limit) begin
                     dbc_valid    <= 1'b1;
                     dbc_data     <= samples[sample_index];
                     sample_index = sample_index + 1;
@@ -266,28 +319,28 @@ module tb_back;
         end
     end
 
-    // window positions, aligned with the chroma result five ticks later
-    reg [27:0] window_history [0:4];
+    // window positions, aligned with the chroma result seven ticks later
+    reg [27:0] window_history [0:6];
     integer h;
 
     always @(posedge clk) begin
         if (dut.tick) begin
             window_history[0] <= {dut.alf_active, dut.alf_slot, dut.alf_row, dut.alf_x, 5'd0};
-            for (h = 1; h < 5; h = h + 1) begin
+            for (h = 1; h < 7; h = h + 1) begin
                 window_history[h] <= window_history[h-1];
             end
-            if (trace_file != 0 && dut.u_alf_chroma.s3_valid) begin
+            if (trace_file != 0 && dut.u_alf_chroma.stage_valid[4]) begin
                 $fwrite(trace_file, "F %0d %0d %0d %0d %h %h\n",
-                        (window_history[3][26] ? dut.geometry_b[31:26] : dut.geometry_a[31:26]),
-                        (window_history[3][26] ? dut.geometry_b[37:32] : dut.geometry_a[37:32]),
-                        window_history[3][25:19], $signed(window_history[3][18:5]),
+                        (window_history[5][26] ? dut.geometry_b[31:26] : dut.geometry_a[31:26]),
+                        (window_history[5][26] ? dut.geometry_b[37:32] : dut.geometry_a[37:32]),
+                        window_history[5][25:19], $signed(window_history[5][18:5]),
                         dut.u_alf_chroma.filtered, dut.u_alf_chroma.correction);
             end
             if (trace_file != 0 && dut.chroma_valid) begin
                 $fwrite(trace_file, "C %0d %0d %0d %0d %h\n",
-                        (window_history[4][26] ? dut.geometry_b[31:26] : dut.geometry_a[31:26]),
-                        (window_history[4][26] ? dut.geometry_b[37:32] : dut.geometry_a[37:32]),
-                        window_history[4][25:19], $signed(window_history[4][18:5]), dut.chroma_sample);
+                        (window_history[6][26] ? dut.geometry_b[31:26] : dut.geometry_a[31:26]),
+                        (window_history[6][26] ? dut.geometry_b[37:32] : dut.geometry_a[37:32]),
+                        window_history[6][25:19], $signed(window_history[6][18:5]), dut.chroma_sample);
             end
         end
     end
@@ -328,13 +381,13 @@ module tb_back;
             end
         end
         if (!core_reset && ^{flt_valid, flt_last, flt_comp, picture_done, fin_req, fin_write,
-                             alf_commit_done, dut.tick} === 1'bx) begin
+                             alf_commit_done, back_ready, back_overflow, dut.tick} === 1'bx) begin
             errors = errors + 1;
             if (errors <= 10) begin
                 $display("unknown control output at cycle %0d", cycle);
             end
         end
-        if (dut.u_luma_fifo.overflow || dut.u_chroma_fifo.overflow) begin
+        if (back_overflow === 1'b1) begin
             $display("FAIL queue overflow at cycle %0d", cycle);
             $finish;
         end
@@ -345,6 +398,7 @@ module tb_back;
             @(posedge clk);
         end
         repeat (50) @(posedge clk);
+        $display("write queue peak %0d", write_queue_peak);
         if (errors == 0 && beat == beat_count) begin
             $display("PASS %0d beats, %0d regions", beat, region);
         end else begin
