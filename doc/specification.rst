@@ -8,8 +8,6 @@ ports and registers show is in the interface specification. This page is the
 plan behind it: the filters, the processing order, the memories, the clocks,
 the floorplan and the timing.
 
-Sections marked *to be completed* are filled in as the units are built.
-
 Filters
 -------
 
@@ -144,7 +142,9 @@ covers luma columns 2j and 2j+1 and chroma column j. Bank ``b`` holds words
 256b to 256b+255, so a unit touches at most two banks, and the others are
 neither clocked nor enabled.
 
-*Word layout, read and write schedule to be completed.*
+The word layout, slot by slot, and the read and write schedule are in the
+front group's document (section Line buffer). Every word is read before it
+is written in the same unit, and written whole by read-modify-write.
 
 Latency
 -------
@@ -159,7 +159,59 @@ if the region is ready earlier. ``L`` is the parameter ``LATENCY`` of
 ``ilf_back``, chosen above the longest natural tail, that of the bottom-right
 unit or of an interior unit with a long edge.
 
-*The tail figures and the value of L to be completed.*
+``L`` is 1,000 cycles. The longest tails measured in the groups' own
+benches, from ``unit_last_taken``, are 607 cycles to the front's last
+chroma sample and 377 more to the back's last beat, both for the
+bottom-right unit of a picture. Their sum, 984, leaves 16 cycles under
+``L`` and 40 under the limit of 1,024.
+
+==================  ==================  ==================
+unit                front tail          back tail
+==================  ==================  ==================
+interior            417 to 472          209 to 297
+last column         153 to 535          up to 297
+last CTU row        473 to 536          265 to 301
+bottom-right        169 to 607          125 to 377
+==================  ==================  ==================
+
+In the whole block the bottom-right unit still ends 78 to 117 cycles after
+``L``, because the back can hold a backlog in its queues when the last beat
+is taken. That is an open item.
+
+Storage and size
+----------------
+
+Nearly all storage is in flops, because the ten SRAMs are taken by the line
+buffer, the side-above words and the filter sets. The groups' own documents
+keep the tables buffer by buffer. Counted by synthesis:
+
+==================  ==========  ==============================================
+group               flop bits   largest buffers
+==================  ==========  ==============================================
+front               51,427      emission slots (14.4 kbit), transpose rings
+                                (11.9 kbit), lag store (8.7 kbit)
+back                59,765      luma window lines (8.0 kbit), luma lag store
+                                (8.1 kbit), output chroma lines (5.5 kbit),
+                                input queues (5.1 kbit)
+control             about 1,600 register file, progress queue
+total               about 113,000
+==================  ==========  ==============================================
+
+Each flop of the kit has only an inverted output, so a flop that keeps its
+polarity costs a flop and an inverter. The storage alone is therefore about
+226,000 cells, and with the logic the first syntheses came to 311,000 to
+375,000 cells and 72,000 to 86,000 um2 of cells. The plan of about 50,000
+cells assumed 30 to 45 kbit of storage in one shared lag store. Our
+processing order keeps a footprint and a lag of its own in every stage, and
+converts between block columns and rows twice, which is where the extra
+storage comes from. The planned size is therefore about 350,000 cells until
+the storage is reduced, and the size limit of the sign-off configuration is
+missed by that much. With the macros' 24,450 um2 and 54% utilization, the
+core is about 545 x 273 um (see the physical design document).
+
+``LUMA_LANES`` is 2, and only that setting is built. One lane was rejected on
+latency before any RTL was written (section Lanes and throughput), so no
+cell count exists for it.
 
 Clock gating
 ------------
