@@ -28,6 +28,7 @@ link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
+# The stages guide the equivalence check from the RTL to the netlist.
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(RESULTS_DIR)/stages
 
 # results
