@@ -1,4 +1,4 @@
-# Apalis-ILF physical flow: synthesis, floorplan and placement
+# Apalis-ILF physical flow, from synthesis to global route
 
 include flow/config.mk
 
@@ -8,22 +8,20 @@ REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 KEYS = $(BUILD)/keys
 
-# Stand-in modules for groups whose RTL is not written yet (never committed)
-EXTRA_VERILOG_FILES ?=
-VERILOG_FILES += $(EXTRA_VERILOG_FILES)
-
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place report picture ci-flow ci-checks clean FORCE
+.PHONY: all synth floorplan place cts global_route report picture ci-flow ci-equivalence ci-floorplan-check clean FORCE
 
 all: report picture
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/scan_swap.odb
 place: $(RESULTS)/detail_place.odb
+cts: $(RESULTS)/cts.odb
+global_route: $(RESULTS)/global_route.odb
 report: $(KEYS)/report.done
-picture: $(REPORTS)/placed.png
+picture: $(REPORTS)/detail_place.png $(REPORTS)/cts.png $(REPORTS)/global_route.png
 
 comma = ,
 
@@ -45,9 +43,16 @@ SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES VERILOG_INCLUDE_DIRS LIB_FILES TECH_
 $(KEYS)/synth.key: FORCE
 	$(call write_key,$(VERILOG_FILES) $(wildcard $(VERILOG_INCLUDE_DIRS)/*.vh) $(SDC_FILE) $(SDC_HELPER_DIR)/sdc.tcl tools/synth.tcl,$(SYNTH_VARIABLES))
 
+# The RTL changes while the flow runs, so synthesis reads a copy, and the equivalence
+# check compares against the same copy.
+RTL_COPY = $(RESULTS)/rtl
+
 $(RESULTS)/synth.v: $(KEYS)/synth.key
-	rm -rf $(RESULTS)/stages
-	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(RUN_SYNTHESIS) > $(LOGS)/synth.log 2>&1
+	rm -rf $(RTL_COPY) $(RESULTS)/stages && mkdir -p $(RTL_COPY)
+	cp $(VERILOG_FILES) $(wildcard $(VERILOG_INCLUDE_DIRS)/*.vh) $(RTL_COPY)
+	cd $(RTL_COPY) && sha256sum * > ../rtl.sha256
+	VERILOG_FILES="$(addprefix $(RTL_COPY)/,$(notdir $(VERILOG_FILES)))" VERILOG_INCLUDE_DIRS=$(RTL_COPY) \
+	    RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) $(RUN_SYNTHESIS) > $(LOGS)/synth.log 2>&1
 	mv $(RESULTS)/1_synth.v $@
 
 # layout stages, each on the database of the one before
@@ -60,6 +65,8 @@ SCAN_SWAP_VARIABLES =
 GLOBAL_PLACE_VARIABLES = PLACE_DENSITY PLACE_SEED
 SCAN_STITCH_VARIABLES = SCAN_CHAINS SCAN_CORE_CHAINS
 DETAIL_PLACE_VARIABLES = REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN
+CTS_VARIABLES = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
+GLOBAL_ROUTE_VARIABLES = GLOBAL_ROUTE_ADJUSTMENT MIN_CLOCK_ROUTING_LAYER
 LAYOUT_VARIABLES = LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
@@ -86,9 +93,16 @@ $(eval $(call layout_stage,scan_swap,taps))
 $(eval $(call layout_stage,global_place,scan_swap))
 $(eval $(call layout_stage,scan_stitch,global_place))
 $(eval $(call layout_stage,detail_place,scan_stitch))
+$(eval $(call layout_stage,cts,detail_place))
+$(eval $(call layout_stage,global_route,cts))
+
+$(RESULTS)/global_route.odb: export CLOCK_TREE_BUILT = 1
+$(RESULTS)/global_route.odb: export RESULTS_DIR = $(RESULTS)
+$(RESULTS)/global_route.odb: export REPORTS_DIR = $(REPORTS)
 
 $(RESULTS)/scan_stitch.v: $(RESULTS)/scan_stitch.odb
 $(RESULTS)/detail_place.def: $(RESULTS)/detail_place.odb
+$(RESULTS)/cts.def: $(RESULTS)/cts.odb
 
 # timing and size after placement
 $(KEYS)/report.key: $(KEYS)/detail_place.key FORCE
@@ -99,24 +113,34 @@ $(KEYS)/report.done: $(KEYS)/report.key $(RESULTS)/detail_place.odb
 	cat $(REPORTS)/worst_slack.txt $(REPORTS)/tns.txt $(REPORTS)/area.txt
 	touch $@
 
-# picture, drawn by OpenROAD from the placed DEF
-$(KEYS)/picture.key: $(KEYS)/detail_place.key FORCE
-	$(call write_key,$< flow/picture.tcl,TECH_LEF SC_LEF ADDITIONAL_LEFS)
+# pictures, drawn by OpenROAD from each stage's DEF
+$(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
 
-$(REPORTS)/placed.png: $(KEYS)/picture.key $(RESULTS)/detail_place.def
-	INPUT_DEF=$(RESULTS)/detail_place.def OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+# overflow of the global route over the die
+$(REPORTS)/global_route.png: $(RESULTS)/global_route.odb $(RESULTS)/cts.def flow/congestion_map.py
+	python3 flow/congestion_map.py $(REPORTS)/congestion.rpt $(RESULTS)/cts.def $@ $(ADDITIONAL_LEFS) > $(LOGS)/picture_global_route.log
 
 # CI: synthesis through global placement and scan stitching, then the checks
-ci-flow: $(RESULTS)/scan_stitch.odb
-	$(MAKE) ci-checks equivalence
+# The placed DEF is written in the layout session, for the early sign-off and the floorplan check.
+CI_DEF = $(BUILD)/place/$(DESIGN_NAME)_gpl.def
+CI_STAGES = floorplan macros pins pdn taps scan_swap global_place scan_stitch checks
 
-ci-checks: $(RESULTS)/scan_stitch.odb
-	$(CHECK_CONSTRAINT_LOG) $(foreach stage,floorplan macros pins pdn taps scan_swap global_place scan_stitch,$(LOGS)/$(stage).log)
-	INPUT_DB=$< OUTPUT_DEF=$(RESULTS)/ci.def REPORTS_DIR=$(REPORTS) $(RUN_LAYOUT) flow/checks.tcl > $(LOGS)/checks.log 2>&1
-	python3 scripts/check_floorplan.py $(RESULTS)/ci.def
+$(CI_DEF): $(RESULTS)/scan_stitch.odb flow/checks.tcl $(SDC_FILE)
+	@mkdir -p $(dir $@)
+	INPUT_DB=$< OUTPUT_DEF=$@ REPORTS_DIR=$(REPORTS) $(RUN_LAYOUT) flow/checks.tcl > $(LOGS)/checks.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/checks.log; exit 1; }
+
+ci-flow: $(CI_DEF)
+	$(CHECK_CONSTRAINT_LOG) $(foreach stage,$(CI_STAGES),$(LOGS)/$(stage).log)
+
+ci-equivalence: equivalence
+
+ci-floorplan-check: $(CI_DEF)
+	python3 scripts/check_floorplan.py $(CI_DEF)
 
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/keys $(BUILD)/equivalence
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/keys $(BUILD)/equivalence $(BUILD)/place
 
 FORCE:

@@ -4,9 +4,7 @@ Physical design
 Apalis-ILF is hardened as one flat ASAP7 block. The samples enter on the west
 edge, pass the line buffer in the middle and leave on the east edge, so the
 floorplan is a wide strip of logic under a row of SRAMs, with the data flowing
-from west to east. This page explains the outline, the macro row, the pins, the
-power grid, the clocks and the timing budgets, and how ``make`` builds each of
-them.
+from west to east.
 
 Flow
 ----
@@ -15,21 +13,26 @@ Every stage is a Tcl script in ``flow/`` that reads the database of the stage
 before it and writes its own. Settings are in ``flow/config.mk``, grouped by
 stage. The tools behind each step are listed in ``tools/README.rst``.
 
-========================  =========================  ==============================
-target                    stages                     result
-========================  =========================  ==============================
-``make synth``            synthesis                  ``results/synth.v``
-``make floorplan``        floorplan, macros, pins,   ``results/scan_swap.odb``
-                          power grid, taps, scan
-                          swap
-``make place``            global placement, scan     ``results/detail_place.odb``
-                          stitch, detailed
-                          placement
-``make report``           timing and area            ``reports/``
-``make picture``          picture of the placement   ``reports/placed.png``
-``make ci-flow``          synthesis to scan stitch,  fails on any check below
-                          checks, equivalence
-========================  =========================  ==============================
+===========================  =========================  ============================
+target                       stages                     result
+===========================  =========================  ============================
+``make synth``               synthesis                  ``results/synth.v``
+``make floorplan``           floorplan, macros, pins,   ``results/scan_swap.odb``
+                             power grid, taps, scan
+                             swap
+``make place``               global placement, scan     ``results/detail_place.odb``
+                             stitch, detailed
+                             placement
+``make cts``                 clock tree, timing repair  ``results/cts.odb``
+``make global_route``        global routing, repair     ``results/global_route.odb``
+``make report``              timing and area            ``reports/``
+``make picture``             pictures of placement,     ``reports/*.png``
+                             tree and global route
+``make ci-flow``             synthesis to scan stitch,  ``place/ilf_top_gpl.def``
+                             CI checks
+``make ci-equivalence``      equivalence                ``equivalence/``
+``make ci-floorplan-check``  floorplan and scan rules   pass or fail
+===========================  =========================  ============================
 
 All results go to ``build/flow``. A stage is run again only when the content
 of what it reads changes: its scripts, the constraints, its settings, the tool
@@ -39,6 +42,11 @@ checkout or a touched file costs nothing. For example, a change of
 ``PLACE_DENSITY`` reruns global placement and the stages after it, and leaves
 synthesis and the floorplan as they are. Every tool runs on six threads, so
 two runs of the same inputs give the same database.
+
+The RTL moves on while the flow runs, so synthesis reads a copy of it, taken
+into ``results/rtl`` when the stage starts, with the hashes of its files in
+``results/rtl.sha256``. The equivalence check compares the netlist with that
+copy, and a run record names the RTL by the hash of ``rtl.sha256``.
 
 Synthesis runs at the slow corner (SS, 0.63 V, 100 C) with the LVT and RVT
 libraries, the SRAM views last. Every register of the RTL is kept under its own
@@ -149,9 +157,50 @@ Clocking
 
 ``clk`` enters at the middle of the south edge, so its tree starts at the
 centre of the strip, and ``reg_clk`` enters beside it. Every pipeline stage has
-its own ``ICGx1`` clock gate, with its test enable on ``scan_en``. The clock
-tree is not built yet. When it is, the SRAM clock pins will hang on the
-register tree, and the tree will be built on M5 and above.
+its own ``ICGx1`` clock gate, with its test enable on ``scan_en``.
+
+The tree is built after detailed placement (``flow/cts.tcl``), with LVT
+buffers from ``BUFx4`` to ``BUFx12f`` and a ``BUFx24`` at the root. Its wires
+are priced on M5 (``set_wire_rc -clock``), because the platform's default
+clock resistance is about three times that of M5. The tree builder balances
+the gated branches against the ungated ones, and ``CTS_MAX_SKEW`` bounds the
+skew at 40 ps, a little over 4% of the period.
+
+Nine of the ten SRAMs (the eight banks and ``u_side_above``) sit behind clock
+gates of their own, and ``u_alf_sets`` is on the plain clock. The tree builder
+balances a gated SRAM's branch against the flops, so those stay connected.
+It would put a macro on the plain clock on a tree of its own that runs well
+ahead of the flops, so the script takes the clock pin of ``u_alf_sets`` off
+before the build and puts it on the nearest leaf net of the register tree
+afterwards. We first took all ten off and put the gated ones back on their
+gates after the build. That left the banks about 270 ps behind the flops,
+because their gates then had the latency of a leaf, and it cost some 2,900
+hold buffers at the bank inputs and a quarter of the period on the bank read
+paths (``runs/cts-route.rst``).
+
+Once the tree stands, the script sets ``clock_tree_built`` and reads the SDC
+again, so that the port budgets count from the mean arrival of the tree, and
+then repairs setup and hold. The stages after it do the same when they load
+the database.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the clock on M5 to M7. M1 holds the rails and
+the cell pins, so the router reaches the pins from M2. Global routing
+(``flow/global_route.tcl``) takes a quarter of every layer's capacity off for
+detailed routing (``GLOBAL_ROUTE_ADJUSTMENT``), keeps the route even when some
+overflow is left, and writes the congestion report, so that we can see where
+it is. ``flow/congestion_map.py`` draws the overflowing gcells over the die and
+the macros (``reports/global_route.png``). Setup and hold are then repaired on
+the routed wires, because placement prices the long wires of the bank row too
+low, and the nets that the repair touched are routed again. The stage reports
+the slack before and after that repair.
+
+Detailed routing follows only when global routing ends without overflow and
+the worst setup slack on its wires is within 5% of the period. Until then the
+fix belongs to placement, the clock tree or the RTL, and a detailed route
+would only take time.
 
 Scan
 ----
@@ -213,18 +262,35 @@ which is 5% of the period.
 Checks
 ------
 
-``make ci-flow`` stops on:
+The landing checks run three targets of the flow, each from an empty
+``build/``:
 
-- an endpoint without a timing constraint, or a constraint that matches
-  nothing in any stage,
-- a supply pin on no net, or a supply grid that is not whole or misses a
-  macro,
-- any rule of ``scripts/check_floorplan.py`` on the stitched placement:
-  utilization between 53 and 62%, the outline's aspect, macro orientation,
-  position, overlap and manufacturing grid, the halos, channel blockages and
-  rows, the pin sides and the clock pin at the middle, signal pins and wires
-  up to M7 and supply pins on M9, and the scan chains (every scan flop on
-  exactly one chain from its ``scan_in`` to its ``scan_out``, one clock to a
-  chain, balanced ``clk`` chains and no chain ending on a synchronizer's first
-  stage),
-- the equivalence of the stitched netlist with the RTL.
+``make ci-flow``
+    Runs synthesis through global placement and scan stitching, writes the
+    stitched placement as ``build/flow/place/ilf_top_gpl.def`` from the
+    router's own session, and stops on an endpoint without a timing
+    constraint, a constraint that matches nothing in any stage, a macro that is
+    not fixed, off the manufacturing grid, turned across the rows, outside the
+    core or over another macro, a supply pin on no net, or a supply grid that
+    is not whole or misses a macro.
+
+``make ci-equivalence``
+    Proves the stitched netlist equal to the RTL, with ``scan_en`` held at 0.
+    Only a proof passes, and a run that ends without an answer fails.
+    ``tools/README.rst`` describes the job.
+
+``make ci-floorplan-check``
+    Holds the stitched placement and the settings to every rule of
+    ``scripts/check_floorplan.py``: utilization between 53 and 62%, the
+    outline's aspect, macro orientation, position, overlap and manufacturing
+    grid, the halos, channel blockages and rows, the pin sides and the clock
+    pin at the middle, signal pins and wires up to M7 and supply pins on M9,
+    and the scan chains (every scan flop on exactly one chain from its
+    ``scan_in`` to its ``scan_out``, one clock to a chain, balanced ``clk``
+    chains and no chain ending on a synchronizer's first stage).
+
+On six threads the three targets take about 6.3 minutes together
+(``runs/ci-flat.rst``). The early sign-off reads the same DEF, and its
+constraint checks pass on it in both modes. It takes 21 minutes with its
+default core count and 38 on three, most of it in its own audit of the timed
+endpoints.

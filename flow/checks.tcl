@@ -30,9 +30,43 @@ foreach net {VDD VSS} {
     }
 }
 
+# macros fixed, upright or flipped, on the grid, inside the core and apart
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED}} {
+        lappend failures "macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$inst getOrient] ni {R0 R180 MX MY}} {
+        lappend failures "macro $name is turned [$inst getOrient], across the rows"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+        lappend failures "macro $name at ($x, $y) is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend failures "macro $name reaches outside the core"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            lappend failures "macros $name and [$other getName] overlap"
+        }
+    }
+    lappend macros $inst
+}
+puts "macros: [llength $macros] checked"
+
 write_def $::env(OUTPUT_DEF)
 
 if {[llength $failures] > 0} {
     error [join $failures "\n"]
 }
-puts "constraints, supplies: clean"
+puts "constraints, supplies, macros: clean"

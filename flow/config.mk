@@ -68,5 +68,20 @@ export PLACE_DENSITY = 0.62
 export PLACE_SEED = 1
 export SETUP_SLACK_MARGIN = 0
 
+# clock tree
+export CTS_WIRE_LAYER = M5
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_MAX_SKEW = 40
+export CTS_CLUSTER_SIZE = 30
+export HOLD_SLACK_MARGIN = 0
+
+# global routing
+export MIN_CLOCK_ROUTING_LAYER = M5
+export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+
 # reports
 export REPORT_PATH_COUNT = 20
+
+# equivalence, wall-clock seconds for the proof
+export EQUIVALENCE_BUDGET = 900

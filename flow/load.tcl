@@ -4,6 +4,14 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+
+# After the tree the port budgets count from its mean arrival.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(SDC_FILE)
+if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

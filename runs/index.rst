@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow. The RTL column gives the commit that was
+checked out and, from ``units-kept`` on, the first twelve digits of the hash
+of ``results/rtl.sha256``, which names the RTL copy that synthesis read, since
+``rtl/`` also changes between commits. Times are in ps and areas in
+um2. Setup slack is at the slow corner after the stage reached, and hold is
+only timed once the clock tree stands. A dash is a figure that the run did
+not produce, and "not kept" one whose reports are lost.
+
+==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+run         date        RTL                 stage         WNS       TNS       hold   overflow  DRC  cells     area
+==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+standin     2026-12-20  stand-ins           detail place  not kept  not kept  \-     \-        \-   not kept  not kept
+complete-1  2026-12-20  before ``eea072d``  detail place  -764.8    not kept  \-     \-        \-   309,497   72,010
+complete-2  2026-12-20  before ``0676c95``  detail place  -288.9    -271,677  \-     \-        \-   344,115   81,343
+units-kept  2026-12-20  ``0676c95``,        scan stitch   \-        \-        \-     \-        \-   374,841   74,938
+                        c27afea0e116
+flat-try    2026-12-20  ``0676c95``,        global route  -299.1    -114,290  -9.1   416       \-   383,380   86,378
+                        c27afea0e116
+ci-flat     2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-     \-        \-   not kept  not kept
+                        not kept
+cts-route   2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7  422       \-   368,571   85,649
+                        46f3b61a721d
+==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+
+The cell count is that of the last netlist of the run, taps included, but for
+``complete-1``, whose only kept count is that of synthesis, and ``units-kept``,
+whose area is the synthesis estimate. ``flat-try`` and ``cts-route`` stop at
+the global route, whose figures are estimated from its wires, and no run has
+been routed in detail, so there is no DRC count yet. Every run that decided something has a
+record beside this page:
+
+- ``standin.rst``: the scripts run end to end on stand-ins,
+- ``complete-1.rst``: the classification path at -764.8 ps,
+- ``complete-2.rst``: the ALF filter paths at -288.9 ps, flops by group,
+- ``units-kept.rst``: equivalence unit by unit against the whole design, and
+  the first early sign-off,
+- ``ci-flat.rst``: the CI targets timed, flat synthesis against kept units, and
+  the checks seen to fail (``flat-try`` is its flat netlist, taken on through
+  the first try of the clock tree),
+- ``cts-route.rst``: the clock tree with the SRAMs on the register tree, the
+  global route and the repair on its wires.
