@@ -9,6 +9,7 @@ LOGS = $(BUILD)/logs
 KEYS = $(BUILD)/keys
 
 include tools/tools.mk
+include tools/own_checks.mk
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts global_route report picture ci-flow ci-equivalence ci-floorplan-check clean FORCE

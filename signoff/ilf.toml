@@ -2,7 +2,7 @@ include = "signoff/ilf.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/ilf_top.v"
+synth = "build/flow/results/synth.v"
 def = "build/flow/final/ilf_top.def"
 gds = "build/flow/final/ilf_top.gds"
 
