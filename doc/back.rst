@@ -61,46 +61,72 @@ the region's right edge (``Wu+16`` columns from ``Wu+8`` deblocked ones). In
 the last CTU row two tick rows after the last chroma input finish the chroma
 SAO of the picture's bottom row.
 
-Input queues and back_ready
----------------------------
+Input queues and flow control
+-----------------------------
 
 Deblocked pairs and chroma samples wait in two queues (``ilf_back_fifo``) of
 128 pairs and 256 chroma samples until their tick takes them. The back never
-refuses a sample, so the front has to stop on its own, and ``back_ready``
-tells it when. It is low in every cycle in which either queue has only 16
-free entries or fewer (112 pairs, 240 chroma samples). From the first cycle
-in which ``back_ready`` is low, the front may still send up to 16 pairs and
-16 chroma samples, which is the time it needs to stop its emission. The 16
-free entries of each queue take them even while the back is stopped.
+refuses a sample, so the front has to stop on its own, and each queue has a
+ready of its own that tells it when. ``back_luma_ready`` is low in every
+cycle in which the luma queue has only 16 free entries or fewer (112 pairs),
+and ``back_chroma_ready`` the same for the chroma queue (240 samples). From
+the first cycle in which a ready is low, the front may still send up to 16
+samples of that stream, which is the time it needs to stop its emission. The
+16 free entries take them even while the back is stopped.
 
-=================  =====  ==========================================================
-port               width  meaning
-=================  =====  ==========================================================
-``back_ready``     1      both input queues have more than 16 free entries
-``back_overflow``  1      a sample was pushed into a full queue. Stays set until
-                          ``core_reset``
-=================  =====  ==========================================================
+=====================  =====  ======================================================
+port                   width  meaning
+=====================  =====  ======================================================
+``back_luma_ready``    1      the luma queue has more than 16 free entries
+``back_chroma_ready``  1      the chroma queue has more than 16 free entries
+``back_settled``       1      the back has caught up with the front (see below)
+``back_overflow``      1      a sample was pushed into a full queue. Stays set until
+                              ``core_reset``
+=====================  =====  ======================================================
 
 A full queue overwrites its oldest entry, so an overflow corrupts the output.
 ``back_overflow`` sets a STATUS bit, and it is the only sign of a front that
-ignores ``back_ready``.
+ignores its ready.
 
-The depths come from the front's emission order, not from the back's rate.
-The back takes a pair and a chroma sample in the same tick, but the front
-sends its chroma up to about 120 samples ahead of its luma, and in the last
-unit of a picture its luma about 50 pairs ahead of its chroma. A queue that
-reaches its limit while the other one is empty stops both streams through
-``back_ready`` and leaves the ticks waiting for samples that never come. With
-64 entries in each queue the whole block stopped in this way in the second
-unit of every run, and with 64 pairs and 256 chroma samples in the last unit.
+The readies are separate because the front's two streams drift apart. The
+back takes a pair and a chroma sample in the same tick, but the front sends
+its chroma up to about 120 samples ahead of its luma, and in the last unit of
+a picture its luma about 50 pairs ahead of its chroma. Gaps in the input make
+the drift larger. With a single ready for both queues, the queue of the
+stream that was ahead reached its limit, the ready fell, and the front also
+stopped the other stream, which the ticks were waiting for. The block's
+stalls run stopped in this way after 551 output beats. Now only the stream
+that is ahead is stopped, and the ticks go on as soon as the other one
+arrives.
 
 The back runs slower than the front in three places. The output stage holds
 a region's last beat until its deadline and stops the ticks meanwhile (see
 Output stage), a unit of the last CTU column takes four ticks per row more
 than it has input pairs, and a unit that follows a unit of another width
-waits for it to drain. In each case the queues fill and ``back_ready``
-falls. In steady state inside a CTU row the back needs 2,176 cycles a unit
-against the front's 2,255, and in the last CTU row 2,304 against 2,272.
+waits for it to drain. In each case the queues fill and the readies fall.
+In steady state inside a CTU row the back needs 2,176 cycles a unit against
+the front's 2,255, and in the last CTU row 2,304 against 2,272.
+
+Catching up before the last beat
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The front takes a unit's last beat only while ``back_settled`` is high. It
+is a register, set in the cycle after the chroma queue is empty and the
+output stage is not stopping the ticks. Without it, the back could start a
+unit's tail with a backlog left by the hold of the previous region. The
+backlog added to the tail, and in the last CTU row, where the back is the
+slower one, it never went away. The bottom-right unit then missed
+``LATENCY`` by up to 204 cycles (see Verification).
+
+Only the chroma queue counts. The front does not wait for its luma emission
+before it takes the last beat, so an empty luma queue can mean that the back
+is still far behind on chroma. In the stalls run a take with the luma queue
+empty and 36 chroma samples queued gave a tail 9 cycles longer. Waiting for
+the chroma queue cannot stop the block, because the front holds back only
+its final pair on luma, and that pair's tick comes after every chroma sample
+that the front sends before the last beat. The output stage stops the ticks
+only until a deadline passes or the ``fin_*`` write queue drains, and both
+happen on their own.
 
 Units in flight
 ---------------
@@ -296,13 +322,15 @@ output luma lines                   3 x 40 x 20               2,400
 output chroma lines and flags       12 lines                  5,520
 top-row shift registers             2 x 40 x 20               1,600
 finished-row write queue            32 x 40                   1,280
-other registers                     output control, SAO       1,322
+other registers                     output control, SAO       1,323
                                     stage, sequencer,
-                                    queue pointers
-total                                                         59,765
+                                    queue pointers,
+                                    ``back_settled``
+total                                                         59,766
 ==================================  ========================  =======
 
-That is 6,339 bits more than before (53,426): the deeper input queues
+The synthesis count predates ``back_settled``, which adds one bit. The
+total is 6,340 bits more than before (53,426): the deeper input queues
 (3,200), the write queue, and the two extra filter stages in three filters.
 The library's flops have only an inverted output, and with the polarity of
 stored data kept, every flop takes an inverter as well, so the back alone
@@ -375,6 +403,21 @@ longest sum is that of the bottom-right unit, 601 + 377 = 978 cycles, so
 ``LATENCY`` is 1,000. That is 22 cycles above the longest tail and 24 below
 the limit of 1,024.
 
+The sum holds only where the back keeps up with the front's emission, and in
+the last CTU column it does not. After the last beat of a unit there, the
+front still sends most of 16 chroma comp-rows (the four rows of the last
+full stripe and the four of the flush pass, each as Cb and Cr) at about one
+sample a cycle, and the back needs ``Wu/2+8`` ticks for the ``Wu/2+4``
+samples of each row. For the bottom-right unit with ``Wu = 64`` the back
+waits about 28 cycles after the take for the first Cr sample and then ticks
+in every cycle until the region's last beat is formed. With all 16
+comp-rows sent after the take, that beat was formed 1,041 cycles after it,
+which no ``LATENCY`` within the limit covers. The front now sends the Cb row
+of the first of these comp-rows before the last beat and the Cr rows as soon
+as they are in, and the beat is formed 998 cycles after the take in every
+case with a 64-wide last column. That leaves one cycle to ``LATENCY`` (see
+Open points).
+
 A unit that the next unit joins finishes with the next unit's first tick
 rows, so its tail holds only while the next unit's deblocked samples keep
 coming at the front's rate during those rows.
@@ -424,10 +467,11 @@ are still short of the aim of 100 ps (see Open points).
 Decisions the specification leaves open
 ----------------------------------------
 
-* ``back_ready`` leaves a margin of 16 entries in each queue. The front must
-  stop within 16 samples of each kind once it sees ``back_ready`` low.
-* The queues hold 128 pairs and 256 chroma samples, which covers the skew
-  between the front's two streams (see Input queues and back_ready).
+* Each queue has its own ready with a margin of 16 entries. The front must
+  stop a stream within 16 samples once it sees that stream's ready low.
+* ``back_settled`` looks at the chroma queue only (see Catching up before
+  the last beat).
+* The queues keep 128 pairs and 256 chroma samples.
 * ``dbl_last`` and ``dbc_last`` are not used. The sequencer counts the
   footprint from the unit's geometry.
 * Data registers (lines, lag stores, windows, queue storage, ``fin_col``
@@ -441,15 +485,16 @@ Decisions the specification leaves open
 Open points
 -----------
 
-* Size. The back holds 59,765 flop bits. The lines are sized for the
+* Size. The back holds 59,766 flop bits. The lines are sized for the
   40-tick rows of the last CTU column, the lag stores keep five luma pairs
   and five chroma samples of every tick row, and the output stage spends
   5,520 bits on chroma order. Shorter rows for the last column (its right
   edge as a pass of its own) and chroma order kept in the line buffer's
   spare slots would each save several thousand bits. The five lag pairs are
   all read by the next unit's window, so the luma lag cannot be narrowed.
-  If the front kept its two streams within 32 samples of each other, the
-  queues could go back to 64 entries and save 3,200 bits.
+  With a ready per queue the skew between the streams no longer stops the
+  block, so the queues could go back to 64 entries and save 3,200 bits.
+  This has not been run.
 * Timing. The products and the final sums of the filters, the
   classification (Laplacians, quarter sums and direction, down to about
   -50 ps), the descriptor decode and the SAO parameter select still miss the
@@ -458,13 +503,12 @@ Open points
 * A unit's tail depends on the next unit's samples once that unit has
   joined, as said above. If the input stops in the next unit's first rows,
   the region's last beat comes late.
-* In the whole block, the bottom-right unit of a picture misses ``LATENCY``
-  by 78 to 117 cycles. Every held last beat stops the back, so the back
-  enters the last CTU row with its queues near the limit, and there it is
-  slower than the front (2,304 against 2,272 cycles a unit), so the backlog
-  stays. The bottom-right unit then takes its natural tail (978 cycles)
-  plus the backlog. The front must take a unit's last beat only when the
-  back has caught up, or the backlog must be bounded in another way.
+* Latency margin. The bottom-right unit of a picture with a 64-wide last
+  CTU column forms its region's last beat one cycle before the deadline, so
+  a change of a single cycle anywhere in its tail breaks it. Raising
+  ``LATENCY`` towards the limit of 1,024 would give room. So would a back
+  that spends fewer ticks on the tail rows of the last column, whose four
+  right-edge ticks per row cost about 64 cycles after the last beat.
 
 Verification
 ------------
@@ -473,7 +517,7 @@ The unit testbench (``tests/unit/back``) feeds the model's deblocked
 footprint streams and unit descriptors into ``ilf_back``, programs the filter
 sets and coefficient buses per picture, models the line-buffer port, and
 compares every output beat with the model's output. Its front model sends
-as fast as the queue limit allows and sees ``back_ready`` a number of cycles
+as fast as the queue limit allows and sees each ready a number of cycles
 late (``+ready_delay``, 16 by default), and its line-buffer model answers a
 request after a number of cycles (``+fin_wait``, 1 by default). It checks
 that no control output is unknown after reset, that ``back_overflow`` never
@@ -497,36 +541,40 @@ long_edge    192x192                     9       3,456 beats equal
 ===========  ==========================  ======  ==============================
 
 All nine cases pass in Verilator with ``LATENCY`` = 1 (no holds) and 1,000
-(latency checked, with ``back_ready`` throttling the front model), with
+(latency checked, with the readies throttling the front model), with
 ``+early +fin_wait=4`` as well, and in the four-state simulator with
 ``LATENCY`` = 1,000. With no queue limit, a front that stops 16 samples
-after ``back_ready`` falls never overflows a queue, and one that stops after
-17 does, which the testbench reports as a failure. ``check_trace.py`` finds
+after its ready falls never overflows a queue, and one that stops after
+17 does, which the testbench reports as a failure (basic, overflow at
+cycle 2,275). ``check_trace.py`` finds
 every stage equal on basic and edges. It reads the model of one picture
 only, so it does not apply to the cases with several pictures.
 
-In the top-level testbench (``scripts/run_bench.sh``), with the front
-stopping on ``back_ready``, the runs give:
+In the top-level testbench (``scripts/run_bench.sh``) the runs give the
+latencies below, as the testbench counts them (``LATENCY`` + 1 for a region
+on time). Before is a shared ``back_ready`` and a last-beat rule without
+``back_settled``, after is the design described here.
 
-==========================  ======  ================================================
-run                         result  first error
-==========================  ======  ================================================
-edges, framing              pass
-basic, filters_off,         fail    bottom-right unit 3 at 1,107 cycles against
-first_flags, core_reset,            1,001
-reg_reset
-long_edge, sizes, ctb_mix   fail    bottom-right unit at 1,078 cycles
-workload                    fail    bottom-right unit 15 at 1,117 cycles
-stalls, seed 1              fail    no progress after 551 beats: a queue at its
-                                    limit while the other one is empty
-==========================  ======  ================================================
+===========================  ===========================  ===========================
+run                          worst latency, before        worst latency, after
+===========================  ===========================  ===========================
+edges, framing               1,001                        1,001
+basic, filters_off,          1,107                        1,001
+first_flags, core_reset,
+reg_reset, sizes
+long_edge                    1,078                        1,001
+ctb_mix                      1,117                        1,001
+workload                     1,205                        1,001
+stalls, seed 1               stops after 551 of 1,536     1,001
+                             output beats
+===========================  ===========================  ===========================
 
-Every beat before the first error is equal to the model's, and no run
-overflows a queue. With 64 entries in each queue, every run stopped in its
-second unit in the same way as the stalls run does. A ``back_ready`` that
-stays high while the ticks wait for the other stream avoids that stop, but
-then the stalls run overflows both queues, so the skew under input gaps is
-larger than any queue that fits the block.
+Eleven runs pass. Every output beat of every run is equal to the model's,
+and no run overflows a queue. The reg_reset run fails only because register
+0x33 reads 00000003 instead of a0000003 after a register-port reset in its
+third phase. That error comes from the register block and shows up in the
+same way before the change. The stalls run now delivers all 1,536 beats,
+and it also passes with seeds 2, 3 and 4.
 
 Run it with ``tests/unit/back/run_back.sh CASE ...`` (Verilator). The
 simulation models of the clock gate and the SRAM are in

@@ -173,6 +173,23 @@ last stripe of the unit   row 0 (row 60), or all   rows 0 to 2 (rows 28 to 30), 
 The last pair and the last chroma sample of a unit wait until the unit's last beat has
 been taken, so ``dbl_last`` and ``dbc_last`` never come before ``unit_last_taken``.
 
+A chroma set does not wait until it is filled. It starts on its first Cb row once the
+Cb pass has made its nine shifts, and each Cr row waits for the ninth Cr shift. In a
+unit's last chroma stripe this sends the Cb row of the first footprint row still in the
+tail before the last beat is taken, because the last beat (the last Cr block) can
+change only the Cr rows. The set's last sample still waits until the set is marked
+filled, two or three cycles after the ninth Cr shift, because that sample frees the set,
+and a set freed before it was marked filled would be sent a second time. For the
+bottom-right unit of a picture with a 64-wide last CTU column this takes about 40 cycles
+off the region's tail, which the back needs to meet the latency (see the back group
+document, Latency and tails).
+
+Each stream stops on its own ready from the back. The luma emission sends nothing while
+``back_luma_ready`` is low and the chroma emission nothing while ``back_chroma_ready``
+is low, from the same cycle on, which is well inside the back's margin of 16 samples.
+Why the two streams need separate readies is explained in the back group document
+(Input queues and flow control).
+
 ``unit_valid`` is pulsed when the horizontal stage starts a unit's first stripe, which
 is about 150 cycles before its first footprint sample. The outputs hold until the next
 ``unit_valid``. ``unit_ctb_left`` and ``unit_ctb_above_left`` are the previous unit's
@@ -198,12 +215,12 @@ previous unit's copy stays in ``unit_ctb_above`` until it has become
 
 The last beat of a unit is taken only when the lane FIFOs are empty and, for three
 cycles, the vertical stage (both lanes, with empty output queues), the chroma horizontal
-stage and the chroma emission have had nothing to do. The luma horizontal stage and
-the luma emission are not waited for. Their work on the unit's last stripes and flush
-pass then overlaps the chroma tail, which is longer, and the next unit's input. Waiting
-for them as well held the input for about 280 cycles a unit. ``rec_ready`` and
-``side_ready`` are registers computed from the next cycle's state, and ``rec_ready``
-drops for one cycle between units.
+stage and the chroma emission have had nothing to do (an emission that waits for Cr rows
+still being filled counts as idle) and the back has shown ``back_settled``. The luma
+horizontal stage and the luma emission are not waited for. Their work on the unit's last
+stripes and flush pass then overlaps the chroma tail and the next unit's input. Waiting for them as well held the input for about 280 cycles a unit.
+``rec_ready`` and ``side_ready`` are registers computed from the next cycle's state, and
+``rec_ready`` drops for one cycle between units.
 
 Block-owner decisions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -296,17 +313,19 @@ horizontal stage                            1,733  line-buffer words, flush oper
                                                    emission operands
 unit outputs                                  807
 line-buffer staging and read register         565
-emission control                              137
-total                                      50,929
+emission control                              153
+total                                      50,945
 =========================================  ======  =======================================
 
-Synthesis of ``ilf_front`` alone counts 51,427 registers, against 54,261 for the
-previous front. The savings are the third luma slot that was dropped (2,880), the tags
-that the rings never read (396 luma and 396 chroma), and the edge-word FIFOs cut to
-one band (1,344). The filters grew by about 1,800 bits with their pipeline, and the
-front is still far above the 35 kbit that the block was planned to hold. The large items
-are unchanged in kind: the emission slots hold copies of stripes that the ring held a
-pass earlier, and the lag store keeps whole blocks with their tags for every stripe.
+Emission control includes the four 4-bit counters of Cb and Cr shifts into the chroma
+sets. Before they were added, synthesis of ``ilf_front`` alone counted 51,427 registers,
+against 54,261 for the previous front. The savings are the third luma slot that was
+dropped (2,880), the tags that the rings never read (396 luma and 396 chroma), and the
+edge-word FIFOs cut to one band (1,344). The filters grew by about 1,800 bits with their
+pipeline, and the front is still far above the 35 kbit that the block was planned to
+hold. The large items are unchanged in kind: the emission slots hold copies of stripes
+that the ring held a pass earlier, and the lag store keeps whole blocks with their tags
+for every stripe.
 
 Clock gating
 ------------
@@ -391,21 +410,23 @@ last-column figures in the ranges of the edges case are for its 8-column last un
 ===================  ======================  ======================
 place                luma tail (cycles)      chroma tail (cycles)
 ===================  ======================  ======================
-interior             392 to 458              417 to 472
-last column          149 to 517              153 to 535
-last CTU row         461 to 531              473 to 536
-both                 161 to 595              169 to 607
+interior             392 to 463              386 to 437
+last column          149 to 518              142 to 496
+last CTU row         461 to 531              442 to 501
+both                 161 to 595              158 to 568
 ===================  ======================  ======================
 
 The chroma tail is the last Cr column's step, the emission of the last full chroma
 stripe (4 rows) and of the flush pass (3 rows, or 4 in the last CTU row). It depends
 only on the unit's width and height, because the last beat waits until the chroma
 emission has caught up. The luma tail is the rest of the last luma stripe's pass, the
-flush pass and the emission of up to four stripes. It is shorter than the chroma tail of
-the same unit, so the region's last beat still follows the chroma. The chroma tail takes
-two values for each place in every case: 417 in the first CTU column and 472 elsewhere
-for interior units, 473 and 536 in the last CTU row. Both tails are a few cycles longer
-than before, because a segment takes one cycle more.
+flush pass and the emission of up to four stripes. The chroma tail takes two values for
+each place in every case: 386 in the first CTU column and 437 elsewhere for interior
+units, 442 and 501 in the last CTU row. These are 31 to 39 cycles less than when a
+chroma set waited until it was filled (417, 472, 473 and 536), because the first Cb
+row of the tail now goes out before the last beat. In the interior and in the last
+column the luma tail can now be the longer one. Those units have well over 100 cycles of
+latency margin in the block, so their regions are still held to the fixed latency.
 
 Verification
 ------------
@@ -418,7 +439,10 @@ last flag, and logs the tails and the cycles between units. The log and the rece
 streams go to ``build/front/runs/``, one folder per run. ``tests/unit/front/run_all.sh``
 writes every case's vectors first and then runs every line of the table below, two at a
 time. The clock gate and macro models for simulation are in
-``tests/unit/front/cells.v``.
+``tests/unit/front/cells.v``. The testbench has no back behind the front, so it ties
+``back_luma_ready``, ``back_chroma_ready`` and ``back_settled`` high, and the tails
+below are those of the front alone. The effect of the back on the tails is described
+in the back group document (Latency and tails).
 
 Three parameters of the testbench vary the traffic. ``STALL`` drops ``rec_valid`` and
 ``side_valid`` independently with probability ``STALL/16`` in every cycle. ``RESET_AT``
@@ -428,20 +452,20 @@ during the gap. After either reset the testbench sends the case again from its f
 beat and expects the whole footprint stream again from its start, and it counts a run
 without exactly one reset as a failure.
 
-==========  ================================================  ======
-case        runs                                              result
-==========  ================================================  ======
-basic       plain, STALL 4, STALL 10, RESET_AT 5000,          pass
-            GAP_AT 4000
-filters_off plain                                             pass
-edges       plain, STALL 4, STALL 10, RESET_AT 7777           pass
-sizes       plain                                             pass
-workload    plain, GAP_AT 30000                               pass
-ctb_mix     plain, STALL 4, STALL 10, RESET_AT 20011          pass
-framing     plain, STALL 4, STALL 10, RESET_AT 6000           pass
-long_edge   plain                                             pass
-first_flags plain                                             pass
-==========  ================================================  ======
+===========  ================================================  ======
+case         runs                                              result
+===========  ================================================  ======
+basic        plain, STALL 4, STALL 10, RESET_AT 5000,          pass
+             GAP_AT 4000
+filters_off  plain                                             pass
+edges        plain, STALL 4, STALL 10, RESET_AT 7777           pass
+sizes        plain                                             pass
+workload     plain, GAP_AT 30000                               pass
+ctb_mix      plain, STALL 4, STALL 10, RESET_AT 20011          pass
+framing      plain, STALL 4, STALL 10, RESET_AT 6000           pass
+long_edge    plain                                             pass
+first_flags  plain                                             pass
+===========  ================================================  ======
 
 A copy of basic with one expected chroma sample changed fails with one mismatch. The
 framing case shows the three STATUS pulses it is built for (two ``rec_last`` errors and

@@ -257,7 +257,8 @@ address   name           type  fields
 0x30-3F   CCALF          RW    two words per filter f (0 to 7, f = 4*component + filter)
 ========  =============  ====  ========================================================
 
-Unlisted addresses read zero and ignore writes. Reset values are zero.
+Unlisted addresses, and bits that a register's fields leave out, read zero
+and ignore writes. Reset values are zero.
 
 A luma filter entry holds coefficient ``i`` (0 to 11, 8-bit two's
 complement) at bits ``8i`` and clipping index ``i`` at bits ``96+2i``.

@@ -99,14 +99,19 @@ dbl_last               1      last pair of the unit's luma footprint
 dbc_valid              1      one deblocked chroma sample
 dbc_data               10     the sample
 dbc_last               1      last sample of the unit's chroma footprint
+back_luma_ready        1      the back's luma queue can take what the front may
+                              still send after this signal falls
+back_chroma_ready      1      the same for the chroma queue
+back_settled           1      the back's chroma queue is empty and its ticks run.
+                              A unit's last beat is taken only while it is high
 =====================  =====  ==========================================================
 
 Luma pairs run through the footprint row by row, left to right. Chroma
 samples run row by row too, each footprint row as a Cb row followed by the Cr
 row of the same index. The back takes at most one pair and one chroma sample
-in every cycle. It drives ``back_ready`` low while its input queues could not
-take everything the front may still send, and the front then stops its
-emission, and through it ``rec_ready``. This happens while the output stage
+in every cycle. It drives ``back_luma_ready`` or ``back_chroma_ready`` low while that input
+queue could not take everything the front may still send, and the front
+then stops that stream's emission, and through it ``rec_ready``. This happens while the output stage
 holds a region's last beat to the fixed latency. ``back_overflow`` sets
 STATUS bit 4 if a queue ever overflows, which a working block never does.
 
@@ -151,7 +156,8 @@ Latency
 
 The front makes its part of a unit's tail deterministic: it takes the last
 beat only when everything before it in the unit has been processed as far as
-the input allows, and after that beat it emits the rest of the unit's
+the input allows and the back has caught up (``back_settled``), and after
+that beat it emits the rest of the unit's
 footprint on a fixed schedule that depends only on the unit's place in the
 picture. The back's output stage then sends the region's last beat exactly
 ``L`` cycles after ``unit_last_taken``, holding it (and any beats behind it)
@@ -159,11 +165,12 @@ if the region is ready earlier. ``L`` is the parameter ``LATENCY`` of
 ``ilf_back``, chosen above the longest natural tail, that of the bottom-right
 unit or of an interior unit with a long edge.
 
-``L`` is 1,000 cycles. The longest tails measured in the groups' own
-benches, from ``unit_last_taken``, are 607 cycles to the front's last
-chroma sample and 377 more to the back's last beat, both for the
-bottom-right unit of a picture. Their sum, 984, leaves 16 cycles under
-``L`` and 40 under the limit of 1,024.
+``LATENCY`` is 1,000 cycles from the ``unit_last_taken`` pulse, which comes
+one cycle after the beat is taken, so ``L`` at the ports is 1,001 cycles.
+The bottom-right unit of a picture whose last column is 64 wide has the
+longest tail: its last beat is ready 998 cycles after the pulse, one cycle
+before it is due. The table gives the groups' own tails, measured in their
+benches before the last-beat rule waited for the back.
 
 ==================  ==================  ==================
 unit                front tail          back tail
@@ -174,9 +181,9 @@ last CTU row        473 to 536          265 to 301
 bottom-right        169 to 607          125 to 377
 ==================  ==================  ==================
 
-In the whole block the bottom-right unit still ends 78 to 117 cycles after
-``L``, because the back can hold a backlog in its queues when the last beat
-is taken. That is an open item.
+Every unit of every bench run ends exactly ``L`` after its last beat. The
+margin of one cycle on the bottom-right unit is small, and a change that
+lengthens that tail must move ``LATENCY`` toward the limit of 1,024.
 
 Storage and size
 ----------------

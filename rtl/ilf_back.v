@@ -5,8 +5,9 @@
 // the luma and chroma windows, the filters and the output stage. Every stage
 // finds the CTB of its own sample among the unit's four and takes its filter
 // settings from there. The output stage sends each region's last beat
-// LATENCY cycles after the unit's last input beat was taken, and back_ready
-// asks the front to stop while the queues are nearly full.
+// LATENCY cycles after the unit's last input beat was taken. Each queue asks
+// the front to stop its own stream while it is nearly full, and back_settled
+// tells the front that the back has caught up with what it was sent.
 module ilf_back #(
     parameter LATENCY = 1000
 ) (
@@ -50,7 +51,9 @@ module ilf_back #(
     output wire [1:0]   flt_comp,
     output wire [159:0] flt_data,
     output wire         picture_done,
-    output wire         back_ready,
+    output wire         back_luma_ready,
+    output wire         back_chroma_ready,
+    output reg          back_settled,
     output wire         back_overflow
 );
 
@@ -66,10 +69,9 @@ module ilf_back #(
     wire [19:0] luma_head;
     wire [9:0]  chroma_head;
 
-    // The front's luma and chroma streams run up to about 50 and 120 samples
-    // ahead of each other, so the queues are deeper than the skew plus the
-    // margin. A shallower queue fills, drops back_ready and stops the other
-    // stream, which the ticks are waiting for.
+    // Each stream is stopped on its own queue. A shared ready let the stream
+    // that was ahead fill its queue and stop the other one, which the ticks
+    // were waiting for.
     ilf_back_fifo #(.WIDTH(20), .DEPTH_LOG2(7)) u_luma_fifo (
         .clk        (clk),
         .core_reset (core_reset),
@@ -96,10 +98,10 @@ module ilf_back #(
         .overflow   (chroma_overflow)
     );
 
-    // The front may still send up to 16 pairs and 16 chroma samples after
-    // back_ready falls, so it falls once either queue has only 16 entries
-    // left (112 luma, 240 chroma).
-    assign back_ready    = luma_room & chroma_room;
+    // The front may still send up to 16 samples of a stream after its ready
+    // falls, so each ready falls with 16 entries left (112 luma, 240 chroma).
+    assign back_luma_ready   = luma_room;
+    assign back_chroma_ready = chroma_room;
     assign back_overflow = luma_overflow | chroma_overflow;
 
     // tick grid
@@ -142,6 +144,18 @@ module ilf_back #(
         .lag_depth           (lag_depth),
         .first_ctu_row       (first_ctu_row)
     );
+
+    // The back has caught up once its ticks run and the chroma queue is empty.
+    // An empty luma queue is not enough, because the front does not wait for its
+    // luma emission before taking a unit's last beat, and the back can then be
+    // far behind on chroma. The chroma queue always drains, because the front
+    // holds back only the final pair on luma.
+    always @(posedge clk) begin
+        if (core_reset)
+            back_settled <= 1'b0;
+        else
+            back_settled <= !out_stall && !chroma_ready;
+    end
 
     // SAO
     wire [25:0] sao_position;

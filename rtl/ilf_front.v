@@ -50,7 +50,9 @@ module ilf_front (
     output wire         dbc_valid,
     output wire [9:0]   dbc_data,
     output wire         dbc_last,
-    input  wire         back_ready,
+    input  wire         back_luma_ready,
+    input  wire         back_chroma_ready,
+    input  wire         back_settled,
 
     input  wire         fin_req,
     input  wire         fin_write,
@@ -375,7 +377,8 @@ module ilf_front (
         .chroma_fill_cr         (chroma_fill_cr),
         .chroma_fill_end        (chroma_fill_end),
         .unit_last_taken        (unit_last_taken),
-        .back_ready             (back_ready),
+        .back_luma_ready        (back_luma_ready),
+        .back_chroma_ready      (back_chroma_ready),
         .dbl_valid              (dbl_valid),
         .dbl_data               (dbl_data),
         .dbl_last               (dbl_last),
@@ -385,7 +388,9 @@ module ilf_front (
         .chroma_idle            (emit_chroma_idle)
     );
 
-    assign front_idle = ver_luma_idle && ver_chroma_idle && hor_chroma_idle && emit_chroma_idle;
+    // The back must have caught up before a unit's last beat is taken. Otherwise its
+    // backlog adds to the unit's tail and the region misses the fixed latency.
+    assign front_idle = ver_luma_idle && ver_chroma_idle && hor_chroma_idle && emit_chroma_idle && back_settled;
 
     // unit geometry and CTB headers, held until the next unit
     assign header_pop = unit_start;

@@ -25,7 +25,8 @@ module ilf_front_emit (
     input  wire         chroma_fill_end,
 
     input  wire         unit_last_taken,
-    input  wire         back_ready,
+    input  wire         back_luma_ready,
+    input  wire         back_chroma_ready,
 
     output reg          dbl_valid,
     output reg  [19:0]  dbl_data,
@@ -91,7 +92,7 @@ module ilf_front_emit (
     wire       luma_final_pair = emit_unit_last && luma_row == emit_row_high
                               && luma_position == emit_columns - 5'd1 && luma_half;
     wire       luma_released   = taken_count != luma_done_count;
-    wire       luma_go         = luma_busy && back_ready && (!luma_final_pair || luma_released);
+    wire       luma_go         = luma_busy && back_luma_ready && (!luma_final_pair || luma_released);
     wire [159:0] luma_slot_heads = (luma_emit_slot == 2'd0)
                                  ? {luma_row_head[3], luma_row_head[2], luma_row_head[1], luma_row_head[0]}
                                  : ((luma_emit_slot == 2'd1)
@@ -199,6 +200,18 @@ module ilf_front_emit (
 
     assign chroma_fill_ready = chroma_set_state[chroma_fill_set] == FREE;
 
+    // shifts into each set
+    // A set whose Cb half is in may start on its first Cb row while the Cr pass is still
+    // running, which sends that row before the unit's last beat and gives the back a head
+    // start on the tail. Its Cr rows may go once their ninth shift is in, a few cycles
+    // before the set is marked filled.
+    reg  [3:0] chroma_cb_shifts [0:1];
+    reg  [3:0] chroma_cr_shifts [0:1];
+    wire       chroma_cb_in     = chroma_cb_shifts[chroma_emit_set] == 4'd9;
+    wire       chroma_cr_in     = chroma_cr_shifts[chroma_emit_set] == 4'd9;
+    wire       chroma_set_full  = chroma_set_state[chroma_emit_set] == FILLED;
+    wire       chroma_startable = chroma_set_full || (chroma_set_state[chroma_emit_set] == FILLING && chroma_cb_in);
+
     reg  [1:0] chroma_row;
     reg        chroma_comp;
     reg  [3:0] chroma_position;
@@ -210,10 +223,16 @@ module ilf_front_emit (
     wire [1:0] chroma_row_low   = chroma_emit_descriptor[5:4];
     wire [1:0] chroma_row_high  = chroma_emit_descriptor[7:6];
     wire       chroma_unit_last = chroma_emit_descriptor[8];
-    wire       chroma_final     = chroma_unit_last && chroma_row == chroma_row_high && chroma_comp
+    wire       chroma_set_end   = chroma_row == chroma_row_high && chroma_comp
                                && chroma_position == chroma_columns - 4'd1 && chroma_sample == 2'd3;
+    wire       chroma_final     = chroma_unit_last && chroma_set_end;
     wire       chroma_released  = taken_count != chroma_done_count;
-    wire       chroma_go        = chroma_busy && back_ready && (!chroma_final || chroma_released);
+
+    // The set's last sample frees it, so it must wait for the filled state. A set freed
+    // earlier would be marked filled again and sent twice.
+    wire       chroma_cr_wait   = chroma_comp && !chroma_set_full && (!chroma_cr_in || chroma_set_end);
+    wire       chroma_go        = chroma_busy && back_chroma_ready && !chroma_cr_wait
+                               && (!chroma_final || chroma_released);
     wire [39:0] chroma_head     = chroma_row_head[{chroma_emit_set, chroma_comp, chroma_row}];
 
     generate
@@ -252,6 +271,10 @@ module ilf_front_emit (
             chroma_position     <= 4'd0;
             chroma_sample       <= 2'd0;
             chroma_done_count   <= 4'd0;
+            chroma_cb_shifts[0] <= 4'd0;
+            chroma_cb_shifts[1] <= 4'd0;
+            chroma_cr_shifts[0] <= 4'd0;
+            chroma_cr_shifts[1] <= 4'd0;
             dbc_valid           <= 1'b0;
             dbc_last            <= 1'b0;
         end else begin
@@ -261,6 +284,13 @@ module ilf_front_emit (
             if (chroma_fill_start) begin
                 chroma_set_state[chroma_fill_set]  <= FILLING;
                 chroma_descriptor[chroma_fill_set] <= chroma_fill_descriptor;
+                chroma_cb_shifts[chroma_fill_set]  <= 4'd0;
+                chroma_cr_shifts[chroma_fill_set]  <= 4'd0;
+            end else begin
+                if (chroma_fill_shift[0])
+                    chroma_cb_shifts[chroma_fill_set] <= chroma_cb_shifts[chroma_fill_set] + 4'd1;
+                if (chroma_fill_shift[1])
+                    chroma_cr_shifts[chroma_fill_set] <= chroma_cr_shifts[chroma_fill_set] + 4'd1;
             end
             if (chroma_fill_end) begin
                 chroma_set_state[chroma_fill_set] <= FILLED;
@@ -268,7 +298,7 @@ module ilf_front_emit (
             end
 
             if (!chroma_busy) begin
-                if (chroma_set_state[chroma_emit_set] == FILLED) begin
+                if (chroma_startable) begin
                     chroma_busy     <= 1'b1;
                     chroma_row      <= chroma_row_low;
                     chroma_comp     <= 1'b0;
@@ -303,6 +333,10 @@ module ilf_front_emit (
         end
     end
 
-    assign chroma_idle = !chroma_busy ? (chroma_set_state[chroma_emit_set] != FILLED) : (chroma_final && !chroma_released);
+    // Only a wait for Cr rows still to come counts as idle. The wait for the filled state
+    // at a set's end is over in a few cycles, and counting it could let the last beat in
+    // early.
+    assign chroma_idle = !chroma_busy ? !chroma_startable
+                       : ((chroma_final && !chroma_released) || (chroma_comp && !chroma_set_full && !chroma_cr_in));
 
 endmodule

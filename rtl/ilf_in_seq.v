@@ -1,7 +1,8 @@
 // Input sequencer: takes sample beats and side-info words, checks their framing and
 // hands the front one tagged 4x4 block at a time. The side stream runs ahead by up to
 // a band, fills the edge-word FIFOs and keeps the header words of the CTU row above in
-// u_side_above. A unit's last beat is taken only once the rest of the front has settled.
+// u_side_above. A unit's last beat is taken only once the rest of the front has settled
+// and the back has caught up.
 module ilf_in_seq (
     input  wire         clk,
     input  wire         core_reset,

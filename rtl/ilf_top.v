@@ -97,7 +97,9 @@ module ilf_top (
     wire         dbc_valid;
     wire [9:0]   dbc_data;
     wire         dbc_last;
-    wire         back_ready;
+    wire         back_luma_ready;
+    wire         back_chroma_ready;
+    wire         back_settled;
     wire         back_overflow;
     wire         fin_req;
     wire         fin_write;
@@ -182,7 +184,9 @@ module ilf_top (
         .dbc_valid           (dbc_valid),
         .dbc_data            (dbc_data),
         .dbc_last            (dbc_last),
-        .back_ready          (back_ready),
+        .back_luma_ready     (back_luma_ready),
+        .back_chroma_ready   (back_chroma_ready),
+        .back_settled        (back_settled),
         .fin_req             (fin_req),
         .fin_write           (fin_write),
         .fin_col             (fin_col),
@@ -228,7 +232,9 @@ module ilf_top (
         .flt_comp            (flt_comp),
         .flt_data            (flt_data),
         .picture_done        (picture_done),
-        .back_ready          (back_ready),
+        .back_luma_ready     (back_luma_ready),
+        .back_chroma_ready   (back_chroma_ready),
+        .back_settled        (back_settled),
         .back_overflow       (back_overflow)
     );
 

@@ -3,7 +3,7 @@
 module ilf_tb;
 
     // latency of every unit in clk cycles, 0 while it is only known to be constant
-    localparam int LATENCY = 0;
+    localparam int LATENCY = 1001;
     localparam int LATENCY_LIMIT = 1024;
     // 4K120 through one pipe: 3840x2160 is 60 x 34 units, so a unit every 1.0625e9 / (120 * 2040) cycles
     localparam int FULL_LOAD_UNIT_CYCLES = 4340;
@@ -1380,7 +1380,8 @@ module ilf_tb;
 
         for (int phase = 1; phase <= 3; phase++) begin
             logic [7:0] address = ADDR_CCALF + phase[7:0];
-            written = 32'hA000_0000 + phase;
+            // bits 23:16 are a coefficient in every CC-ALF word
+            written = 32'h00A0_0000 + phase;
             reg_read(address, previous);
             note($sformatf("register-port reset in handshake phase %0d", phase));
             reg_start(1'b1, address, written);

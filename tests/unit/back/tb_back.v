@@ -39,7 +39,9 @@ module tb_back;
     wire [1:0]   flt_comp;
     wire [159:0] flt_data;
     wire         picture_done;
-    wire         back_ready;
+    wire         back_luma_ready;
+    wire         back_chroma_ready;
+    wire         back_settled;
     wire         back_overflow;
 
     ilf_back #(.LATENCY(LATENCY)) dut (
@@ -79,7 +81,9 @@ module tb_back;
         .flt_comp            (flt_comp),
         .flt_data            (flt_data),
         .picture_done        (picture_done),
-        .back_ready          (back_ready),
+        .back_luma_ready     (back_luma_ready),
+        .back_chroma_ready   (back_chroma_ready),
+        .back_settled        (back_settled),
         .back_overflow       (back_overflow)
     );
 
@@ -128,13 +132,16 @@ module tb_back;
         cycle <= cycle + 1;
     end
 
-    // The front model sees back_ready ready_delay cycles late, so it sends up
+    // The front model sees each ready ready_delay cycles late, so it sends up
     // to ready_delay more entries to each queue after the flag falls.
-    reg [255:0] ready_history = {256{1'b1}};
-    wire        front_go = (ready_delay == 0) ? back_ready : ready_history[ready_delay-1];
+    reg [255:0] luma_history   = {256{1'b1}};
+    reg [255:0] chroma_history = {256{1'b1}};
+    wire        luma_go   = (ready_delay == 0) ? back_luma_ready : luma_history[ready_delay-1];
+    wire        chroma_go = (ready_delay == 0) ? back_chroma_ready : chroma_history[ready_delay-1];
 
     always @(posedge clk) begin
-        ready_history <= {ready_history[254:0], back_ready};
+        luma_history   <= {luma_history[254:0], back_luma_ready};
+        chroma_history <= {chroma_history[254:0], back_chroma_ready};
     end
 
     // line buffer slots behind the fin port
@@ -269,12 +276,12 @@ module tb_back;
             while (pair_index < pair_end || sample_index < sample_end) begin
                 dbl_valid <= 1'b0;
                 dbc_valid <= 1'b0;
-                if (pair_index < pair_end && front_go && dut.u_luma_fifo.count < queue_limit) begin
+                if (pair_index < pair_end && luma_go && dut.u_luma_fifo.count < queue_limit) begin
                     dbl_valid  <= 1'b1;
                     dbl_data   <= pairs[pair_index];
                     pair_index = pair_index + 1;
                 end
-                if (sample_index < sample_end && front_go && dut.u_chroma_fifo.count < queue_limit) begin
+                if (sample_index < sample_end && chroma_go && dut.u_chroma_fifo.count < queue_limit) begin
                     dbc_valid    <= 1'b1;
                     dbc_data     <= samples[sample_index];
                     sample_index = sample_index + 1;
@@ -381,7 +388,7 @@ module tb_back;
             end
         end
         if (!core_reset && ^{flt_valid, flt_last, flt_comp, picture_done, fin_req, fin_write,
-                             alf_commit_done, back_ready, back_overflow, dut.tick} === 1'bx) begin
+                             alf_commit_done, back_luma_ready, back_chroma_ready, back_settled, back_overflow, dut.tick} === 1'bx) begin
             errors = errors + 1;
             if (errors <= 10) begin
                 $display("unknown control output at cycle %0d", cycle);
