@@ -128,22 +128,25 @@ built, after the first synthesis, with two of them shown in simulation.
        but the front cannot be stopped. In ``basic`` the back stops for 226
        cycles and both input queues of the back overflow.
      - high
-     - Open. A ready from back to front, so that a hold stops the front and
-       then ``rec_ready``, and the queue overflow reported.
-     - ``test=basic`` and every other run (they fail from unit 1 on).
+     - A ready for each stream from back to front, so that a hold stops the
+       front and then ``rec_ready``, and a queue overflow sets STATUS bit 4.
+     - Every run of the testbench (all pass).
    * - F2
      - Below CTU row 0 the back waits for each of 32 line-buffer writes of
        finished chroma rows, so it takes 2,304 cycles a unit against the
        front's 2,255, and its queues grow without bound.
      - high
-     - Open. Queue the finished-row writes instead of stopping the back.
+     - The finished-row writes go through a queue, and the back no longer
+       waits on them in steady state.
      - ``test=workload``, ``test=sizes``.
    * - F3
      - The bottom-right unit's tail (front 601 plus back 534 cycles) is
        1,135 cycles, over the 1,024 limit.
      - high
-     - Open. Cut the tails of both groups, then fix L.
-     - ``test=edges`` and ``test=long_edge`` with the latency check.
+     - The back's last-row tails are cut by up to 157 cycles, the last beat
+       waits until the back has caught up, and L is 1,001 cycles. The
+       bottom-right unit has one cycle of margin.
+     - Latency check in every run (every unit at 1,001).
    * - F4
      - Row progress published ``64r+60`` although chroma is final only
        down to chroma row ``32r+27``, so the partner pipe could read chroma
@@ -163,8 +166,9 @@ built, after the first synthesis, with two of them shown in simulation.
      - Stage 2 of the chroma and luma ALF trees misses 941 ps by about 290
        ps after placement.
      - high
-     - Open. Split the stage.
-     - Placed timing at the slow corner.
+     - Split into five stages (six in CC-ALF). The worst path is now the
+       line-buffer read multiplexer, at -80.8 ps after global route.
+     - Placed and routed timing at the slow corner.
    * - F7
      - 106,500 flops and their 109,000 inverters make 215,000 cells before
        any logic, against about 50,000 planned. The outline is sized from

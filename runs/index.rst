@@ -23,6 +23,8 @@ ci-flat     2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-
                         not kept
 cts-route   2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7  422       \-   368,571   85,649
                         46f3b61a721d
+final-rtl   2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0  774       \-   329,115   87,087
+                        40b289f0e260
 ==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included, but for
@@ -41,4 +43,6 @@ record beside this page:
   the checks seen to fail (``flat-try`` is its flat netlist, taken on through
   the first try of the clock tree),
 - ``cts-route.rst``: the clock tree with the SRAMs on the register tree, the
-  global route and the repair on its wires.
+  global route and the repair on its wires,
+- ``final-rtl.rst``: the RTL that passes the whole testbench, through global
+  route.
