@@ -192,17 +192,17 @@ Nearly all storage is in flops, because the ten SRAMs are taken by the line
 buffer, the side-above words and the filter sets. The groups' own documents
 keep the tables buffer by buffer. Counted by synthesis:
 
-==================  ==========  ==============================================
-group               flop bits   largest buffers
-==================  ==========  ==============================================
-front               51,427      emission slots (14.4 kbit), transpose rings
-                                (11.9 kbit), lag store (8.7 kbit)
-back                59,765      luma window lines (8.0 kbit), luma lag store
-                                (8.1 kbit), output chroma lines (5.5 kbit),
-                                input queues (5.1 kbit)
-control             about 1,600 register file, progress queue
+==================  =============  ==============================================
+group               flop bits      largest buffers
+==================  =============  ==============================================
+front               51,427         emission slots (14.4 kbit), transpose rings
+                                   (11.9 kbit), lag store (8.7 kbit)
+back                59,765         luma window lines (8.0 kbit), luma lag store
+                                   (8.1 kbit), output chroma lines (5.5 kbit),
+                                   input queues (5.1 kbit)
+control             about 1,600    register file, progress queue
 total               about 113,000
-==================  ==========  ==============================================
+==================  =============  ==============================================
 
 Each flop of the kit has only an inverted output, so a flop that keeps its
 polarity costs a flop and an inverter. The storage alone is therefore about
