@@ -45,4 +45,6 @@ record beside this page:
 - ``cts-route.rst``: the clock tree with the SRAMs on the register tree, the
   global route and the repair on its wires,
 - ``final-rtl.rst``: the RTL that passes the whole testbench, through global
-  route.
+  route,
+- ``signoff-b99696f.rst``: the sign-off command's lines from the landing
+  checks on that RTL.
