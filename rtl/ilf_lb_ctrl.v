@@ -155,14 +155,20 @@ module ilf_lb_ctrl (
         end
     end
 
-    // the read leaves the macro 218 ps after the clock, so the bank select goes straight
-    // into a register
-    reg [2:0] macro_bank;
+    // The read leaves the macro 218 ps after the clock and the banks span the whole bank
+    // row, so each bank has its own select flop and the read is an AND-OR of the banks.
+    reg [7:0] bank_selected;
 
-    always @(posedge clk) begin
-        macro_bank <= {stage_enable[7:4] != 4'd0,
-                       (stage_enable[7:6] | stage_enable[3:2]) != 2'd0,
-                       stage_enable[7] | stage_enable[5] | stage_enable[3] | stage_enable[1]};
+    always @(posedge clk)
+        bank_selected <= stage_enable;
+
+    reg [255:0] bank_chosen;
+    integer bank;
+
+    always @(*) begin
+        bank_chosen = 256'd0;
+        for (bank = 0; bank < 8; bank = bank + 1)
+            bank_chosen = bank_chosen | (bank_read[bank] & {256{bank_selected[bank]}});
     end
 
     wire stage_data_clk;
@@ -187,7 +193,7 @@ module ilf_lb_ctrl (
     );
 
     always @(posedge read_register_clk)
-        read_register <= bank_read[macro_bank];
+        read_register <= bank_chosen;
 
     assign read_data = read_register;
     assign fin_rdata = read_register[199:160];
