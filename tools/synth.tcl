@@ -17,10 +17,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_tie_cells -high $::env(TIEHI_CELL_AND_PORT) -low $::env(TIELO_CELL_AND_PORT)
 set_port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
 
-# registers as written
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Registers may store the complement and equal ones may be joined. Every flop of the kit
+# has only an inverted output, so a register that must keep its polarity costs an inverter,
+# and the line and lag stores copy one register into the next: 96,000 inverters in all.
+set_register_policy free
 
 # design
 read_rtl -top $::env(DESIGN_NAME) -include $::env(VERILOG_INCLUDE_DIRS) {*}$::env(VERILOG_FILES)
