@@ -204,17 +204,21 @@ control             about 1,600    register file, progress queue
 total               about 113,000
 ==================  =============  ==============================================
 
-Each flop of the kit has only an inverted output, so a flop that keeps its
-polarity costs a flop and an inverter. The storage alone is therefore about
-226,000 cells, and with the logic the first syntheses came to 311,000 to
-375,000 cells and 72,000 to 86,000 um2 of cells. The plan of about 50,000
-cells assumed 30 to 45 kbit of storage in one shared lag store. Our
-processing order keeps a footprint and a lag of its own in every stage, and
-converts between block columns and rows twice, which is where the extra
-storage comes from. The planned size is therefore about 350,000 cells until
-the storage is reduced, and the size limit of the sign-off configuration is
-missed by that much. With the macros' 24,450 um2 and 54% utilization, the
-core is about 545 x 273 um (see the physical design document).
+Each flop of the kit has only an inverted output, so a register held at its
+written polarity costs a flop and an inverter wherever it is copied into the
+next register, as in every line and lag store. Synthesis therefore may store
+a register's complement, and neighbours in a chain alternate their polarity.
+That takes the design from 329,115 cells to 233,496 (110,969 flops) and
+69,269 um2 with the macros (run ``complement``). The plan of about 50,000 cells
+assumed 30 to 45 kbit of storage in one shared lag store. Our processing
+order keeps a footprint and a lag of its own in every stage, and converts
+between block columns and rows twice, which is where the extra storage comes
+from. The planned size is therefore about 235,000 cells until the storage is
+reduced, and the size limit of the sign-off configuration is missed by that
+much. Synthesis counts cell areas from the libraries, and the floorplan from
+the layout outlines, which are larger: 53,280 um2 of standard cells, which
+with the macros' 24,450 um2 at 54% give a core of 536.7 x 268.4 um (see the
+physical design document).
 
 ``LUMA_LANES`` is 2, and only that setting is built. One lane was rejected on
 latency before any RTL was written (section Lanes and throughput), so no

@@ -25,6 +25,8 @@ cts-route   2026-12-20  ``e950aef``,        global route  -47.2     -353      +1
                         46f3b61a721d
 final-rtl   2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0  774       \-   329,115   87,087
                         40b289f0e260
+complement  2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5  814       \-   277,680   80,758
+                        6de8d12e999c
 ==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included, but for
@@ -46,5 +48,7 @@ record beside this page:
   global route and the repair on its wires,
 - ``final-rtl.rst``: the RTL that passes the whole testbench, through global
   route,
+- ``complement.rst``: registers stored as their complement, and one select
+  flop per line-buffer bank,
 - ``signoff-b99696f.rst``: the sign-off command's lines from the landing
   checks on that RTL.
