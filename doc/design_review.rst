@@ -174,6 +174,9 @@ built, after the first synthesis, with two of them shown in simulation.
        any logic, against about 50,000 planned. The outline is sized from
        synthesis, so no floorplan check fails on it.
      - high
-     - Open. Storage reduction in both groups, the planned size corrected
-       from the storage table, and the size listed as a miss until then.
+     - Partly fixed. Synthesis may store a register's complement, which
+       removed the inverters between copied registers (233,496 cells, run
+       ``complement``). Open: storage reduction in both groups, with the
+       planned size corrected from the storage table and the size listed
+       as a miss until then.
      - Synthesis cell count, sign-off ``size`` check.
