@@ -661,13 +661,24 @@ module ilf_dbf_hor (
         .gated_clk   (chroma_lb_clk)
     );
 
+    wire [9:0] lb_row29 = lb_read_data[10*chroma_slot +: 10];
+    wire [9:0] lb_row30 = lb_read_data[10*(chroma_slot + 6'd1) +: 10];
+    wire [9:0] lb_row31 = lb_read_data[10*(chroma_slot + 6'd2) +: 10];
+    integer    lb_column;
+
+    // The column is picked by comparison, not by a variable part-select on the left. Yosys
+    // turns such a select into a shift by a negative amount, which Verilator reads as zero.
     always @(posedge chroma_lb_clk) begin
         if (chroma_state == S_STEP) begin
             chroma_from_lb <= 160'd0;
         end else begin
-            chroma_from_lb[40 + 10*lb_read_index +: 10]  <= lb_read_data[10*chroma_slot +: 10];
-            chroma_from_lb[80 + 10*lb_read_index +: 10]  <= lb_read_data[10*(chroma_slot + 6'd1) +: 10];
-            chroma_from_lb[120 + 10*lb_read_index +: 10] <= lb_read_data[10*(chroma_slot + 6'd2) +: 10];
+            for (lb_column = 0; lb_column < 4; lb_column = lb_column + 1) begin
+                if (lb_read_index == lb_column) begin
+                    chroma_from_lb[40 + 10*lb_column +: 10]  <= lb_row29;
+                    chroma_from_lb[80 + 10*lb_column +: 10]  <= lb_row30;
+                    chroma_from_lb[120 + 10*lb_column +: 10] <= lb_row31;
+                end
+            end
         end
     end
 
