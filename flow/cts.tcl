@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 # register tree. An SRAM behind its own clock gate stays, and the builder balances that
 # branch against the flops.
 set sram_clocks {}
+set plain_flops {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -21,6 +22,12 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$gated} {
+        foreach iterm [[$pin getNet] getITerms] {
+            set sink [$iterm getInst]
+            if {[string match SDFH* [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend plain_flops $sink
+            }
+        }
         lappend sram_clocks $pin
         $pin disconnect
     }
@@ -33,11 +40,10 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
 # SRAM clock pins back, each on the nearest leaf net of the register tree
+# Only leaves of flops that shared the SRAMs' clock net before the build count, since a
+# leaf behind a clock gate would clock the SRAM only while that gate is open.
 set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-        continue
-    }
+foreach inst [lsort -unique $plain_flops] {
     set net [[$inst findITerm CLK] getNet]
     if {[dict exists $leaves [$net getName]]} {
         continue
@@ -48,6 +54,9 @@ foreach inst [$block getInsts] {
             dict set leaves [$net getName] [list $net {*}[$driver getLocation]]
         }
     }
+}
+if {[llength $sram_clocks] > 0 && [dict size $leaves] == 0} {
+    error "no leaf of the register tree for the SRAM clock pins"
 }
 foreach pin $sram_clocks {
     lassign [[$pin getInst] getLocation] x y

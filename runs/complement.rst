@@ -64,3 +64,12 @@ over the fourth bank and the pairs to its right: the 14 um channels between
 facing banks cannot take the pins of both, and the router escapes over the
 macros on M5 to M7. Detailed routing was not started. The fast corner was not
 loaded, so hold is known only at the slow corner.
+
+In this run, and in every earlier run with a clock tree, the clock pin of the
+filter-set SRAM was put back on the nearest leaf of the register tree, which
+could lie behind a clock gate (here ``u_back.u_out.u_beat_gate``), so the SRAM
+was clocked only while that gate was open. The clock-tree stage now takes
+only leaves of flops that shared the SRAM's clock net before the build. With
+that fix the same netlist ends the global route and repair at -0.4 ps (TNS
+-0.4 ps) and hold +16.4 ps, and every SRAM is behind the same gate, or none,
+as in synthesis.
