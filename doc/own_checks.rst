@@ -4,10 +4,11 @@ Own sign-off checks
 Sign-off judges timing, layout, equivalence and the bench, but some promises of
 the block are ours to prove: that the control outputs come out of reset clean in
 four-state simulation, that every scan chain shifts, that clock gating covers
-the flops, that few cells are SLVT, that the latency is one constant, and that
-idle and half-load power stay well below full load. Each of these has a short
-script that prints its figures, compares them with the bar and exits non-zero
-on a miss. The simulator and the router runs behind them are in
+the flops, that few cells are SLVT, that the latency is one constant, that the
+clock tree is balanced and short, that the layout fills the core as planned,
+and that idle and half-load power stay well below full load. Each of these has
+a short script that prints its figures, compares them with the bar and exits
+non-zero on a miss. The simulator and the router runs behind them are in
 ``tools/own_checks.mk``.
 
 Running the checks
@@ -19,28 +20,60 @@ Running the checks
    make -f tools/own_checks.mk own-scan-flush
 
 The first line runs every check, each on its own, and ends with a line such as
-``3 passed, 3 failed``. A check whose input does not exist yet (no stitched
-netlist, no routed layout, no window figures from the workload) fails and says
-what is missing. Logs and figures go to ``build/own/``. All simulations run on
-three threads, and everything but the power check takes about a minute and a
-half together.
+``3 passed, 5 failed``. Every check prints the files it reads on ``input:``
+lines. The checks of the layout read the final layout and nothing older. When
+a file of it does not exist yet, the check fails and names the file, and never
+falls back to an earlier stage. Logs and figures go to ``build/own/``, or to
+the folder given as ``OWN`` on make's command line. All simulations and
+timing sessions run on three threads. On a final layout of 330,000 cells the
+clock check takes a minute and a half, the scan flush 46 s, the reset run and
+the utilization check a few seconds each, and the power check 16 minutes. The
+whole set took 21 minutes there, with seven checks passed and the clock check
+failed.
 
 ====================  ==========================================  ===========================  ==================================
 target                measures                                    bar                          input
 ====================  ==========================================  ===========================  ==================================
 ``own-reset-rtl``     X or Z samples on a control output          0                            ``rtl/*.v``, ``tests/sim/``
-``own-reset-placed``  the same on the placed netlist              0                            ``results/detail_place.v``
-``own-scan-flush``    wrong bits shifted out of each chain        0, on all 16 chains          ``results/scan_stitch.v``
+``own-reset-placed``  the same on the routed netlist              0                            ``final/ilf_top.v``
+``own-scan-flush``    wrong bits shifted out of each chain        0, on all 16 chains          ``final/ilf_top.v``
 ``own-gating-vt``     flops behind a clock gate, SLVT cells       at least 90%, at most 25%    ``results/synth.v``,
                                                                                                ``results/detail_place.v``
 ``own-latency``       spread and maximum of the unit latency      0 and 1,024 cycles           every bench run of ``design.json``
-``own-power``         standard-cell power of idle and half load   15% and 55% of full load     routed netlist, DEF and SPEF
-                      against full load
+``own-clock``         spread and latest clock arrival over the    a tenth and a third of the   ``final/ilf_top.odb``, ``.v``,
+                      register and SRAM clock pins, per clock     clock's period, every SRAM   ``final/ilf_top_slow.spef``,
+                      and corner, and the clock gate of each      on its gate of synthesis     ``final/ilf_top_fast.spef``,
+                      SRAM                                                                     ``results/synth.v``
+``own-utilization``   cells and macros over the core area, at     54% within 2 points at the   ``results/floorplan.odb``,
+                      the floorplan and on the final layout       floorplan                    ``final/ilf_top.odb``
+``own-power``         standard-cell power of idle and half load   15% and 55% of full load     ``final/ilf_top.v``, ``.def``,
+                      against full load                                                        ``final/ilf_top_slow.spef``
 ====================  ==========================================  ===========================  ==================================
 
-The folders in the last column are under ``build/flow/``. The routed files are
-expected as ``build/flow/final/ilf_top.v``, ``.def`` and ``.spef``, and can be
-named with ``POWER_NETLIST``, ``POWER_DEF`` and ``POWER_SPEF``.
+The folders in the last column are under ``build/flow/``. Other files can be
+given on make's command line:
+
+==========================  ========================================================
+variable                    names
+==========================  ========================================================
+``OWN_FINAL``               the folder of the final layout (``build/flow/final``)
+``FLOW_RESULTS``            the folder of the stage results (``build/flow/results``)
+``RESET_NETLIST``           the netlist of ``own-reset-placed``
+``SCAN_NETLIST``            the netlist of ``own-scan-flush``
+``CLOCK_DB``                the database of ``own-clock``
+``CLOCK_NETLIST``           its netlist, compared with ``SYNTH_NETLIST``
+``CLOCK_SPEF``              its SPEF files, with ``%`` for the corner, or empty to
+                            estimate the parasitics from the placement
+``UTILIZATION_START_DB``    the floorplan database
+``UTILIZATION_END_DB``      the final database
+``POWER_NETLIST``,          the netlist, DEF and SPEF of ``own-power``
+``POWER_DEF``,
+``POWER_SPEF``
+==========================  ========================================================
+
+``make own-clock-cts`` runs the clock check on ``results/cts.odb`` with
+parasitics estimated from the placement, as a trial while no final layout
+exists.
 
 Four-state reset
 ----------------
@@ -59,7 +92,9 @@ the fourth edge of each output's own clock, because the synchronizer needs two
 edges to pass the reset and ``flt_valid`` and ``prog_valid`` are only promised
 low from the second cycle of the synchronized reset. Any X or Z after that is
 counted and the first 20 are printed with their time. The bar is zero samples
-in at least 400 checked cycles.
+in at least 400 checked cycles. The RTL run and the run on the routed netlist
+(``final/ilf_top.v``, with its clock tree, repair buffers and fill cells) use
+the same bench.
 
 Note that RTL simulation is optimistic about X: an ``if`` on an X reset takes
 the ``else`` branch, so a register whose reset is simply missing can still
@@ -78,12 +113,16 @@ and SLVT wrappers around them into ``build/own/``.
 Scan flush
 ----------
 
-``scripts/own_scan_flush.py trace`` follows each chain in the stitched netlist
+``scripts/own_scan_flush.py trace`` follows each chain in the routed netlist
 from ``scan_in[k]`` to ``scan_out[k]``, through the SI pin and QN output of each
-``SDFH`` flop and any buffers or inverters between them. It fails when a flop
+``SDFH`` flop and any buffers or inverters between them. Repair after the clock
+tree puts hold and long-wire buffers on the chains (``HB*``, ``BUF*``), and it
+sizes some logic inverters up to clock inverters (``CKINVDC*``). The trace
+passes all of them and prints how many it crossed (35,052 on the final netlist
+of the earlier synthesis, none on its stitched netlist). It fails when a flop
 has no successor or two, when a chain loops, or when a scan flop is on no
-chain. Every ``SDFH`` inverts, because it only has QN, so the expected output of
-a chain is its input delayed by its length and inverted when the number of
+chain. Every ``SDFH`` inverts, because it only has QN, so the expected output
+of a chain is its input delayed by its length and inverted when the number of
 flops and inverters is odd.
 
 ``tests/own/scan_flush_tb.sv`` then runs both clocks at 10 ns in phase, as in
@@ -95,6 +134,13 @@ step checks that every chain reports 256 compared bits, no errors and the
 traced length. It also prints the lengths that the stitch stage logged, when
 they differ.
 
+The netlist is simulated without delays, so the clock tree and the clock gates
+reach each flop after a different number of delta cycles. A flop that gets its
+clock several steps after its predecessor on the chain could take that flop's
+new value in the same edge. The runs on the clock tree netlist and on the
+final netlist, with 12 to 15 buffer levels in the tree, shifted every bit
+right. A chain that reads back one flop short would point to such a race.
+
 Clock gating and Vt share
 -------------------------
 
@@ -104,6 +150,131 @@ walk ends on the GCLK output of an ``ICG`` cell. The SLVT share counts cells
 whose name ends in ``_SL`` over every standard cell, leaving out macros, tap,
 filler and decap cells. Both figures are taken from the synthesized and the
 placed netlist, and both must meet the bar.
+
+Clock tree
+----------
+
+The clock check first compares the routed netlist with the synthesized one.
+``scripts/own_sram_clocks.py`` follows each SRAM clock pin up through buffers
+and inverters to the clock gate or port that drives it, and fails when that is
+not the gate or port of synthesis. The clock tree script takes the clock pin
+of ``u_alf_sets`` off before the build and puts it back by hand, and this part
+catches a pin that went back onto the wrong branch.
+
+``scripts/own_clock.tcl`` then times the final layout once per corner, each in
+a session of its own with only that corner's libraries, because with several
+corners loaded some latencies mix corners. It reads the database with the
+corner's SPEF and the functional constraints with the tree counted as built,
+and propagates the clocks.
+
+The sinks of a clock are the clock pins of its edge-triggered registers and
+the clock pins of the SRAMs that it reaches. Clock gates are not sinks. For
+every sink we take the late rising arrival, which is the insertion delay from
+the clock port with the 5% late derate on every cell and net of the tree, so
+that all sinks carry the same derate. Per clock and corner the check prints
+the number of sinks, the earliest and the latest arrival with their pins, the
+spread between them, the range over the registers alone and the arrival at
+each SRAM. It fails on a spread or a latest arrival over the bar, and on any
+register or SRAM clock pin that no clock reaches.
+
+It also prints the worst skew on the 2,000 most critical setup paths and the
+2,000 most critical hold paths between two sinks of the clock, as launch less
+capture arrival for setup and the reverse for hold, so that a positive figure
+is slack lost. Paths that end on a clock gate are left out, because the gates
+sit well up the tree on purpose. The timer's own skew report, which counts the
+gates, is kept in the log. The path skew is shown and not judged.
+
+The bars follow from the period of each clock (941 ps for ``clk``, 4 ns for
+``reg_clk``):
+
+====================  =====================  ==========  ===========
+figure                bar                    ``clk``     ``reg_clk``
+====================  =====================  ==========  ===========
+spread of arrival     a tenth of the period  94.1 ps     400 ps
+latest arrival        a third of the period  313.7 ps    1,333 ps
+====================  =====================  ==========  ===========
+
+A register-to-register path on ``clk`` has about 870 ps of nominal delay, some
+30 gate levels (Physical design, section Timing budgets). Skew between the two
+ends of a path comes straight off that, so we let it take at most a tenth of
+the period, or about three gate levels. Insertion delay costs through the
+derates. Launch is timed late and capture early, so a path whose two clock
+paths part near the root loses about a tenth of the latency (1.05 less 0.95)
+that the common path does not cover. At a third of the period that loss is
+31 ps, close to the 28 ps of setup uncertainty, and we take that as the most
+the tree may add on the long paths across the bank row. Both bars hold at both
+corners, and the slow corner binds. ``CLOCK_MAX_SKEW_PS`` and
+``CLOCK_MAX_LATENCY_PS`` on make's command line replace them for every clock.
+
+The check was run on a complete final layout of the earlier netlist (329,105
+cells after synthesis), made by the flow's final stage with its SPEF files. All
+figures are in ps:
+
+=================================  ============  ============
+``clk``                            slow          fast
+=================================  ============  ============
+registers                          420.5-475.3   265.9-289.7
+``u_alf_sets``                     507.5         320.3
+other SRAMs                        440.9-465.8   276.5-287.4
+spread (bar 94.1)                  87.0          54.4
+latest arrival (bar 313.7)         507.5, miss   320.3, miss
+worst setup path skew              38.6          6.6
+worst hold path skew               59.7          34.7
+=================================  ============  ============
+
+``reg_clk`` meets both bars at both corners, with a spread under 2 ps and a
+latency under 146 ps.
+
+The SRAM part fails on that layout and on the clock tree of the present
+netlist. ``u_alf_sets`` is on the plain clock in synthesis, but the clock tree
+script hung it on the nearest leaf net, which lies behind the clock gate of
+``u_back.u_out.u_hold_gate`` in the earlier layout and of
+``u_back.u_out.u_beat_gate`` in the present one. The filter-set memory is then
+clocked only while that gate is open. For the earlier synthesis the placed
+netlist passes the workload run, while its clock tree netlist fails it with
+2,816 wrong beats from cycle 22,455 on. A trial with 10 ps of clock-to-output
+delay on every flop model failed the same way, so a race of the delay-free
+simulation does not explain it. The other nine SRAMs keep their gates. The filter-set memory ``u_alf_sets``, which the clock
+tree script hangs on a leaf net after the build, is the latest sink at both
+corners, 32 ps after the latest register at the slow corner, and it is the
+capture end of the worst hold path skew. On the clock tree database of the
+present netlist, with estimated parasitics, it is 69 ps after the latest
+register and alone takes the spread over the bar (100.8 ps at the slow corner,
+101.8 ps at the fast one). At the slow corner the registers alone miss the
+latency bar, because the tree feeds 112,000 flops in 12 to 15 levels, in a
+block of more than six times the planned cell count. At the fast corner only
+``u_alf_sets`` misses it.
+
+Utilization
+-----------
+
+``scripts/own_utilization.tcl`` reads a database and sums the area of its
+standard cells and macros over the core area. At the start it reads
+``results/floorplan.odb``, which holds the synthesized netlist in the new
+outline, and counts every flop at the size of its scan twin, as the outline
+was sized (Physical design, section Outline). That figure must lie within two
+points of ``CORE_UTILIZATION`` (54%). Because the floorplan rounds the width
+and height up to whole sites and rows, it comes out a little under 54%.
+
+At the end it reads ``final/ilf_top.odb`` and counts the same way, leaving out
+fill and decap cells. Tap cells are printed apart and not counted, because the
+floorplan had none. The final core must equal the floorplan's, so that the two
+figures describe one run, and the check prints the growth in points. There is
+no bar at the end, because the clock tree, the repair and the buffers add what
+they need, and timing and routing judge the result.
+
+On the same final layout:
+
+================  ================  ============================
+figure            floorplan         final layout
+================  ================  ============================
+core              557.8 x 279.2 um  557.8 x 279.2 um
+cells             329,105           388,506 (without fill, taps)
+cell area         59,545 um2        64,375 um2
+macro area        24,451 um2        24,451 um2
+tap area          0                 400 um2
+utilization       53.94%            57.04% (+3.10 points)
+================  ================  ============================
 
 Latency constancy
 -----------------
@@ -129,8 +300,18 @@ probed net inside each window and writes them to ``build/own/power/``.
 keyed by the driving cell and pin, since the timer annotates pins and not nets.
 
 By default the probe watches the outputs of every flop and clock gate and the
-ports of the block, about 107,000 nets, and the timer propagates activity
-through the logic between them. Probing every net is possible
+ports of the block, about 113,000 nets, and the timer propagates activity
+through the logic between them. Every probed net costs the simulator an event
+on each change, so the probe does only a few array operations there and
+nothing outside the windows. On the final netlist the first 30 us of the
+workload took 17 s without a probe, 157 s with a bare toggle counter on each
+net and 189 s with the present probe, while the first probe, which called a
+function on every change, had not reached 25 us after five minutes. On a 10 us
+trial both probes wrote the same activity files, byte for byte.
+
+The workload starts the idle window one cycle before the half-load window
+ends. The probe then starts the idle window when the half-load window has been
+written, 1 ns late, and says so in the log. Probing every net is possible
 (``POWER_PROBE=``), but such a run on the placed netlist had not reached the
 half-load window after 28 minutes.
 
@@ -145,7 +326,22 @@ The bars are:
    idle / full <= 0.15
    half / full <= 0.55
 
-The reports are kept in ``build/own/power/reports/``.
+The reports are kept in ``build/own/power/reports/``. The power libraries are
+the slow ones, so the check reads the slow corner's SPEF.
+
+On the final layout of the earlier netlist the whole check took 16 minutes,
+most of it in the netlist run, and the timer annotated all 112,879 probed pins
+in each window. That run carries the misplaced ``u_alf_sets`` clock described
+under Clock tree, so its activity is not yet that of a correct layout:
+
+==========  ===================  =========  ==============================
+window      standard cells       SRAMs      against full load (bar)
+==========  ===================  =========  ==============================
+full        73.3 mW              1.40 mW
+half        38.4 mW              1.35 mW    52.4% (55%)
+idle        9.8 mW               1.29 mW    13.4% (15%)
+==========  ===================  =========  ==============================
+
 ``make own-power-placed`` runs the same steps on the placed database with
 estimated parasitics, as a trial while no routed layout exists.
 
@@ -161,24 +357,67 @@ not the other bars. We took them from the block's power and test plan:
 - idle standard-cell power at most 15% of full load and half load at most 55%
   (design review R10), with the SRAM macros left out of both sides.
 
+The clock and utilization bars are our own, derived in their sections above:
+spread of clock arrival at most a tenth and latest arrival at most a third of
+each clock's period, at every corner, and starting utilization within two
+points of the floorplan's aim, with no bar at the end.
+
 The reset check holds data inputs at X rather than 0, so that a control output
 that leans on an unqualified input is caught. The latency check uses every run
-of ``design.json`` and does not accept a run without figures.
+of ``design.json`` and does not accept a run without figures. The checks of the
+layout run on the final netlist and database only, and a missing file fails
+them.
 
 How each check was seen to fail
 -------------------------------
 
 Every check was run once on a broken copy under ``build/own/bad/`` or on an
-input that misses the bar.
+input that misses the bar. The routed trial netlist below is a detailed-routed
+layout of the same synthesis as ``results/cts.odb``.
 
 =====================  ============================================================  ==================================
 check                  bad input                                                     result
 =====================  ============================================================  ==================================
-reset (RTL)            ``rec_ready`` reset from ``rec_first`` in ``ilf_in_seq``       39 X samples, exit 1
-scan flush             one flop's SE tied low in a copy of the stitched netlist       256 wrong bits, exit 1
-scan flush             no stitched netlist                                            trace fails, exit 1
-gating and Vt          every RVT cell renamed to SLVT in a copy of the netlist        SLVT 88%, exit 1
+reset (RTL)            ``rec_ready`` reset from ``rec_first`` in ``ilf_in_seq``      39 X samples, exit 1
+scan flush             one flop's SE tied low in a copy of the stitched netlist      256 wrong bits, exit 1
+scan flush             no stitched netlist                                           trace fails, exit 1
+gating and Vt          every RVT cell renamed to SLVT in a copy of the netlist       SLVT 88%, exit 1
 latency                the present RTL, whose back group still fails the bench       spread and maximum over the bar
 power                  the same activity given for all three windows                 both ratios 100%, exit 1
 power                  no routed layout                                              fails naming the missing file
+reset (routed)         the buffer at ``rec_ready`` given an undriven input in a      436 X samples, exit 1
+                       copy of the routed trial netlist
+reset (routed)         no final netlist                                              fails naming the missing file
+scan flush (routed)    a hold buffer on chain 2 with its input tied low in a copy    chain 2 ends after flop 1,013,
+                       of the routed trial netlist                                   6,455 flops on no chain, exit 1
+scan flush (routed)    no final netlist                                              fails naming the missing file
+clock                  the clock pin of ``u_alf_sets`` taken off its net in a copy   that pin reached by no clock at
+                       of ``results/cts.odb``, bars loosened to 150 and 600 ps       both corners, exit 1
+clock                  the tree database with the derived bars                       spread and latency over the
+                                                                                     bars at both corners, exit 1
+clock                  no final layout                                               fails naming the missing file
+clock                  the final layout of the earlier netlist and the clock tree    ``u_alf_sets`` behind a clock
+                       netlist of the present one                                    gate that synthesis did not
+                                                                                     give it, exit 1
+utilization            ``UTILIZATION_TOLERANCE=0.05``                                start 53.94% against 54%, exit 1
+utilization            no final layout                                               start passes, end fails naming
+                                                                                     the missing file
 =====================  ============================================================  ==================================
+
+To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
+
+.. code-block:: text
+
+   python3 tests/own/cut_scan_chain.py build/own/trial.v build/own/bad/cut.v
+   make -f tools/own_checks.mk own-scan-flush SCAN_NETLIST=build/own/bad/cut.v
+
+   make -f tools/own_checks.mk build/own/bad/clock_cut.odb
+   make -f tools/own_checks.mk own-clock CLOCK_DB=build/own/bad/clock_cut.odb CLOCK_SPEF= \
+       CLOCK_MAX_SKEW_PS=150 CLOCK_MAX_LATENCY_PS=600
+
+   make -f tools/own_checks.mk own-utilization UTILIZATION_TOLERANCE=0.05
+
+For the reset case, point the input of the buffer that drives ``rec_ready`` in
+a copy of the netlist at a new undriven net, and run ``own-reset-placed`` with
+``RESET_NETLIST`` set to the copy. Without a final layout, every check of it
+fails as in the table.

@@ -8,7 +8,9 @@ PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);",
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "endmodule", "reg", "supply0", "supply1"}
 
 # single-input cells that pass a signal on, with their inversion
-REPEATERS = re.compile(r"^(BUF|HB\d|INV)")
+# Repair sizes some logic inverters up to clock inverters (CKINVDC).
+REPEATERS = re.compile(r"^(BUF|HB\d|INV|CKINVDC)")
+INVERTERS = re.compile(r"^(INV|CKINVDC)")
 
 
 def net_name(text):

@@ -17,9 +17,11 @@ def main():
     args = parser.parse_args()
 
     name = f"reset check ({args.label})"
-    if args.input and not os.path.exists(args.input):
-        print(f"FAIL {name}: no design at {args.input}")
-        sys.exit(1)
+    if args.input:
+        if not os.path.exists(args.input):
+            print(f"FAIL {name}: no design at {args.input}")
+            sys.exit(1)
+        print(f"input: {args.input}")
     if not os.path.exists(args.log):
         print(f"FAIL {name}: no simulation log at {args.log}")
         sys.exit(1)

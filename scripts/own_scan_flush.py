@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan flush: trace the chains of a stitched netlist, then judge the shift simulation."""
+"""Scan flush: trace the chains of a flat netlist, then judge the shift simulation."""
 import argparse
 import os
 import re
@@ -17,35 +17,38 @@ def trace_chain(netlist, chain):
     end = netlist.resolve(f"scan_out[{chain}]")
     flops = 0
     inversions = 0
+    repeaters = 0
     seen = set()
     while True:
         # walk buffers and inverters from this net to the next SI pin or to scan_out
-        frontier = [(net, 0)]
+        frontier = [(net, 0, 0)]
         found = []
         reached_end = None
         while frontier:
-            current, inverted = frontier.pop()
+            current, inverted, passed = frontier.pop()
             if current == end:
-                reached_end = inverted
+                reached_end = (inverted, passed)
             for cell, pin in netlist.loads(current):
                 master = netlist.cells[cell]
                 if pin == "SI" and master.startswith("SDFH"):
-                    found.append((cell, inverted))
+                    found.append((cell, inverted, passed))
                 elif own_netlist.REPEATERS.match(master) and pin == "A":
                     output = netlist.pins[cell].get("Y")
                     if output:
-                        frontier.append((netlist.resolve(output), inverted ^ master.startswith("INV")))
+                        inverts = bool(own_netlist.INVERTERS.match(master))
+                        frontier.append((netlist.resolve(output), inverted ^ inverts, passed + 1))
         if reached_end is not None and not found:
-            return flops, (flops + inversions + reached_end) % 2, None
+            return flops, (flops + inversions + reached_end[0]) % 2, repeaters + reached_end[1], None
         if len(found) != 1:
             where = "scan_in" if flops == 0 else f"flop {flops}"
-            return flops, 0, f"chain {chain}: {len(found)} scan inputs follow {where}"
-        cell, inverted = found[0]
+            return flops, 0, repeaters, f"chain {chain}: {len(found)} scan inputs follow {where}"
+        cell, inverted, passed = found[0]
         if cell in seen:
-            return flops, 0, f"chain {chain}: loop at {cell}"
+            return flops, 0, repeaters, f"chain {chain}: loop at {cell}"
         seen.add(cell)
         flops += 1
         inversions += inverted
+        repeaters += passed
         net = netlist.resolve(netlist.pins[cell]["QN"])
 
 
@@ -58,11 +61,13 @@ def trace(args):
     lines = []
     errors = []
     lengths = []
+    repeaters = 0
     for chain in range(CHAINS):
-        length, invert, error = trace_chain(netlist, chain)
+        length, invert, passed, error = trace_chain(netlist, chain)
         if error:
             errors.append(error)
         lengths.append(length)
+        repeaters += passed
         lines.append(f"+length{chain}={length}")
         lines.append(f"+invert{chain}={invert}")
 
@@ -71,6 +76,7 @@ def trace(args):
         handle.write("\n".join(lines) + "\n")
     print(f"traced chain lengths: {' '.join(map(str, lengths))}")
     print(f"scan flops on chains {sum(lengths)} of {scan_flops}")
+    print(f"buffers and inverters on the chains {repeaters}")
     if errors or sum(lengths) != scan_flops:
         for error in errors:
             print(f"FAIL {error}")
@@ -144,7 +150,8 @@ def main():
 
     if args.command == "trace":
         if not os.path.exists(args.netlist):
-            sys.exit(f"FAIL scan flush: no stitched netlist at {args.netlist}")
+            sys.exit(f"FAIL scan flush: no netlist at {args.netlist}")
+        print(f"input: {args.netlist}")
         trace(args)
     else:
         judge(args)
