@@ -1,4 +1,4 @@
-# Own sign-off checks: poppy runs the benches, laypnr the power analysis
+# Own sign-off checks: poppy runs the benches, laypnr the clock, utilization and power analyses
 #
 #   make -f tools/own_checks.mk own-checks     (or make own-checks where the Makefile includes this file)
 
@@ -11,9 +11,16 @@ OWN = build/own
 OWN_THREADS = 3
 FLOW_RESULTS = build/flow/results
 
-OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-power
+# final layout; % in the SPEF name stands for the corner
+OWN_FINAL = build/flow/final
+FINAL_NETLIST = $(OWN_FINAL)/$(DESIGN_NAME).v
+FINAL_DB = $(OWN_FINAL)/$(DESIGN_NAME).odb
+FINAL_DEF = $(OWN_FINAL)/$(DESIGN_NAME).def
+FINAL_SPEF = $(OWN_FINAL)/$(DESIGN_NAME)_%.spef
 
-.PHONY: own-checks $(OWN_CHECKS) own-bench own-power-placed
+OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-clock own-utilization own-power
+
+.PHONY: own-checks $(OWN_CHECKS) own-bench own-power-placed own-clock-cts
 
 # every check runs, and a miss does not stop the others
 own-checks:
@@ -43,8 +50,9 @@ $(OWN)/cell_aliases.v: scripts/own_cell_aliases.py
 	@mkdir -p $(OWN)
 	python3 scripts/own_cell_aliases.py --models $(STDCELL_MODELS) $@
 
-# four-state reset, RTL and placed netlist
+# four-state reset, RTL and routed netlist
 PLACED_NETLIST = $(FLOW_RESULTS)/detail_place.v
+RESET_NETLIST = $(FINAL_NETLIST)
 
 own-reset-rtl:
 	@mkdir -p $(OWN)/reset && rm -f $(OWN)/reset/rtl.log
@@ -52,21 +60,72 @@ own-reset-rtl:
 	python3 scripts/own_reset_check.py $(OWN)/reset/rtl.log rtl
 
 own-reset-placed: $(OWN)/cell_aliases.v
-	@mkdir -p $(OWN)/reset && rm -f $(OWN)/reset/placed.log
-	-test -f $(PLACED_NETLIST) && $(POPPY) $(GATE_OPTIONS) $(PLACED_NETLIST) $(GATE_MODELS) tests/own/reset_tb.sv \
-	    --top reset_tb > $(OWN)/reset/placed.log 2>&1
-	python3 scripts/own_reset_check.py $(OWN)/reset/placed.log placed --input $(PLACED_NETLIST)
+	@mkdir -p $(OWN)/reset && rm -f $(OWN)/reset/routed.log
+	-test -f $(RESET_NETLIST) && $(POPPY) $(GATE_OPTIONS) $(RESET_NETLIST) $(GATE_MODELS) tests/own/reset_tb.sv \
+	    --top reset_tb > $(OWN)/reset/routed.log 2>&1
+	python3 scripts/own_reset_check.py $(OWN)/reset/routed.log routed --input $(RESET_NETLIST)
 
-# scan flush on the stitched netlist
-STITCHED_NETLIST = $(FLOW_RESULTS)/scan_stitch.v
+# scan flush on the routed netlist, with its clock tree and repair buffers
+SCAN_NETLIST = $(FINAL_NETLIST)
 
 own-scan-flush: $(OWN)/cell_aliases.v
 	@mkdir -p $(OWN)/scan && rm -f $(OWN)/scan/flush.log $(OWN)/scan/chains.args
-	python3 scripts/own_scan_flush.py trace $(STITCHED_NETLIST) $(OWN)/scan/chains.args
-	-$(POPPY) $(GATE_OPTIONS) $(STITCHED_NETLIST) $(GATE_MODELS) tests/own/scan_flush_tb.sv --top scan_flush_tb \
+	python3 scripts/own_scan_flush.py trace $(SCAN_NETLIST) $(OWN)/scan/chains.args
+	-$(POPPY) $(GATE_OPTIONS) $(SCAN_NETLIST) $(GATE_MODELS) tests/own/scan_flush_tb.sv --top scan_flush_tb \
 	    -f $(OWN)/scan/chains.args > $(OWN)/scan/flush.log 2>&1
 	python3 scripts/own_scan_flush.py judge $(OWN)/scan/flush.log $(OWN)/scan/chains.args \
-	    --stitch-log build/flow/logs/scan_stitch.log
+	    --stitch-log $(FLOW_RESULTS)/../logs/scan_stitch.log
+
+# SRAM clock gates against synthesis, then clock skew and insertion delay, one session per corner
+# The bars can be set with CLOCK_MAX_SKEW_PS and CLOCK_MAX_LATENCY_PS.
+CLOCK_DB = $(FINAL_DB)
+CLOCK_SPEF = $(FINAL_SPEF)
+CLOCK_NETLIST = $(FINAL_NETLIST)
+CLOCK_DIR = $(OWN)/clock
+
+own-clock:
+	@mkdir -p $(CLOCK_DIR)
+	@test -n "$(CORNERS)" || { echo "FAIL clock: no corners in CORNERS"; exit 1; }
+	@status=0; \
+	python3 scripts/own_sram_clocks.py $(SYNTH_NETLIST) $(CLOCK_NETLIST) > $(CLOCK_DIR)/sram_clocks.log 2>&1 || status=1; \
+	grep -E '^(input|FAIL|PASS)' $(CLOCK_DIR)/sram_clocks.log; \
+	for corner in $(CORNERS); do \
+	    CLOCK_CORNER=$$corner INPUT_DB=$(CLOCK_DB) SPEF_FILE=$(subst %,$$corner,$(CLOCK_SPEF)) NUM_CORES=$(OWN_THREADS) \
+	        laypnr -threads $(OWN_THREADS) -no_splash -exit scripts/own_clock.tcl > $(CLOCK_DIR)/$$corner.log 2>&1 \
+	        || status=1; \
+	    grep -E '^(input|parasitics|FIGURE|SRAM|FAIL|PASS)' $(CLOCK_DIR)/$$corner.log \
+	        || { echo "FAIL clock ($$corner): no figures, see $(CLOCK_DIR)/$$corner.log"; status=1; }; \
+	done; \
+	exit $$status
+
+# trial after the clock tree, with parasitics estimated from the placement
+own-clock-cts:
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-clock CLOCK_DB=$(FLOW_RESULTS)/cts.odb CLOCK_SPEF= \
+	    CLOCK_NETLIST=$(FLOW_RESULTS)/cts.v CLOCK_DIR=$(OWN)/clock_cts
+
+# bad input for the clock check: one SRAM clock pin off the tree
+$(OWN)/bad/clock_cut.odb: tests/own/cut_sram_clock.tcl
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(FLOW_RESULTS)/cts.odb OUTPUT_DB=$@ laypnr -threads $(OWN_THREADS) -no_splash -exit $< > $(OWN)/bad/clock_cut.log 2>&1
+	grep '^cut:' $(OWN)/bad/clock_cut.log
+
+# utilization at the floorplan and on the final layout
+UTILIZATION_START_DB = $(FLOW_RESULTS)/floorplan.odb
+UTILIZATION_END_DB = $(FINAL_DB)
+UTILIZATION_DIR = $(OWN)/utilization
+
+own-utilization:
+	@mkdir -p $(UTILIZATION_DIR) && rm -f $(UTILIZATION_DIR)/start.txt
+	@status=0; \
+	for stage in start end; do \
+	    if [ $$stage = start ]; then input=$(UTILIZATION_START_DB); else input=$(UTILIZATION_END_DB); fi; \
+	    UTILIZATION_STAGE=$$stage INPUT_DB=$$input UTILIZATION_RECORD=$(UTILIZATION_DIR)/start.txt \
+	        laypnr -threads $(OWN_THREADS) -no_splash -exit scripts/own_utilization.tcl > $(UTILIZATION_DIR)/$$stage.log 2>&1 \
+	        || status=1; \
+	    grep -E '^(input|FIGURE|FAIL|PASS)' $(UTILIZATION_DIR)/$$stage.log \
+	        || { echo "FAIL utilization ($$stage): no figures, see $(UTILIZATION_DIR)/$$stage.log"; status=1; }; \
+	done; \
+	exit $$status
 
 # clock gating and Vt shares
 SYNTH_NETLIST = $(FLOW_RESULTS)/synth.v
@@ -93,10 +152,11 @@ own-latency: own-bench
 
 # power ratios on the final netlist, with extracted parasitics
 # The workload's windows come from its RTL run, which clocks exactly as the netlist does.
-POWER_NETLIST = build/flow/final/ilf_top.v
-POWER_DEF = build/flow/final/ilf_top.def
+# The power libraries are the slow ones, so the slow corner's SPEF goes with them.
+POWER_NETLIST = $(FINAL_NETLIST)
+POWER_DEF = $(FINAL_DEF)
 POWER_DB =
-POWER_SPEF = build/flow/final/ilf_top.spef
+POWER_SPEF = $(subst %,slow,$(FINAL_SPEF))
 POWER_DIR = $(OWN)/power
 POWER_PROBE = --registers-only
 
@@ -104,6 +164,7 @@ own-power: $(OWN)/cell_aliases.v
 	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/*.activity $(POWER_DIR)/*.saif $(POWER_DIR)/windows.args
 	@for input in $(POWER_NETLIST) $(POWER_DEF) $(POWER_DB) $(POWER_SPEF); do \
 	    test -f $$input || { echo "FAIL power: no $$input (the check needs the routed layout)"; exit 1; }; \
+	    echo "input: $$input"; \
 	done
 	test -f $(OWN)/bench/run.test=workload.log || $(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-bench
 	python3 scripts/own_power_probe.py windows $(OWN)/bench/run.test=workload.log $(POWER_DIR)/windows.args
