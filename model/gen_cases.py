@@ -17,10 +17,11 @@ if __package__ in (None, ""):
 from . import content, stream
 from .chain import run_chain
 from .deblock import deblock
-from .fields import CtbParams
+from .fields import CTU, CtbParams, pack_edge
 from .registers import (ADDR_CCALF, ADDR_CHROMA_ALT, ADDR_CONTROL, ADDR_NEXT_REACH,
                         ADDR_NEXT_SIZE, CLASSES, RegisterFile, luma_entry_writes,
                         pack_ccalf, pack_chroma_alt)
+from .tables import TC_TABLE
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -39,6 +40,7 @@ class Case:
     stray_first: dict = field(default_factory=dict)
     report: object = None
     note: str = ""
+    clip_spots: list = field(default_factory=list)
 
     def write(self, kind, picture, address, data):
         self.writes.append((kind, picture, address, data))
@@ -84,15 +86,91 @@ def fixed_and(sets, rng, count=3):
     return list(rng.integers(0, 16, count)) + [16 + s for s in sets]
 
 
+# planted features
+
+# Chroma edge with a raised q1 row. With tC 3 and beta 184 the strong filter is chosen and its q1
+# result falls below q1 - tC, so the low clip of q1 is taken on every line of both segments.
+CLIP_EDGE_QP = 28
+CLIP_EDGE_BETA_OFFSET = 7
+CLIP_EDGE_TC_OFFSET = -6
+
+
+def plant_chroma_clips(rng, frame, count):
+    """Rows y-4..y+3 around chroma edge y, flat across columns x-8..x+15, on both components.
+    Returns the edge positions, whose CTBs need tune_clip_edges once they exist."""
+    chroma_width, chroma_height = frame.width // 2, frame.height // 2
+    spots = []
+    for index in rng.permutation(chroma_width * chroma_height // 64):
+        x, y = 8 * (int(index) % (chroma_width // 8)), 8 * (int(index) // (chroma_width // 8))
+        if not (8 <= x <= chroma_width - 16 and 8 <= y <= chroma_height - 8 and y % (CTU // 2)):
+            continue
+        if all(abs(x - other_x) >= 24 or abs(y - other_y) >= 16 for other_x, other_y in spots):
+            spots.append((x, y))
+        if len(spots) == count:
+            break
+    for x, y in spots:
+        for comp in (1, 2):
+            level = int(rng.integers(300, 700))
+            step = int(rng.integers(0, 5))
+            bump = int(rng.integers(6, 11))
+            rows = [level] * 4 + [level + step, level + step + bump, level + step, level + step]
+            for offset, value in enumerate(rows):
+                frame.planes[comp][y - 4 + offset, x - 8:x + 16] = value
+            for cx4 in (x // 4, x // 4 + 1):
+                frame.hor_chroma[comp - 1, y // 4, cx4] = pack_edge(2, 3, 3, CLIP_EDGE_QP)
+    return spots
+
+
+def tune_clip_edges(frame, spots):
+    for x, y in spots:
+        ctb = frame.ctb_at(x, y, 1)
+        ctb.beta_offset = (ctb.beta_offset[0], CLIP_EDGE_BETA_OFFSET, CLIP_EDGE_BETA_OFFSET)
+        ctb.tc_offset = (ctb.tc_offset[0], CLIP_EDGE_TC_OFFSET, CLIP_EDGE_TC_OFFSET)
+
+
+def clip_report(case, result):
+    """Every planted chroma edge must leave q1 exactly tC below its input on all eight columns."""
+    frame = result["received"][0]
+    planes = deblock(frame)
+    tc = TC_TABLE[CLIP_EDGE_QP + 2 + 2 * CLIP_EDGE_TC_OFFSET]
+    for x, y in case.clip_spots:
+        for comp in (1, 2):
+            before = frame.planes[comp][y + 1, x:x + 8]
+            after = planes[comp][y + 1, x:x + 8]
+            if not np.array_equal(after, before - tc):
+                raise ValueError(f"{case.name}: q1 at chroma ({x}, {y + 1}) comp {comp} went from "
+                                 f"{before.tolist()} to {after.tolist()}, not to the low clip")
+    return [f"{case.name}: q1 takes the low clip at {len(case.clip_spots)} chroma edges of each component"]
+
+
+# Single luma samples well above their neighbours in columns 8 to 21 left of every CTU column
+# boundary. The next unit's classification takes the Laplacians there from the lag, and a spike
+# drives them above 512.
+def plant_luma_spikes(frame, height=400):
+    luma = frame.planes[0]
+    for boundary in range(CTU, frame.width, CTU):
+        for y in range(2, frame.height - 2, 3):
+            for x in (boundary - 21 + (y // 3) % 7, boundary - 14 + (y // 3) % 7):
+                luma[y, x] = min(1023, int(luma[y, x]) + height)
+
+
 # case definitions
 
 def case_basic(seed=11):
     rng = np.random.default_rng(seed)
-    case = Case("basic", note="One 128x128 picture with every filter on in every CTB")
+    case = Case("basic", report=clip_report,
+                note="One 128x128 picture with every filter on in every CTB. Six chroma edges are "
+                     "made to take the low clip of q1 in the strong filter, and luma spikes 8 to 21 "
+                     "columns left of the CTU column boundary drive the Laplacians that the "
+                     "classification takes from the lag above 512")
     frame = content.make_frame(rng, 128, 128)
+    spots = plant_chroma_clips(rng, frame, 6)
+    plant_luma_spikes(frame)
     content.set_ctbs(rng, frame, fixed_and([0, 1], rng), lambda r, c: {
         **content.ALL_ON, "sao_luma": 1 + (r + c) % 2, "sao_chroma": 2 - (r + c) % 2})
+    tune_clip_edges(frame, spots)
     case.frames.append(frame)
+    case.clip_spots = spots
     program_luma_set(case, rng, 0)
     program_luma_set(case, rng, 1)
     program_chroma(case, rng)

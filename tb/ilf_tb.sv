@@ -1372,6 +1372,53 @@ module ilf_tb;
         reg_expect(ADDR_NEXT_REACH, 32'h0000_0321, "first access after a reset");
     endtask
 
+    // A port reset cuts a request that waits out the core's hold-off after a core reset, and the host moves its
+    // signals under that reset. The core must apply the access as requested or not at all.
+    task automatic port_reset_race();
+        logic [31:0] size;
+        logic [31:0] reach;
+        logic [31:0] requested;
+
+        for (int delay = 0; delay < 8; delay++) begin
+            requested = 32'h0000_0100 + delay;
+            reg_rules = 1'b0;
+            @(negedge clk);
+            rst_n = 1'b0;
+            wait_clk(6);
+            core_state_cleared();
+            @(negedge clk);
+            rst_n = 1'b1;
+            wait_clk(2);
+            repeat (delay) @(posedge reg_clk);
+
+            reg_start(1'b1, ADDR_NEXT_REACH, requested);
+            @(posedge reg_clk);
+            @(negedge reg_clk);
+            reg_rst_n = 1'b0;
+            reg_req = 1'b0;
+            reg_we = 1'b1;
+            reg_addr = ADDR_NEXT_SIZE;
+            reg_wdata = 32'h0040_0040;
+            repeat (3) @(posedge reg_clk);
+            @(negedge reg_clk);
+            reg_rst_n = 1'b1;
+            @(posedge reg_clk);
+            @(posedge reg_clk);
+            reg_rules = 1'b1;
+
+            reg_read(ADDR_NEXT_SIZE, size);
+            reg_read(ADDR_NEXT_REACH, reach);
+            note($sformatf("request %0d reg_clk cycles after a core reset, cut by a port reset: %s", delay,
+                           reach === requested ? "applied" : "dropped"));
+            if (size !== 32'h0)
+                fail($sformatf("request %0d cycles after a core reset, cut by a port reset: NEXT_SIZE reads %h, expected 0",
+                               delay, size));
+            if (reach !== 32'h0 && reach !== requested)
+                fail($sformatf("request %0d cycles after a core reset, cut by a port reset: NEXT_REACH reads %h, expected 0 or %h",
+                               delay, reach, requested));
+        end
+    endtask
+
     // register-port reset against each phase of a handshake
     task automatic reg_reset_handshakes();
         logic [31:0] data;
@@ -1596,6 +1643,7 @@ module ilf_tb;
             "core_reset": begin
                 reg_expect(ADDR_PICTURES_DONE, pictures_sent & 32'hFFFF, "PICTURES_DONE after the resent pictures");
                 core_reset_handshakes();
+                port_reset_race();
 
                 // reset in an input gap, with every stage idle, then the whole case again
                 note("core reset in an input gap");
