@@ -1,4 +1,4 @@
-# Apalis-ILF physical flow, from synthesis to global route
+# Apalis-ILF physical flow, from synthesis to GDS and sign-off
 
 include flow/config.mk
 
@@ -7,22 +7,27 @@ RESULTS = $(BUILD)/results
 REPORTS = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 KEYS = $(BUILD)/keys
+FINAL = $(BUILD)/final
 
 include tools/tools.mk
 include tools/own_checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts global_route report picture ci-flow ci-equivalence ci-floorplan-check clean FORCE
+.PHONY: all synth floorplan place cts global_route detail_route final gds route-check report picture signoff \
+        ci-flow ci-equivalence ci-floorplan-check clean FORCE
 
-all: report picture
+all: report picture gds route-check
 
 synth: $(RESULTS)/synth.v
 floorplan: $(RESULTS)/scan_swap.odb
 place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
 global_route: $(RESULTS)/global_route.odb
+detail_route: $(RESULTS)/detail_route.odb
+final: $(FINAL)/$(DESIGN_NAME).def
+gds: $(FINAL)/$(DESIGN_NAME).gds
 report: $(KEYS)/report.done
-picture: $(REPORTS)/detail_place.png $(REPORTS)/cts.png $(REPORTS)/global_route.png
+picture: $(REPORTS)/detail_place.png $(REPORTS)/cts.png $(REPORTS)/global_route.png $(REPORTS)/final.png
 
 comma = ,
 
@@ -58,7 +63,7 @@ $(RESULTS)/synth.v: $(KEYS)/synth.key
 
 # layout stages, each on the database of the one before
 FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE
-MACROS_VARIABLES = MACRO_HALO BANK_CHANNEL
+MACROS_VARIABLES = MACRO_HALO BANK_CHANNEL BANK_PAIR_GAP
 PINS_VARIABLES = IO_PLACER_H IO_PLACER_V
 PDN_VARIABLES = PDN_PIN_LAYERS PDN_MESH_PITCH PDN_MESH_OFFSET MACRO_HALO
 TAPS_VARIABLES = TAP_CELL_NAME TAP_DISTANCE MACRO_HALO
@@ -68,7 +73,9 @@ SCAN_STITCH_VARIABLES = SCAN_CHAINS SCAN_CORE_CHAINS
 DETAIL_PLACE_VARIABLES = REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN
 CTS_VARIABLES = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 GLOBAL_ROUTE_VARIABLES = GLOBAL_ROUTE_ADJUSTMENT MIN_CLOCK_ROUTING_LAYER
-LAYOUT_VARIABLES = LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+DETAIL_ROUTE_VARIABLES = ANTENNA_MARGIN ROUTE_SEED DETAIL_ROUTE_ARGS
+FINAL_VARIABLES = FILL_CELLS RCX_RULES
+LAYOUT_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	$(call write_key,$< flow/load.tcl flow/floorplan.tcl,$(FLOORPLAN_VARIABLES) $(LAYOUT_VARIABLES))
@@ -97,9 +104,42 @@ $(eval $(call layout_stage,detail_place,scan_stitch))
 $(eval $(call layout_stage,cts,detail_place))
 $(eval $(call layout_stage,global_route,cts))
 
-$(RESULTS)/global_route.odb: export CLOCK_TREE_BUILT = 1
-$(RESULTS)/global_route.odb: export RESULTS_DIR = $(RESULTS)
-$(RESULTS)/global_route.odb: export REPORTS_DIR = $(REPORTS)
+$(eval $(call layout_stage,detail_route,global_route))
+
+# Every stage after the tree loads the constraints with the tree built.
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: export CLOCK_TREE_BUILT = 1
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: export RESULTS_DIR = $(RESULTS)
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: export REPORTS_DIR = $(REPORTS)
+
+# fill, checks, extraction, timing at both corners and the final views
+$(KEYS)/final.key: $(KEYS)/detail_route.key FORCE
+	$(call write_key,$< flow/load.tcl flow/final.tcl,$(FINAL_VARIABLES) $(LAYOUT_VARIABLES))
+
+$(FINAL)/$(DESIGN_NAME).odb: $(KEYS)/final.key $(RESULTS)/detail_route.odb
+	@mkdir -p $(FINAL)
+	INPUT_DB=$(RESULTS)/detail_route.odb FINAL_DIR=$(FINAL) $(RUN_LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1
+	cat $(REPORTS)/final_slack.txt $(REPORTS)/final_checks.txt
+
+$(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v: $(FINAL)/$(DESIGN_NAME).odb
+
+# GDS, from the routed DEF and the cells' own layouts
+# The memories have no layout in the kit, so they stay as their LEF abstracts.
+GDS_FILES = $(foreach vt,$(THRESHOLD_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLACK_BOXES = fakeram*
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),python3)
+
+$(KEYS)/gds.key: $(KEYS)/final.key FORCE
+	$(call write_key,$< flow/gds.py,GDS_FILES GDS_BLACK_BOXES TECH_LEF SC_LEF ADDITIONAL_LEFS)
+
+$(FINAL)/$(DESIGN_NAME).gds: $(KEYS)/gds.key $(FINAL)/$(DESIGN_NAME).def
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINAL)/$(DESIGN_NAME).def --top $(DESIGN_NAME) --out $@ \
+	    $(addprefix --lef ,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)) $(addprefix --gds ,$(GDS_FILES)) \
+	    $(addprefix --black-box ,$(GDS_BLACK_BOXES)) > $(LOGS)/gds.log 2>&1 || { cat $(LOGS)/gds.log; exit 1; }
+	tail -n 3 $(LOGS)/gds.log
+
+# rule markers, antenna violations and unrouted nets of the final layout must all be zero
+route-check: $(FINAL)/$(DESIGN_NAME).odb
+	python3 flow/route_check.py $(REPORTS)/final_checks.txt
 
 $(RESULTS)/scan_stitch.v: $(RESULTS)/scan_stitch.odb
 $(RESULTS)/detail_place.def: $(RESULTS)/detail_place.odb
@@ -118,6 +158,11 @@ $(KEYS)/report.done: $(KEYS)/report.key $(RESULTS)/detail_place.odb
 $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 	INPUT_DEF=$< OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture_$*.log 2>&1
+
+# the routed block
+$(REPORTS)/final.png: $(FINAL)/$(DESIGN_NAME).def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
 
 # overflow of the global route over the die
 $(REPORTS)/global_route.png: $(RESULTS)/global_route.odb $(RESULTS)/cts.def flow/congestion_map.py
@@ -141,7 +186,20 @@ ci-equivalence: equivalence
 ci-floorplan-check: $(CI_DEF)
 	python3 scripts/check_floorplan.py $(CI_DEF)
 
+# sign-off: every stage, the whole sign-off run and the project's own checks
+# The sign-off configuration reads its files from build/flow, so this target keeps that folder.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(BUILD),build/flow)
+$(error make signoff runs on build/flow only, not on $(BUILD))
+endif
+endif
+
+signoff: $(FINAL)/$(DESIGN_NAME).gds $(RESULTS)/synth.v route-check
+	signoff run signoff/ilf.toml -j $(SIGNOFF_JOBS) --out build/signoff; echo $$? > $(BUILD)/signoff.status
+	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
+	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/own_checks.status)" = 0
+
 clean:
-	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/keys $(BUILD)/equivalence $(BUILD)/place
+	rm -rf $(BUILD)/results $(BUILD)/reports $(BUILD)/logs $(BUILD)/keys $(BUILD)/equivalence $(BUILD)/place $(BUILD)/final
 
 FORCE:

@@ -25,9 +25,21 @@ target                       stages                     result
                              placement
 ``make cts``                 clock tree, timing repair  ``results/cts.odb``
 ``make global_route``        global routing, repair     ``results/global_route.odb``
+``make detail_route``        antenna repair, detailed   ``results/detail_route.odb``
+                             routing
+``make final``               fill, checks, extraction,  ``final/ilf_top.def``
+                             timing at both corners
+``make gds``                 GDS merge                  ``final/ilf_top.gds``
+``make route-check``         rule markers, antennas     pass or fail
+                             and open nets of the
+                             final layout
 ``make report``              timing and area            ``reports/``
 ``make picture``             pictures of placement,     ``reports/*.png``
-                             tree and global route
+                             tree, global route and
+                             the routed block
+``make signoff``             every stage, then the      ``build/signoff/``
+                             sign-off run and the own
+                             checks
 ``make ci-flow``             synthesis to scan stitch,  ``place/ilf_top_gpl.def``
                              CI checks
 ``make ci-equivalence``      equivalence                ``equivalence/``
@@ -49,9 +61,12 @@ into ``results/rtl`` when the stage starts, with the hashes of its files in
 copy, and a run record names the RTL by the hash of ``rtl.sha256``.
 
 Synthesis runs at the slow corner (SS, 0.63 V, 100 C) with the LVT and RVT
-libraries, the SRAM views last. Every register of the RTL is kept under its own
-name and polarity, and the clock gates of ``ilf_clock_gate`` stay as
-instantiated. Flops without a scan twin are barred, so that every flop is a
+libraries, the SRAM views last. The layout stages load two corners, slow (SS)
+and fast (FF, 0.77 V, 25 C), so that repair after the clock tree fixes setup at
+the slow corner and hold at the fast one. The SRAMs have a typical view only,
+and the same view stands in at both corners. Synthesis may store a register as
+its complement and join equal registers (``runs/complement.rst``), and the
+clock gates of ``ilf_clock_gate`` stay as instantiated. Flops without a scan twin are barred, so that every flop is a
 ``DFFHQNx1`` to ``x3`` and can become the ``SDFHx1`` to ``x3`` of the same
 size.
 
@@ -75,9 +90,10 @@ number of sites and the height to an even number of rows. The outline joins
 the limits at RTL freeze.
 
 The bank row sets the least width. Four pairs of 2 x 33.25 um banks with a
-14 um channel are 322 um, and the filter-set memory adds 16.7 um, so a core
-under about 355 um wide cannot hold the row with its halos. The floorplan
-script stops with an error in that case rather than overlap the macros.
+24 um channel are 362 um, the three gaps between the pairs 12 um, and the
+filter-set memory with its halo adds about 21 um, so a core under about 395 um
+wide cannot hold the row. The floorplan script stops with an error in that case
+rather than overlap the macros.
 
 Macros
 ------
@@ -88,8 +104,9 @@ RTL's instance names beyond their order.
 ===================  =====  ====================  ======  ====================================
 macro                count  instances             orient  place
 ===================  =====  ====================  ======  ====================================
-fakeram7_256x256     8      ``*u_lb_bank0`` to 7  R180,   north edge, four facing pairs, bank 0
-                                                  MX      in the west
+fakeram7_256x256     8      ``*u_lb_bank0`` to 7  R180,   north edge, four facing pairs back
+                                                  MX      to back from the west corner, bank 0
+                                                          in the west
 fakeram_256x128      1      ``*u_alf_sets``       R0      north-east corner, pins to the west
 fakeram_256x64       1      ``*u_side_above``     R0      south edge, east edge 6 um short of
                                                           the middle
@@ -97,11 +114,47 @@ fakeram_256x64       1      ``*u_side_above``     R0      south edge, east edge 
 
 All SRAM pins are on the left edge of the macro, with clock, enable and address
 at the top. The left bank of each pair is turned R180 and the right one
-mirrored MX, so both pin edges face the 14 um channel between them and the
-control pins come to the channel's south end, next to the logic strip. The
-pairs sit flush with the north edge and the space that is left is shared out
-between the pairs. ``u_side_above`` stops short of the middle of the south
-edge so that the clock pin there has a free column above it.
+mirrored MX, so both pin edges face the channel between them and the control
+pins come to the channel's south end, next to the logic strip. The pairs sit
+flush with the north edge and stand back to back from the west corner, with
+only their halos (4 um) between them. ``u_side_above`` stops short of the
+middle of the south edge so that the clock pin there has a free column above
+it.
+
+The channel is sized for the wires that leave it. A pair has 1,046 signal
+pins (256 read and 256 write bits, eight address bits, enable, write enable
+and clock on each bank), and every one of their nets leaves the channel
+at its south end, toward the strip. The vertical layers give 64 tracks a
+micron (M3 at 36 nm, M5 at 48 nm, M7 at 64 nm). After the quarter that global
+routing keeps back for detailed routing and the M5 and M7 straps, about 46
+are left, so 1,046 nets need some 23 um, and the channel is 24 um wide.
+
+We first spread the pairs evenly, with the space that was left shared out into
+three 55 um gaps between them. The placer filled those gaps with logic of the
+line buffer, the emitter and the transpose buffers, and their nets to the
+channels and to the strip crossed the banks sideways. Over an SRAM only M6
+runs horizontally, since the macro blocks M1 to M4, and M6 also carries the
+power straps there. The global route overflowed at the outer edges of the
+first two pairs, where the front's logic is densest. With the pairs back to
+back the rows that are left lie together east of the last pair, open to the
+strip below, and no logic sits between two banks:
+
+=====================================  ==========  ==========  ===========
+overflowing gcell edges after repair   14 um,      24 um,      24 um,
+                                       spread      back to     back to
+                                                   back        back
+=====================================  ==========  ==========  ===========
+final RTL (329,115 cells)              301         104         \-
+registers stored as their complement   \-          \-          33
+(233,496 cells)
+=====================================  ==========  ==========  ===========
+
+All three runs load both corners. The layouts that went on to detailed
+routing all ended without a rule marker, among them the spread one of the
+final RTL with 774 edges at one corner, since the overflow counts against the
+capacity that global routing keeps back. The detours still cost time: on the
+final RTL the new arrangement took the worst slack after the repair on the
+routed wires from -59.5 to -27.5 ps.
 
 Each macro has a 2 um halo, which is both a hard placement blockage and the
 distance at which the rows are cut. Each bank channel is under a soft
@@ -194,13 +247,65 @@ overflow is left, and writes the congestion report, so that we can see where
 it is. ``flow/congestion_map.py`` draws the overflowing gcells over the die and
 the macros (``reports/global_route.png``). Setup and hold are then repaired on
 the routed wires, because placement prices the long wires of the bank row too
-low, and the nets that the repair touched are routed again. The stage reports
-the slack before and after that repair.
+low, and the nets that the repair touched are routed again. Before that repair
+the SDC is read once more, so that the port budgets count from the mean
+arrival of the tree with its routed wires. The stage reports the slack before
+and after the repair.
 
-Detailed routing follows only when global routing ends without overflow and
-the worst setup slack on its wires is within 5% of the period. Until then the
-fix belongs to placement, the clock tree or the RTL, and a detailed route
-would only take time.
+The overflow that global routing leaves is counted against the adjusted
+capacity, so an edge can overflow while it still has free tracks. Detailed
+routing (``flow/detail_route.tcl``) runs on it all the same and is judged by its
+own rule markers. The stage first runs the antenna repair on the global
+routes. The kit's technology LEF has no antenna rules, so today the repair
+finds nothing, but it stays in the flow for a later rule deck. The router then
+routes M2 to M7 on the flow's six threads. It ends when an iteration leaves no
+marker, or after 64 iterations, and writes the markers that are left to
+``reports/detail_route_drc.rpt``.
+
+Final views
+-----------
+
+``flow/final.tcl`` fills every gap in the rows with the kit's decap and
+filler cells, ``DECAPx10`` down to ``FILLERxp5``, in both flavors, since a gap
+must take the implant of the cells beside it. The supply pins of the new cells
+are joined to ``VDD`` and ``VSS``, and the stage then counts what is left to
+fix: the router's rule markers with the fill in place, the antenna violations,
+and the signal nets without wires. ``make route-check`` fails unless all three
+are zero. With three routed cells moved by one site the count came to 18
+markers, as many as the router's checker reported.
+
+The database, the DEF and the netlists (with and without supply pins) are
+written before the extraction, because the extraction drops the router's
+patches. The extraction uses the kit's rules (``rcx_patterns.rules``). ASAP7
+has one set of rules, so the slow and the fast SPEF hold the same
+parasitics. The SDC is read again on the extracted wires, and the stage
+reports setup and hold at each corner (``reports/final_slack.txt``).
+
+===============================  ==========================================
+file in ``build/flow/final``     content
+===============================  ==========================================
+``ilf_top.odb``                  routed and filled database
+``ilf_top.def``                  the same as DEF, read by sign-off
+``ilf_top.v``                    netlist, without supply pins
+``ilf_top.pwr.v``                netlist with ``VDD`` and ``VSS`` on every
+                                 cell
+``ilf_top_slow.spef``,           parasitics of the routed wires, one file
+``ilf_top_fast.spef``            a corner
+``ilf_top.gds``                  layout
+===============================  ==========================================
+
+The GDS is streamed from the routed DEF by ``flow/gds.py`` with KLayout's
+Python module. Each standard cell takes its layout from the kit's GDS (RVT and
+LVT), and the SRAMs keep their LEF abstract, pins and outline, since the kit
+has no layout for them. The LEF files are given by their full paths. The
+platform's layer file names them relative to the DEF's folder, and a DEF
+streamed from another folder then loses its vias with only a warning. The
+script therefore lists every via that the routing of the DEF places and fails
+when one of them has no cuts in the layout, or when a placed cell has neither
+a layout nor a place on the list of black boxes. Both were seen to fail: with
+the via definitions taken out of the technology LEF, the six kinds from
+``VIA12`` to ``VIA67`` were reported (3.0 million placements), and without the
+LVT layouts 143 cells were.
 
 Scan
 ----
@@ -225,10 +330,13 @@ which costs nothing, since the end of a chain is simply moved to another flop.
 Timing budgets
 --------------
 
-Timing is checked at the slow corner with 5% derates early and late on cells
-and nets, 10% on the SRAMs (which have a typical view only), and 28 ps of setup
-and 8 ps of hold uncertainty. The constraints are ``constraints/ilf_func.sdc``
-and ``constraints/ilf_shift.sdc``.
+Setup is checked at the slow corner and hold at the fast one, with 5% derates
+early and late on cells and nets, 10% on the SRAMs (which have a typical view
+only), and 28 ps of setup and 8 ps of hold uncertainty. The constraints are
+``constraints/ilf_func.sdc`` and ``constraints/ilf_shift.sdc``. Repair keeps 10
+ps of hold in hand (``HOLD_SLACK_MARGIN``), because the extracted wires into
+the SRAM inputs came out up to 6 ps faster at the fast corner than their
+estimate.
 
 A register-to-register path on ``clk`` has 941 - 28 = 913 ps, and under the
 5% late derate that is about 870 ps of nominal delay, or some 30 gate levels.
@@ -294,3 +402,13 @@ On six threads the three targets take about 6.3 minutes together
 constraint checks pass on it in both modes. It takes 21 minutes with its
 default core count and 38 on three, most of it in its own audit of the timed
 endpoints.
+
+Sign-off
+--------
+
+``make signoff`` builds every stage that is out of date, which from a clean
+checkout is all of them, and then runs the whole sign-off on six cores
+(``signoff run signoff/ilf.toml``, results in ``build/signoff``) and the
+project's own checks (``make own-checks``). The target fails if either fails.
+The sign-off configuration reads the synthesized netlist, the routed DEF and
+the GDS from ``build/flow``, so the target refuses another ``BUILD`` folder.

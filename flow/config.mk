@@ -19,6 +19,14 @@ THRESHOLD_FLAVORS = R L
 export SRAM_NAMES = fakeram7_256x256 fakeram_256x128 fakeram_256x64
 export LIB_FILES = $(foreach vt,$(THRESHOLD_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(vt),$(CELL_LIB_NAMES)))) \
                    $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
+
+# The layout times two corners: slow (SS) for setup and fast (FF) for hold. The SRAMs
+# have a typical view only, which stands in at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_FILES)
+export FAST_LIB_FILES = $(foreach vt,$(THRESHOLD_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(CELL_LIB_NAMES))))) \
+                        $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
+
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -40,7 +48,10 @@ export CORE_MARGIN = 2.16
 
 # macro placement
 export MACRO_HALO = 2.0
-export BANK_CHANNEL = 14.0
+# A pair has 1,046 signal pins, and all of them leave its channel at the south end. M3, M5
+# and M7 give about 46 tracks a micron there, after the routing margin and the straps.
+export BANK_CHANNEL = 24.0
+export BANK_PAIR_GAP = 4.0
 
 # pins
 export IO_PLACER_H = M4
@@ -74,14 +85,34 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_CLUSTER_SIZE = 30
-export HOLD_SLACK_MARGIN = 0
+# Hold is repaired on estimated wires. The extracted wires into the SRAM inputs came out
+# up to 6 ps faster at the fast corner, so repair keeps 10 ps in hand.
+export HOLD_SLACK_MARGIN = 10
 
 # global routing
 export MIN_CLOCK_ROUTING_LAYER = M5
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+
+# detailed routing
+# The kit has no antenna rules, so the repair finds nothing today. It stays in the flow for
+# the SRAM views and any later rule deck.
+export ANTENNA_MARGIN = 10
+export ROUTE_SEED = 0
+export DETAIL_ROUTE_ARGS =
+
+# fill, in both flavors, so that every gap takes the implant of its neighbours
+FILL_CELL_NAMES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
+export FILL_CELLS = $(foreach vt,$(THRESHOLD_FLAVORS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_CELL_NAMES)))
+
+# extraction
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # reports
 export REPORT_PATH_COUNT = 20
 
 # equivalence, wall-clock seconds for the proof
 export EQUIVALENCE_BUDGET = 900
+
+# sign-off
+# Each tile of the sign-off's routing-rule check takes about 11 GB at this size.
+export SIGNOFF_JOBS = 3

@@ -10,6 +10,12 @@ set_routing_layers -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAY
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+
+# The constraints are read again, so that the port budgets count from the mean arrival of
+# the tree with its routed wires.
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
 report_worst_slack -max -digits 1 > $reports/global_route_slack.txt
 report_worst_slack -min -digits 1 >> $reports/global_route_slack.txt
 report_tns -digits 1 >> $reports/global_route_slack.txt

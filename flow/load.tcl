@@ -1,7 +1,12 @@
 # Libraries, the previous stage's database and the constraints
 set_thread_count $::env(NUM_CORES)
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
+
+# slow and fast corners
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+        read_liberty -corner $corner $lib
+    }
 }
 read_db $::env(INPUT_DB)
 

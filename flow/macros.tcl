@@ -29,9 +29,19 @@ set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set sets_width [expr {double([[$alf_sets getMaster] getWidth]) / $dbu}]
 set pair_width [expr {2 * $bank_width + $::env(BANK_CHANNEL)}]
-set pair_gap [expr {($core_right - $core_left - 4 * $pair_width - $sets_width) / 4}]
+
+# The pairs stand back to back from the west edge, with only their halos between them.
+# Rows left between two pairs filled with logic that talks to the channels and the strip,
+# and those nets crossed the banks where M6 is the only horizontal layer (the SRAMs block
+# M1 to M4). The rows that are left over now lie together east of the last pair, open to
+# the strip below.
+set pair_gap $::env(BANK_PAIR_GAP)
 if {$pair_gap < 2 * $::env(MACRO_HALO)} {
-    error [format "core is %.1f um wide, too narrow for the bank row" [expr {$core_right - $core_left}]]
+    error "BANK_PAIR_GAP is $pair_gap um, less than two halos"
+}
+set row_width [expr {4 * $pair_width + 3 * $pair_gap + $sets_width + 2 * $::env(MACRO_HALO)}]
+if {$row_width > $core_right - $core_left} {
+    error [format "core is %.1f um wide, too narrow for the bank row of %.1f um" [expr {$core_right - $core_left}] $row_width]
 }
 # place_macro moves a macro onto the routing tracks, so every macro is asked for one track
 # inside the core edge that it stands on.

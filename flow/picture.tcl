@@ -1,4 +1,4 @@
-# Picture of the placed block
+# Picture of the placed or routed block
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
