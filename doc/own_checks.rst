@@ -25,11 +25,9 @@ lines. The checks of the layout read the final layout and nothing older. When
 a file of it does not exist yet, the check fails and names the file, and never
 falls back to an earlier stage. Logs and figures go to ``build/own/``, or to
 the folder given as ``OWN`` on make's command line. All simulations and
-timing sessions run on three threads. On a final layout of 330,000 cells the
-clock check takes a minute and a half, the scan flush 46 s, the reset run and
-the utilization check a few seconds each, and the power check 16 minutes. The
-whole set took 21 minutes there, with seven checks passed and the clock check
-failed.
+timing sessions run on three threads. On the final layout of run
+``first-pass`` the whole set took 20 minutes, most of it in the power check,
+with seven checks passed and the clock check failed at the slow corner.
 
 ====================  ==========================================  ===========================  ==================================
 target                measures                                    bar                          input
@@ -118,8 +116,7 @@ from ``scan_in[k]`` to ``scan_out[k]``, through the SI pin and QN output of each
 ``SDFH`` flop and any buffers or inverters between them. Repair after the clock
 tree puts hold and long-wire buffers on the chains (``HB*``, ``BUF*``), and it
 sizes some logic inverters up to clock inverters (``CKINVDC*``). The trace
-passes all of them and prints how many it crossed (35,052 on the final netlist
-of the earlier synthesis, none on its stitched netlist). It fails when a flop
+passes all of them and prints how many it crossed. It fails when a flop
 has no successor or two, when a chain loops, or when a scan flop is on no
 chain. Every ``SDFH`` inverts, because it only has QN, so the expected output
 of a chain is its input delayed by its length and inverted when the number of
@@ -206,44 +203,38 @@ the tree may add on the long paths across the bank row. Both bars hold at both
 corners, and the slow corner binds. ``CLOCK_MAX_SKEW_PS`` and
 ``CLOCK_MAX_LATENCY_PS`` on make's command line replace them for every clock.
 
-The check was run on a complete final layout of the earlier netlist (329,105
-cells after synthesis), made by the flow's final stage with its SPEF files. All
-figures are in ps:
+On the final layout of run ``first-pass`` the figures are, in ps:
 
 =================================  ============  ============
 ``clk``                            slow          fast
 =================================  ============  ============
-registers                          420.5-475.3   265.9-289.7
-``u_alf_sets``                     507.5         320.3
-other SRAMs                        440.9-465.8   276.5-287.4
-spread (bar 94.1)                  87.0          54.4
-latest arrival (bar 313.7)         507.5, miss   320.3, miss
-worst setup path skew              38.6          6.6
-worst hold path skew               59.7          34.7
+registers                          383.4-448.8   241.5-276.1
+``u_alf_sets``                     478.7         304.3
+spread (bar 94.1)                  95.3, miss    62.8
+latest arrival (bar 313.7)         478.7, miss   304.3
+worst setup path skew              20.7          16.5
+worst hold path skew               43.4          16.1
 =================================  ============  ============
 
-``reg_clk`` meets both bars at both corners, with a spread under 2 ps and a
-latency under 146 ps.
+``reg_clk`` meets both bars at both corners, with a spread of 3.5 ps and a
+latency of 198.2 ps at the slow corner.
 
-The SRAM part fails on that layout and on the clock tree of the present
-netlist. ``u_alf_sets`` is on the plain clock in synthesis, but the clock tree
-script hung it on the nearest leaf net, which lies behind the clock gate of
-``u_back.u_out.u_hold_gate`` in the earlier layout and of
-``u_back.u_out.u_beat_gate`` in the present one. The filter-set memory is then
-clocked only while that gate is open. For the earlier synthesis the placed
-netlist passes the workload run, while its clock tree netlist fails it with
-2,816 wrong beats from cycle 22,455 on. A trial with 10 ps of clock-to-output
-delay on every flop model failed the same way, so a race of the delay-free
-simulation does not explain it. The other nine SRAMs keep their gates. The filter-set memory ``u_alf_sets``, which the clock
-tree script hangs on a leaf net after the build, is the latest sink at both
-corners, 32 ps after the latest register at the slow corner, and it is the
-capture end of the worst hold path skew. On the clock tree database of the
-present netlist, with estimated parasitics, it is 69 ps after the latest
-register and alone takes the spread over the bar (100.8 ps at the slow corner,
-101.8 ps at the fast one). At the slow corner the registers alone miss the
-latency bar, because the tree feeds 112,000 flops in 12 to 15 levels, in a
-block of more than six times the planned cell count. At the fast corner only
-``u_alf_sets`` misses it.
+The SRAM part first failed on the clock tree of the earlier flow.
+``u_alf_sets`` is on the plain clock in synthesis, but the clock tree script
+hung it on the nearest leaf net, which lay behind the clock gate of
+``u_back.u_out.u_beat_gate``, so the filter-set memory was clocked only while
+that gate was open. Its clock-tree netlist failed the workload run with 2,816
+wrong beats from cycle 22,455 on, while the placed netlist passed it. The
+clock tree stage now takes only leaves of flops that shared the SRAM's clock
+net before the build, and on ``first-pass`` all ten SRAMs sit behind the
+gates (or the port) of synthesis.
+
+``u_alf_sets``, hung on a leaf net after the build, is still the latest sink
+at both corners, 30 ps after the latest register at the slow corner, and it
+alone takes the spread over the bar there. At the slow corner the registers
+alone also miss the latency bar, because the tree feeds 111,000 flops in 12
+to 15 levels, in a block of more than four times the planned cell count.
+Setup and hold are met with this tree at both corners.
 
 Utilization
 -----------
@@ -329,18 +320,19 @@ The bars are:
 The reports are kept in ``build/own/power/reports/``. The power libraries are
 the slow ones, so the check reads the slow corner's SPEF.
 
-On the final layout of the earlier netlist the whole check took 16 minutes,
-most of it in the netlist run, and the timer annotated all 112,879 probed pins
-in each window. That run carries the misplaced ``u_alf_sets`` clock described
-under Clock tree, so its activity is not yet that of a correct layout:
+On the final layout of run ``first-pass`` the netlist run and the three
+power analyses took 16 minutes:
 
 ==========  ===================  =========  ==============================
 window      standard cells       SRAMs      against full load (bar)
 ==========  ===================  =========  ==============================
-full        73.3 mW              1.40 mW
-half        38.4 mW              1.35 mW    52.4% (55%)
-idle        9.8 mW               1.29 mW    13.4% (15%)
+full        66.5 mW              4.26 mW
+half        34.6 mW              4.20 mW    52.0% (55%)
+idle        8.5 mW               4.15 mW    12.7% (15%)
 ==========  ===================  =========  ==============================
+
+Idle is above the 10% that the review table aims at (R10), and within the
+bar.
 
 ``make own-power-placed`` runs the same steps on the placed database with
 estimated parasitics, as a trial while no routed layout exists.

@@ -27,14 +27,18 @@ final-rtl   2026-12-20  ``35f3844``,        global route  -80.8     -481      +1
                         40b289f0e260
 complement  2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5  814       \-   277,680   80,758
                         6de8d12e999c
+first-pass  2026-12-21  ``9841249``,        GDS           +11.6     0.0       +5.8   \-        0    742,016   82,797
+                        252083d7e340
 ==========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
 
-The cell count is that of the last netlist of the run, taps included, but for
-``complete-1``, whose only kept count is that of synthesis, and ``units-kept``,
-whose area is the synthesis estimate. ``flat-try`` and ``cts-route`` stop at
-the global route, whose figures are estimated from its wires, and no run has
-been routed in detail, so there is no DRC count yet. Every run that decided something has a
-record beside this page:
+The cell count is that of the last netlist of the run, taps included (and
+fill too for ``first-pass``), but for ``complete-1``, whose only kept count is
+that of synthesis, and ``units-kept``, whose area is the synthesis estimate.
+Runs that stop at the global route have figures estimated from its wires.
+``first-pass`` is the first run routed in detail: its slack is from the
+extracted wires, setup at the slow corner and hold at the fast one, and its
+DRC count is the router's rule markers. Every run that decided something has
+a record beside this page:
 
 - ``standin.rst``: the scripts run end to end on stand-ins,
 - ``complete-1.rst``: the classification path at -764.8 ps,
@@ -50,5 +54,7 @@ record beside this page:
   route,
 - ``complement.rst``: registers stored as their complement, and one select
   flop per line-buffer bank,
+- ``first-pass.rst``: the first pass to a routed block, its GDS and a whole
+  sign-off run,
 - ``signoff-b99696f.rst``: the sign-off command's lines from the landing
   checks on that RTL.
