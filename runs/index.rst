@@ -55,6 +55,6 @@ a record beside this page:
 - ``complement.rst``: registers stored as their complement, and one select
   flop per line-buffer bank,
 - ``first-pass.rst``: the first pass to a routed block, its GDS and a whole
-  sign-off run,
+  sign-off run, with the command's lines in ``signoff-first-pass.rst``,
 - ``signoff-b99696f.rst``: the sign-off command's lines from the landing
   checks on that RTL.
