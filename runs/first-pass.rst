@@ -64,8 +64,8 @@ The placed figure misses the -47 ps aimed at for placement, which run
 ``complement`` met on the earlier floorplan (-34.8 ps). Both extracted
 corners meet timing here, so the placed figure was not chased further.
 
-The whole sign-off run on this layout had not ended when this record was
-written (``signoff-first-pass.rst``). Its timing, routing, power and IR
+The whole sign-off run on this layout was stopped unfinished after 100
+minutes (``signoff-first-pass.rst``). Its timing, routing, power and IR
 figures, and its design rule check, are therefore not yet known.
 
 Own checks

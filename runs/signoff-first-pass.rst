@@ -3,9 +3,10 @@ Sign-off excerpts, run first-pass
 
 Lines of the sign-off command's log from the whole run on the routed block of
 run ``first-pass`` (``signoff run signoff/ilf.toml -j 3``, RTL of commit
-``9841249``, flow of ``2ae6931``). The run was started at 01:19 and had not
-ended when these lines were taken. The design rule check works through 308
-windows of the GDS, about two minutes each on the loaded machine.
+``9841249``, flow of ``2ae6931``). The run was started at 01:19 and stopped
+after 100 minutes, unfinished, to free the machine for the landing checks.
+The design rule check works through 308 windows of the GDS, about two
+minutes each on the loaded machine.
 
 .. code-block:: text
 
@@ -26,7 +27,7 @@ windows of the GDS, about two minutes each on the loaded machine.
            note: traced to their pins, and not checked inside: fakeram7_256x256, fakeram_256x128, fakeram_256x64
    PASS  crossings    6 of 6 items passed, 4145 s
 
-Not reported when these lines were taken: drc (18 of 308 windows done),
+Not reported when the run was stopped: drc (18 of 308 windows done),
 timing (slack, corners, clocks, electrical, parasitics, sdc, constrained,
 exceptions), routing, placement, macros, grid, power, ir, gatesim, mutants,
 rtl, levels, goals, faults and record.
