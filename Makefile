@@ -187,6 +187,7 @@ ci-floorplan-check: $(CI_DEF)
 	python3 scripts/check_floorplan.py $(CI_DEF)
 
 # sign-off: every stage, the whole sign-off run and the project's own checks
+# The run writes its figures to runs/signoff.csv, which is committed after a run that moves them.
 # The sign-off configuration reads its files from build/flow, so this target keeps that folder.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 ifneq ($(BUILD),build/flow)
@@ -195,7 +196,7 @@ endif
 endif
 
 signoff: $(FINAL)/$(DESIGN_NAME).gds $(RESULTS)/synth.v route-check
-	signoff run signoff/ilf.toml -j $(SIGNOFF_JOBS) --out build/signoff; echo $$? > $(BUILD)/signoff.status
+	signoff run signoff/ilf.toml -j $(SIGNOFF_JOBS) --record --out build/signoff; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/own_checks.status)" = 0
 

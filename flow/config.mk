@@ -114,7 +114,8 @@ export REPORT_PATH_COUNT = 20
 export EQUIVALENCE_BUDGET = 900
 
 # sign-off
-# Each tile of the sign-off's routing-rule check takes about 11 GB at this size, and the
-# rule deck runs 308 windows of about 4.5 minutes each, one a core: eight jobs hold the
-# memory under the machine's 47 GB while the deck takes about three hours.
+# At this size the sign-off command holds about 15 GB itself, and each of its timing
+# sessions about 7 GB and each routing-rule tile about 11 GB, so the whole run needs
+# more than 48 GB at eight jobs (swap takes the peak). The rule deck's 308 windows take
+# 2 to 4 minutes each, one a job.
 export SIGNOFF_JOBS = 8
