@@ -533,12 +533,18 @@ basic        128x128                     4       1,536 beats equal
 filters_off  128x128                     4       1,536 beats equal
 edges        200x176                     12      3,300 beats equal
 ctb_mix      256x128, 512x256            40      15,360 beats equal
-workload     512x128, 512x128            32      12,288 beats equal
+workload     512x128, 256x128, 256x128   32      12,288 beats equal
 sizes        256x128, 128x192, 200x176   26      8,676 beats equal
 framing      128x128                     4       1,536 beats equal
 first_flags  128x128, 128x128            8       3,072 beats equal
 long_edge    192x192                     9       3,456 beats equal
 ===========  ==========================  ======  ==============================
+
+The pictures in this table are those of the vectors at the time of the
+runs. The edges, ctb_mix, sizes and long_edge cases were later cut to
+smaller pictures to shorten the top-level runs (``doc/verification.rst``,
+section Run time), and this unit testbench has not been run on the smaller
+cases.
 
 All nine cases pass in Verilator with ``LATENCY`` = 1 (no holds) and 1,000
 (latency checked, with the readies throttling the front model), with

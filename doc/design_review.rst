@@ -39,7 +39,7 @@ built, after the first synthesis, with two of them shown in simulation.
      - high
      - The last unit of a row and the units of the last CTU row carry them.
        L is chosen above the longest tail.
-     - ``test=edges`` (width 200, last CTU row of 48 lines) with the latency
+     - ``test=edges`` (width 136, last CTU row of 48 lines) with the latency
        check.
    * - R4
      - Deblocked columns 44 to 63 and the above-side parameters of CTU (r, c)

@@ -81,7 +81,7 @@ Example (long filter, ``qp`` 45, ``bs`` 2, both lengths 7): a flat step from 200
 becomes 200, 201, 202, 204, 205, 206, 208, 209 | 211, 212, 214, 215, 216, 218, 219, 220.
 
 The long filters need flat sides and a step below 2.5 tC, which random content seldom gives
-on a 7+7 edge. The case ``long_edge`` therefore builds CTU (1, 1) of a 192x192 picture and the
+on a 7+7 edge. The case ``long_edge`` therefore builds CTU (1, 1) of a 160x160 picture and the
 halves of its four neighbours from 32-sample intra blocks with nearly flat luma.
 ``python3 model/gen_cases.py long_edge`` prints how many luma segments took each decision, and
 it stops with an error when a segment of an edge around that CTU misses the long filter.

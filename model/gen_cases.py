@@ -6,6 +6,7 @@ import sys
 import textwrap
 from collections import Counter
 from dataclasses import dataclass, field
+from itertools import combinations
 from pathlib import Path
 
 import numpy as np
@@ -17,9 +18,9 @@ if __package__ in (None, ""):
 from . import content, stream
 from .chain import run_chain
 from .deblock import deblock
-from .fields import CTU, CtbParams, pack_edge
+from .fields import CTU, CtbParams, pack_edge, unpack_edge
 from .registers import (ADDR_CCALF, ADDR_CHROMA_ALT, ADDR_CONTROL, ADDR_NEXT_REACH,
-                        ADDR_NEXT_SIZE, CLASSES, RegisterFile, luma_entry_writes,
+                        ADDR_NEXT_SIZE, CLASSES, FIXED_SETS, RegisterFile, luma_entry_writes,
                         pack_ccalf, pack_chroma_alt)
 from .tables import TC_TABLE
 
@@ -48,11 +49,20 @@ class Case:
 
 # register programming
 
+def set_used(case, set_index):
+    return any(ctb.alf_luma and ctb.alf_luma_set == FIXED_SETS + set_index
+               for frame in case.frames for row in frame.ctbs for ctb in row)
+
+
 def program_luma_set(case, rng, set_index, kind=KIND_START, picture=0):
+    # A start-up set that no CTB selects is not written, because its writes would only cost bench
+    # time. Its filters are still drawn, so the draws that follow keep their values.
+    written = kind != KIND_START or set_used(case, set_index)
     for class_index in range(CLASSES):
         coeffs, clips = content.random_luma_filter(rng)
-        for address, data in luma_entry_writes(set_index, class_index, coeffs, clips):
-            case.write(kind, picture, address, data)
+        if written:
+            for address, data in luma_entry_writes(set_index, class_index, coeffs, clips):
+                case.write(kind, picture, address, data)
 
 
 def program_chroma(case, rng):
@@ -154,6 +164,21 @@ def plant_luma_spikes(frame, height=400):
                 luma[y, x] = min(1023, int(luma[y, x]) + height)
 
 
+# Luma edges of one CTU with QPs of 44 to 53 under the largest tC offset, so that the luma tC
+# index reaches 58 to 65, which random QPs seldom give.
+def plant_high_tc(frame, row, col):
+    ctb = frame.ctbs[row][col]
+    ctb.tc_offset = (6,) + tuple(ctb.tc_offset[1:])
+    qps = range(44, 54)
+    count = 0
+    for grid in (frame.ver_luma, frame.hor_luma):
+        area = grid[16 * row:16 * (row + 1), 16 * col:16 * (col + 1)]
+        for y4, x4 in zip(*np.nonzero(area & 3)):
+            bs, len_p, len_q, _ = unpack_edge(int(area[y4, x4]))
+            area[y4, x4] = pack_edge(bs, len_p, len_q, qps[count % len(qps)])
+            count += 1
+
+
 # case definitions
 
 def case_basic(seed=11):
@@ -162,7 +187,8 @@ def case_basic(seed=11):
                 note="One 128x128 picture with every filter on in every CTB. Six chroma edges are "
                      "made to take the low clip of q1 in the strong filter, and luma spikes 8 to 21 "
                      "columns left of the CTU column boundary drive the Laplacians that the "
-                     "classification takes from the lag above 512")
+                     "classification takes from the lag above 512. The CTBs select fixed luma "
+                     "sets only, so no luma set is written")
     frame = content.make_frame(rng, 128, 128)
     spots = plant_chroma_clips(rng, frame, 6)
     plant_luma_spikes(frame)
@@ -228,15 +254,39 @@ def case_workload(seed=21):
 
 ENABLE_NAMES = ("alf_luma", "alf_cb", "alf_cr", "ccalf_cb", "ccalf_cr")
 
+# Ten of the 32 enable patterns (bit 0 alf_luma to bit 4 ccalf_cr), all off and all on among them.
+# Any three of the five enables go through all eight of their combinations.
+MIXED_PATTERNS = (0b00000, 0b00011, 0b00101, 0b01001, 0b01110,
+                  0b10001, 0b10110, 0b11010, 0b11100, 0b11111)
+
+
+def covers_triples(patterns):
+    return all(len({tuple((p >> bit) & 1 for bit in triple) for p in patterns}) == 8
+               for triple in combinations(range(len(ENABLE_NAMES)), 3))
+
+
+def turns_both_ways(grid):
+    """Every enable goes from on to off and from off to on across a column boundary and across a
+    row boundary of the grid of patterns."""
+    pairs = {"column": [(row[c - 1], row[c]) for row in grid for c in range(1, len(row))],
+             "row": [(above[c], below[c]) for above, below in zip(grid, grid[1:])
+                     for c in range(len(below))]}
+    return all({((a >> bit) & 1, (b >> bit) & 1) for a, b in pairs[kind]} >= {(0, 1), (1, 0)}
+               for kind in pairs for bit in range(len(ENABLE_NAMES)))
+
 
 def case_ctb_mix(seed=31):
     rng = np.random.default_rng(seed)
-    case = Case("ctb_mix", note="A 256x128 picture whose CTBs alternate between every filter on and every "
-                         "filter off, then a 512x256 picture whose 32 CTBs take each combination of "
-                         "the five ALF and CC-ALF enables once, with random SAO types")
+    case = Case("ctb_mix", note="A 192x128 picture whose CTBs alternate between every filter on and every "
+                         "filter off, then a 320x128 picture whose 10 CTBs take ten ALF and CC-ALF "
+                         "enable patterns in random order, with random SAO types. Any three of the "
+                         "five enables go through all eight of their combinations, and every enable "
+                         "turns on and off across a CTU column boundary and across the CTU row "
+                         "boundary. The luma edges of CTU (1, 2) have QPs of 44 to 53 and the "
+                         "largest tC offset, so the luma tC index reaches 58 to 65")
     sets = fixed_and([0, 1], rng)
 
-    checker = content.make_frame(rng, 256, 128)
+    checker = content.make_frame(rng, 192, 128)
 
     def checkerboard(row, col):
         on = (row + col) % 2 == 0
@@ -247,16 +297,23 @@ def case_ctb_mix(seed=31):
     content.set_ctbs(rng, checker, sets, checkerboard)
     case.frames.append(checker)
 
-    mixed = content.make_frame(rng, 512, 256)
-    patterns = rng.permutation(32)
+    if not covers_triples(MIXED_PATTERNS):
+        raise ValueError(f"{case.name}: the enable patterns miss a combination of three enables")
+    mixed = content.make_frame(rng, 320, 128)
+    while True:
+        order = [int(p) for p in rng.permutation(MIXED_PATTERNS)]
+        grid = [order[r * mixed.ctu_cols:(r + 1) * mixed.ctu_cols] for r in range(mixed.ctu_rows)]
+        if turns_both_ways(grid):
+            break
 
     def every_pattern(row, col):
-        pattern = int(patterns[row * mixed.ctu_cols + col])
+        pattern = grid[row][col]
         enables = {name: (pattern >> bit) & 1 for bit, name in enumerate(ENABLE_NAMES)}
         enables.update(sao_luma=int(rng.integers(0, 3)), sao_chroma=int(rng.integers(0, 3)))
         return enables
 
     content.set_ctbs(rng, mixed, sets, every_pattern)
+    plant_high_tc(mixed, 1, 2)
     case.frames.append(mixed)
 
     program_luma_set(case, rng, 0)
@@ -268,9 +325,9 @@ def case_ctb_mix(seed=31):
 
 def case_edges(seed=41):
     rng = np.random.default_rng(seed)
-    case = Case("edges", note="A 200x176 picture, so the last CTU column is 8 samples wide and the last "
+    case = Case("edges", note="A 136x176 picture, so the last CTU column is 8 samples wide and the last "
                        "CTU row has 48 lines")
-    frame = content.make_frame(rng, 200, 176)
+    frame = content.make_frame(rng, 136, 176)
     content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
     case.frames.append(frame)
     program_luma_set(case, rng, 0)
@@ -281,13 +338,18 @@ def case_edges(seed=41):
 
 def case_sizes(seed=51):
     rng = np.random.default_rng(seed)
-    case = Case("sizes", note="Pictures of 256x128, 128x192 and 200x176 back to back. Register set 2 is "
+    case = Case("sizes", note="Pictures of 136x128, 128x192 and 128x128 back to back. Register set 2 is "
                        "committed while the first picture runs and is first used by the third, and "
                        "set 5 is committed while the second picture runs and is never used")
-    shapes = ((256, 128, [0, 1]), (128, 192, [0, 1]), (200, 176, [2]))
+    shapes = ((136, 128, [0, 1]), (128, 192, [0, 1]), (128, 128, [2]))
     for width, height, register_sets in shapes:
         frame = content.make_frame(rng, width, height, reach=int(rng.integers(16, 200)))
         content.set_ctbs(rng, frame, fixed_and(register_sets, rng))
+
+        # the first CTBs take the picture's own sets, so that every one of them is read
+        for column, set_index in enumerate(register_sets):
+            frame.ctbs[0][column].alf_luma = 1
+            frame.ctbs[0][column].alf_luma_set = FIXED_SETS + set_index
         case.frames.append(frame)
 
     program_luma_set(case, rng, 0)
@@ -362,12 +424,12 @@ def long_edge_report(case, result):
 def case_long_edge(seed=71):
     rng = np.random.default_rng(seed)
     case = Case("long_edge", report=long_edge_report,
-                note="A 192x192 picture whose interior CTU (1, 1) is cut into four 32x32 blocks. "
+                note="A 160x160 picture whose interior CTU (1, 1) is cut into four 32x32 blocks. "
                      "Its edges at row 96 and column 96 and its left and right edges are 7+7, "
                      "its top and bottom edges are CTU-row boundaries with len_p 3 and len_q 7, "
                      "and every luma segment of these edges takes the long filter. Unit 4 is "
                      "the interior unit with long edges whose tail L must cover")
-    frame = content.make_long_edge_frame(rng, 192, 192, LONG_EDGE_LAYOUTS)
+    frame = content.make_long_edge_frame(rng, 160, 160, LONG_EDGE_LAYOUTS)
     content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
 
     # negative luma offsets would shrink tC below the level steps
