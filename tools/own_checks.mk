@@ -1,4 +1,4 @@
-# Own sign-off checks: poppy runs the benches, laypnr the clock, utilization and power analyses
+# Own sign-off checks: poppy runs the benches, laypnr the clock, utilization and power analyses, eqcheck the mutant proofs
 #
 #   make -f tools/own_checks.mk own-checks     (or make own-checks where the Makefile includes this file)
 
@@ -182,3 +182,24 @@ own-power: $(OWN)/cell_aliases.v
 own-power-placed:
 	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-power POWER_NETLIST=$(PLACED_NETLIST) \
 	    POWER_DB=$(FLOW_RESULTS)/detail_place.odb POWER_DEF= POWER_SPEF= POWER_DIR=$(OWN)/power_placed
+
+# survivors of the sign-off mutant check, each proved equal to the design or shown to differ
+# eqcheck refuses paths through links, so the work folder is passed as a real path.
+MUTANTS_DIR = build/signoff/mutants
+MUTANT_PROOF_DIR = $(OWN)/mutant_proof
+MUTANT_PROOF_BUDGET = 600
+
+.PHONY: own-mutant-proof own-mutant-proof-bad
+
+own-mutant-proof:
+	@mkdir -p $(MUTANT_PROOF_DIR)
+	python3 tools/mutant_proof.py $(MUTANTS_DIR) "$$(realpath $(MUTANT_PROOF_DIR))" --threads $(OWN_THREADS) \
+	    --budget $(MUTANT_PROOF_BUDGET)
+
+# bad input: a mutant that the bench caught must come out as differing (exit 1)
+own-mutant-proof-bad:
+	@mkdir -p $(MUTANT_PROOF_DIR)_bad
+	@status=0; \
+	python3 tools/mutant_proof.py $(MUTANTS_DIR) "$$(realpath $(MUTANT_PROOF_DIR)_bad)" --threads $(OWN_THREADS) \
+	    --budget $(MUTANT_PROOF_BUDGET) --first-caught || status=$$?; \
+	test $$status -eq 1 || { echo "FAIL mutant proof: a caught mutant gave exit $$status, not 1"; exit 1; }
