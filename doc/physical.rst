@@ -205,6 +205,24 @@ the default arrays break the kit's cut spacing. The technology LEF gives M8 and
 M9 no resistance, so an IR analysis must set their resistance first (8.4e-3 and
 8.9e-3 ohm per square, from the extraction rules).
 
+Placement
+---------
+
+Global placement is timing driven and runs before the scan chains are
+stitched. Detailed placement (``flow/detail_place.tcl``) then buffers the wide
+nets, ``scan_en`` among them, repairs setup on the placed wires and legalizes.
+The read multiplexer of the line buffer is the densest logic in the strip,
+and legalizing pushes the cells that repair adds there up to 39 um away. The
+wires that this leaves cost the read paths of the line buffer several hundred
+ps, so the stage estimates the wires again on the legal places and repairs
+setup a second time, and that pass moves nothing far.
+
+The layout sessions bar the weak cells that synthesis bars too
+(``LAYOUT_DONT_USE_CELLS``, every ``xp`` and ``x1p`` size), so that no repair
+leaves an ``INVxp33`` on a long wire. Scan flops and clock gates stay free, so
+repair can size them. The fill cells have no timing view, so the bar does not
+reach them.
+
 Clocking
 --------
 
@@ -224,12 +242,33 @@ gates of their own, and ``u_alf_sets`` is on the plain clock. The tree builder
 balances a gated SRAM's branch against the flops, so those stay connected.
 It would put a macro on the plain clock on a tree of its own that runs well
 ahead of the flops, so the script takes the clock pin of ``u_alf_sets`` off
-before the build and puts it on the nearest leaf net of the register tree
-afterwards. We first took all ten off and put the gated ones back on their
-gates after the build. That left the banks about 270 ps behind the flops,
-because their gates then had the latency of a leaf, and it cost some 2,900
-hold buffers at the bank inputs and a quarter of the period on the bank read
-paths (``runs/cts-route.rst``).
+before the build. Afterwards the SRAM gets a tree buffer of its own, the last
+of ``CTS_BUFFERS``, at its clock pin. The script times up to eight nets of the
+ungated tree within 100 um of the pin as the buffer's input and keeps the one
+that brings the SRAM nearest the mean register arrival. We first hung the pin
+on the nearest ungated leaf net, but the pin's 25 fF and the wire to it made
+that leaf the latest sink of the tree, 30 ps behind the last flop at the slow
+corner. The nearest leaf of plain flops is some 90 um from the pin, so no
+fixed choice of feed lands the SRAM among the registers on every placement.
+
+An earlier script took all ten SRAM clock pins off and put the gated ones back
+on their gates after the build. That left the banks about 270 ps behind the
+flops, because their gates then had the latency of a leaf, and it cost some
+2,900 hold buffers at the bank inputs and a quarter of the period on the bank
+read paths (``runs/cts-route.rst``).
+
+At the slow corner the tree misses the insertion bar of the own clock check
+(a third of the period, 313.7 ps). On the extracted wires of run
+``second-pass`` the registers are reached 417 to 460 ps after the edge, and at
+the fast corner 251 to 281 ps, which passes. Between the port and a register
+stand 12 to 14 cells of about 35 ps each at SS. The builder branches in twos
+to fours, so its first three levels do little more than carry the clock some
+400 um from the middle of the south edge toward the far corners, which takes
+about 165 ps. A clock gate and the two or three
+levels below it take another 100 to 135 ps. None of the builder's settings
+that we tried (cluster size, slew aim, buffer sizes and spacing, inverters,
+wide wires, skew limit, cloned gates) brought its latency below 400 ps
+(``runs/second-pass.rst``).
 
 Once the tree stands, the script sets ``clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean arrival of the tree, and
@@ -249,8 +288,10 @@ the macros (``reports/global_route.png``). Setup and hold are then repaired on
 the routed wires, because placement prices the long wires of the bank row too
 low, and the nets that the repair touched are routed again. Before that repair
 the SDC is read once more, so that the port budgets count from the mean
-arrival of the tree with its routed wires. The stage reports the slack before
-and after the repair.
+arrival of the tree with its routed wires. The setup repair aims 10 ps past
+zero (``ROUTE_SETUP_SLACK_MARGIN``), because without a margin it stopped a few
+ps short on one long path and extraction did not make up for it. The stage
+reports the slack before and after the repair.
 
 The overflow that global routing leaves is counted against the adjusted
 capacity, so an edge can overflow while it still has free tracks. Detailed
@@ -333,10 +374,10 @@ Timing budgets
 Setup is checked at the slow corner and hold at the fast one, with 5% derates
 early and late on cells and nets, 10% on the SRAMs (which have a typical view
 only), and 28 ps of setup and 8 ps of hold uncertainty. The constraints are
-``constraints/ilf_func.sdc`` and ``constraints/ilf_shift.sdc``. Repair keeps 10
-ps of hold in hand (``HOLD_SLACK_MARGIN``), because the extracted wires into
-the SRAM inputs came out up to 6 ps faster at the fast corner than their
-estimate.
+``constraints/ilf_func.sdc`` and ``constraints/ilf_shift.sdc``. Repair keeps 16
+ps of hold in hand (``HOLD_SLACK_MARGIN``), because the extracted paths into
+the SRAM data inputs came out up to 10.2 ps faster at the fast corner than
+their estimate.
 
 A register-to-register path on ``clk`` has 941 - 28 = 913 ps, and under the
 5% late derate that is about 870 ps of nominal delay, or some 30 gate levels.

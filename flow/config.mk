@@ -27,6 +27,11 @@ export SLOW_LIB_FILES = $(LIB_FILES)
 export FAST_LIB_FILES = $(foreach vt,$(THRESHOLD_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_FF_,$(subst %,$(vt),$(CELL_LIB_NAMES))))) \
                         $(foreach sram,$(SRAM_NAMES),$(LIB_DIR)/$(sram).lib)
 
+# The layout's repairs may not pick the weak cells that synthesis bars either, because
+# an INVxp33 left on a long wire after legalizing cost 345 ps, over a third of the period.
+# Scan flops and clock gates stay free, so that repair can size them.
+export LAYOUT_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7*
+
 export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -85,13 +90,16 @@ export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_MAX_SKEW = 40
 export CTS_CLUSTER_SIZE = 30
-# Hold is repaired on estimated wires. The extracted wires into the SRAM inputs came out
-# up to 6 ps faster at the fast corner, so repair keeps 10 ps in hand.
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired on estimated wires. The extracted paths into the SRAM data inputs came
+# out up to 10.2 ps faster at the fast corner, so repair keeps 16 ps in hand.
+export HOLD_SLACK_MARGIN = 16
 
 # global routing
 export MIN_CLOCK_ROUTING_LAYER = M5
 export GLOBAL_ROUTE_ADJUSTMENT = 0.25
+# The repair on the routed wires aims past zero. With no margin it stopped at -3.1 ps on
+# one long path of the luma edge filter, and extraction left that path at -2.6 ps.
+export ROUTE_SETUP_SLACK_MARGIN = 10
 
 # detailed routing
 # The kit has no antenna rules, so the repair finds nothing today. It stays in the flow for

@@ -1,6 +1,7 @@
 # Clock tree, with the SRAM clock pins on the register tree, then timing repair
 source [file join [file dirname [info script]] load.tcl]
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # SRAM clock pins on the plain clock off the net
@@ -9,7 +10,6 @@ set block [ord::get_db_block]
 # register tree. An SRAM behind its own clock gate stays, and the builder balances that
 # branch against the flops.
 set sram_clocks {}
-set plain_flops {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -22,12 +22,6 @@ foreach inst [$block getInsts] {
         }
     }
     if {!$gated} {
-        foreach iterm [[$pin getNet] getITerms] {
-            set sink [$iterm getInst]
-            if {[string match SDFH* [[$sink getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-                lappend plain_flops $sink
-            }
-        }
         lappend sram_clocks $pin
         $pin disconnect
     }
@@ -39,41 +33,85 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -max_skew $::env(CTS_MAX_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
 
-# SRAM clock pins back, each on the nearest leaf net of the register tree
-# Only leaves of flops that shared the SRAMs' clock net before the build count, since a
-# leaf behind a clock gate would clock the SRAM only while that gate is open.
-set leaves {}
-foreach inst [lsort -unique $plain_flops] {
-    set net [[$inst findITerm CLK] getNet]
-    if {[dict exists $leaves [$net getName]]} {
-        continue
-    }
+# SRAM clock pins back, each on a buffer of its own
+# The SRAM's clock pin (25 fF) and its wire made a shared register leaf the latest sink of
+# the tree, 90 ps behind the flops, and a leaf of plain flops is some 90 um away. Each
+# SRAM therefore gets the strongest tree buffer at its pin, fed from the net of the plain
+# tree that brings it closest to the mean register arrival. A net behind a clock gate
+# would clock the SRAM only while that gate is open, so the walk stops at the gates.
+set plain_tree {}
+set nets [list [[$block findBTerm clk] getNet]]
+while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
-        set driver [$iterm getInst]
-        if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-            dict set leaves [$net getName] [list $net {*}[$driver getLocation]]
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+            lappend plain_tree $inst
+            lappend nets [[$inst findITerm Y] getNet]
         }
     }
 }
-if {[llength $sram_clocks] > 0 && [dict size $leaves] == 0} {
-    error "no leaf of the register tree for the SRAM clock pins"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        lappend arrivals $arrival
+    }
 }
+set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+
+# Nets within 100 um are ranked by a rough guess (40 ps for the buffer, 0.3 ps a micron of
+# wire), and the best eight are timed in place. A farther net would carry a long branch
+# that slows its own registers.
+set sram_buffer [$db findMaster [lindex $::env(CTS_BUFFERS) end]]
+set dbu [$block getDefUnits]
+set count 0
 foreach pin $sram_clocks {
-    lassign [[$pin getInst] getLocation] x y
-    set best ""
-    set best_distance 1e30
-    foreach leaf [dict values $leaves] {
-        lassign $leaf leaf_net leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $best_distance} {
-            set best $leaf_net
-            set best_distance $distance
+    lassign [$pin getAvgXY] found x y
+    set guesses {}
+    foreach inst $plain_tree {
+        lassign [$inst getLocation] tree_x tree_y
+        set distance [expr {(abs($tree_x - $x) + abs($tree_y - $y)) / double($dbu)}]
+        if {$distance > 100.0} {
+            continue
         }
+        set guess [expr {[get_property [get_pins [$inst getName]/A] arrival_max_rise] + 40.0 + 0.3 * $distance}]
+        lappend guesses [list [expr {abs($guess - $target)}] $inst $distance]
     }
-    $pin connect $best
-    puts [format "%s: on leaf net %s, %.1f um away" [[$pin getInst] getName] [$best getName] \
-        [expr {$best_distance / double([$block getDefUnits])}]]
+    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+    set net [odb::dbNet_create $block clknet_sram_$count]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set sram_pin [get_pins [[$pin getInst] getName]/clk]
+    set best ""
+    if {[llength $guesses] == 0} {
+        error "no net of the plain tree within 100 um of [[$pin getInst] getName]"
+    }
+    foreach guess [lrange [lsort -real -index 0 $guesses] 0 7] {
+        lassign $guess - inst distance
+        [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+        estimate_parasitics -placement
+        set miss [expr {abs([get_property $sram_pin arrival_max_rise] - $target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+            set best [list $miss $inst $distance]
+        }
+        [$buffer findITerm A] disconnect
+    }
+    lassign $best miss inst distance
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    puts [format "%s: on %s, fed beside %s, %.1f um away, %.1f ps off the mean register arrival of %.1f ps" \
+        [[$pin getInst] getName] [$buffer getName] [$inst getName] $distance $miss $target]
+    incr count
 }
+# The new buffers stand on the macros' pin edges, inside the halos.
+detailed_placement
 
 # constraints again, now that the port budgets can count from the tree
 set ::clock_tree_built 1

@@ -7,7 +7,13 @@ estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+detailed_placement
 
+# Repair sees the cells where it put them, and legalizing then moves some of them tens of
+# microns out of the crowded read multiplexer of the line buffer. A second pass on the
+# legal places mends the long wires that this leaves.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 check_placement
 

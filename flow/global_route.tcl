@@ -23,7 +23,7 @@ report_tns -digits 1 >> $reports/global_route_slack.txt
 # repair on the routed wires, with the nets that it touches routed again
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement

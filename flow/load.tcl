@@ -15,6 +15,10 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
 read_sdc $::env(SDC_FILE)
+
+# weak cells barred from repair
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
+
 if {[info exists ::clock_tree_built]} {
     set_propagated_clock [all_clocks]
 }
