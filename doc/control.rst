@@ -228,7 +228,11 @@ alone across the handshake, 48 steps for ``reg_rst_n`` and 128 for
 ``rst_n``, and checks every phase was hit. ALF_COMMIT writes with a unique
 index serve as the probe, because each application gives exactly one
 ``alf_commit`` pulse. Every step ends with an access in the first
-``reg_clk`` cycle after the reset pin rises.
+``reg_clk`` cycle after the reset pin rises. It ends with two timing tests.
+Every staging write must load as many cycles after capture as a write to
+NEXT_SIZE, and while ``alf_commit_done`` is held back a second ALF_COMMIT
+write and a staging write must wait in decode with the index and data
+unchanged.
 
 ``tb_ilf_progress`` computes each row's beat total directly from the
 output-region table, runs five pictures of different sizes (up to 4096 wide

@@ -444,6 +444,11 @@ time. The clock gate and macro models for simulation are in
 below are those of the front alone. The effect of the back on the tails is described
 in the back group document (Latency and tails).
 
+``tests/unit/front/run_in_seq.sh`` runs a directed bench of ``ilf_in_seq``
+alone, in which the side info ends early just before an even band word, so
+that the padded words must enter their FIFOs under the same room rule as
+port words. ``run_all.sh`` runs it after the table's lines.
+
 Three parameters of the testbench vary the traffic. ``STALL`` drops ``rec_valid`` and
 ``side_valid`` independently with probability ``STALL/16`` in every cycle. ``RESET_AT``
 asserts ``core_reset`` for four cycles at that cycle, in the middle of traffic.

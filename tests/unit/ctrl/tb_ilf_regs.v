@@ -132,6 +132,7 @@ module tb_ilf_regs;
     integer commit_count [0:255];
     integer done_delay = 4;
     integer done_timer = 0;
+    reg     hold_done = 1'b0;
     reg     commit_pending = 1'b0;
     reg [7:0]   held_index;
     reg [119:0] held_data;
@@ -164,10 +165,10 @@ module tb_ilf_regs;
             end else if (commit_pending) begin
                 check(alf_commit_index === held_index, "commit_hold");
                 check(alf_commit_data === held_data, "commit_hold");
-                if (done_timer <= 1) begin
+                if (!hold_done && done_timer <= 1) begin
                     alf_commit_done <= 1'b1;
                     commit_pending  <= 1'b0;
-                end else begin
+                end else if (!hold_done) begin
                     done_timer <= done_timer - 1;
                 end
             end
@@ -680,6 +681,138 @@ module tb_ilf_regs;
         end
     endtask
 
+    // ALF write timing against the commit flag
+    // clk edges are counted from the end of the last core reset
+    integer edge_count = 0;
+    integer start_edge = 0;
+    integer data_edge = 0;
+    integer size_edge = 0;
+    reg [119:0] last_data;
+    reg [25:0]  last_size;
+    reg [1:0]   start_parities;
+
+    always @(posedge clk) begin
+        edge_count <= core_reset ? 0 : edge_count + 1;
+        if (u_dut.start) begin
+            start_edge = edge_count;
+            if (u_dut.hold_addr[7:2] == 6'h04)
+                start_parities[edge_count % 2] = 1'b1;
+        end
+        if (alf_commit_data !== last_data)
+            data_edge = edge_count;
+        if ({next_height, next_width} !== last_size)
+            size_edge = edge_count;
+        last_data <= alf_commit_data;
+        last_size <= {next_height, next_width};
+    end
+
+    // Rule checked: with no commit outstanding, a staging write passes decode like any
+    // other write, so its word loads as many cycles after the access is captured as
+    // NEXT_SIZE does (control group, Register crossing, step 3).
+    integer size_latency;
+    integer stage_latency;
+    integer step;
+    reg [31:0] stage_value;
+
+    task test_stage_latency;
+        begin
+            rst_n = 1'b0;
+            clk_cycles(10);
+            rst_n = 1'b1;
+            clk_cycles(60);
+            start_parities = 2'b00;
+
+            reg_write(8'h02, {3'd0, 13'd1088, 3'd0, 13'd1920});
+            size_latency = size_edge - start_edge;
+            check(next_width == 13'd1920 && next_height == 13'd1088, "stage_latency_reference");
+
+            for (step = 0; step < 16; step = step + 1) begin
+                clk_cycles(step % 5);
+                stage_value = {8'h5C, step[7:0], 8'hC5, step[7:0]};
+                reg_write(8'h10 + step % 4, stage_value);
+                stage_latency = data_edge - start_edge;
+                check(alf_commit_data[32 * (step % 4) +: 24] === stage_value[23:0], "stage_latency_value");
+                check(stage_latency == size_latency, "stage_latency");
+                if (stage_latency != size_latency) begin
+                    $display("     staging write %0d started at edge %0d loaded %0d edges later, NEXT_SIZE %0d",
+                             step, start_edge, stage_latency, size_latency);
+                end
+            end
+            check(start_parities == 2'b11, "stage_latency_coverage");
+        end
+    endtask
+
+    // Rule checked: while a commit waits for alf_commit_done, a write to ALF_COMMIT or a
+    // staging word waits in decode, so index and data hold until the answer (control
+    // group, Registers).
+    integer hold_cycles;
+    reg [119:0] data_before;
+    reg         index_moved;
+    reg         data_moved;
+
+    task hold_in_decode;
+        input [7:0] held_index;
+        begin
+            waited = 0;
+            @(posedge clk);
+            while (!u_dut.capture_q && waited < 200) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+            data_before = alf_commit_data;
+            index_moved = 1'b0;
+            data_moved  = 1'b0;
+            for (hold_cycles = 0; hold_cycles < 20; hold_cycles = hold_cycles + 1) begin
+                @(posedge clk);
+                index_moved = index_moved | (alf_commit_index !== held_index) | alf_commit;
+                data_moved  = data_moved | (alf_commit_data !== data_before);
+            end
+            check(!index_moved, "commit_busy_index");
+            check(!data_moved, "commit_busy_data");
+
+            // bounded, because no answer comes if a commit went through early
+            hold_done = 1'b0;
+            waited = 0;
+            @(posedge clk);
+            while (!alf_commit_done && waited < 100) begin
+                @(posedge clk);
+                waited = waited + 1;
+            end
+        end
+    endtask
+
+    task test_commit_busy;
+        begin
+            commit_count[41] = 0;
+            commit_count[42] = 0;
+            done_delay = 1;
+            hold_done = 1'b1;
+            expected_data = alf_commit_data;
+            reg_write(8'h14, 32'd41);
+            check(alf_commit_index == 8'd41 && commit_pending, "commit_busy_first");
+
+            // second commit behind the first
+            fork
+                reg_write(8'h14, 32'd42);
+                begin
+                    hold_in_decode(8'd41);
+                    hold_done = 1'b1;
+                end
+            join
+            check(commit_count[41] == 1 && commit_count[42] == 1, "commit_busy_count");
+            check(alf_commit_index == 8'd42, "commit_busy_second");
+
+            // staging write behind the second
+            fork
+                reg_write(8'h10, 32'h0BAD_CAFE);
+                hold_in_decode(8'd42);
+            join
+            check(alf_commit_data[31:0] === 32'h0BAD_CAFE, "commit_busy_stage_value");
+            clk_cycles(10);
+            done_delay = 4;
+        end
+    endtask
+
     // sequence
     initial begin
         expected_data = 120'd0;
@@ -692,6 +825,8 @@ module tb_ilf_regs;
         test_reg_reset;
         test_core_reset;
         test_core_reset_wait;
+        test_stage_latency;
+        test_commit_busy;
         if (failures == 0) begin
             $display("PASS tb_ilf_regs: %0d checks, seed %0d", checks, seed);
         end else begin

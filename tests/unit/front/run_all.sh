@@ -1,6 +1,7 @@
 #!/bin/sh
-# Every run of the front's unit bench, two at a time, or the runs given as arguments
-# (each a quoted "NAME PARAMETER=VALUE ..."); prints one line per run
+# Every run of the front's unit bench, two at a time, then the directed sequencer bench,
+# or the runs given as arguments (each a quoted "NAME PARAMETER=VALUE ..."); prints one
+# line per run
 cd "$(dirname "$0")/../../.."
 for name in basic filters_off edges sizes workload ctb_mix framing long_edge first_flags; do
     python3 tests/unit/front/make_vectors.py "$name" > /dev/null
@@ -58,3 +59,15 @@ echo "$runs" | {
     done
     exit $status
 }
+status=$?
+
+# directed sequencer bench, which needs no case vectors
+if [ $# -eq 0 ]; then
+    if tests/unit/front/run_in_seq.sh > /dev/null 2>&1; then
+        echo "pass  in_seq"
+    else
+        echo "FAIL  in_seq"
+        status=1
+    fi
+fi
+exit $status
