@@ -9,29 +9,31 @@ um2. Setup slack is at the slow corner after the stage reached, and hold is
 only timed once the clock tree stands. A dash is a figure that the run did
 not produce, and "not kept" one whose reports are lost.
 
-===========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
-run          date        RTL                 stage         WNS       TNS       hold   overflow  DRC  cells     area
-===========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
-standin      2026-12-20  stand-ins           detail place  not kept  not kept  \-     \-        \-   not kept  not kept
-complete-1   2026-12-20  before ``eea072d``  detail place  -764.8    not kept  \-     \-        \-   309,497   72,010
-complete-2   2026-12-20  before ``0676c95``  detail place  -288.9    -271,677  \-     \-        \-   344,115   81,343
-units-kept   2026-12-20  ``0676c95``,        scan stitch   \-        \-        \-     \-        \-   374,841   74,938
-                         c27afea0e116
-flat-try     2026-12-20  ``0676c95``,        global route  -299.1    -114,290  -9.1   416       \-   383,380   86,378
-                         c27afea0e116
-ci-flat      2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-     \-        \-   not kept  not kept
-                         not kept
-cts-route    2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7  422       \-   368,571   85,649
-                         46f3b61a721d
-final-rtl    2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0  774       \-   329,115   87,087
-                         40b289f0e260
-complement   2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5  814       \-   277,680   80,758
-                         6de8d12e999c
-first-pass   2026-12-21  ``9841249``,        GDS           +11.6     0.0       +5.8   \-        0    742,016   82,797
-                         252083d7e340
-second-pass  2026-12-21  ``2f9fc79``,        GDS           +9.1      0.0       +4.7   \-        0    746,817   84,735
-                         252083d7e340
-===========  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+run            date        RTL                 stage         WNS       TNS       hold   overflow  DRC  cells     area
+=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+standin        2026-12-20  stand-ins           detail place  not kept  not kept  \-     \-        \-   not kept  not kept
+complete-1     2026-12-20  before ``eea072d``  detail place  -764.8    not kept  \-     \-        \-   309,497   72,010
+complete-2     2026-12-20  before ``0676c95``  detail place  -288.9    -271,677  \-     \-        \-   344,115   81,343
+units-kept     2026-12-20  ``0676c95``,        scan stitch   \-        \-        \-     \-        \-   374,841   74,938
+                           c27afea0e116
+flat-try       2026-12-20  ``0676c95``,        global route  -299.1    -114,290  -9.1   416       \-   383,380   86,378
+                           c27afea0e116
+ci-flat        2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-     \-        \-   not kept  not kept
+                           not kept
+cts-route      2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7  422       \-   368,571   85,649
+                           46f3b61a721d
+final-rtl      2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0  774       \-   329,115   87,087
+                           40b289f0e260
+complement     2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5  814       \-   277,680   80,758
+                           6de8d12e999c
+first-pass     2026-12-21  ``9841249``,        GDS           +11.6     0.0       +5.8   \-        0    742,016   82,797
+                           252083d7e340
+signoff-clean  2026-12-21  ``ccb9b15``,        GDS           +8.1      0.0       +2.6   \-        0    735,507   82,395
+                           252083d7e340
+second-pass    2026-12-21  ``2f9fc79``,        GDS           +9.1      0.0       +4.7   \-        0    746,817   84,735
+                           252083d7e340
+=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
 fill too for the runs routed in detail), but for ``complete-1``, whose only kept count is
@@ -60,6 +62,10 @@ a record beside this page:
   sign-off run, with the command's lines in ``signoff-first-pass.rst``,
 - ``signoff-b99696f.rst``: the sign-off command's lines from the landing
   checks on that RTL,
+- ``signoff-clean.rst``: ``make signoff`` from a clean checkout, and the
+  whole sign-off run on its GDS,
+- ``rtl-freeze.rst``: the frozen RTL, what it has passed and its last
+  changes,
 - ``second-pass.rst``: repair after legalizing, the weak cells barred in the
   layout, a clock buffer of its own for the filter-set SRAM, and where the
   tree's latency at the slow corner comes from.
