@@ -1,0 +1,70 @@
+RTL freeze
+==========
+
+The RTL is frozen as of commit ``9841249``. The copy that synthesis reads
+has the hash ``252083d7e340`` (``results/rtl.sha256``), and no file under
+``rtl/`` has changed since. From here on, every change to the RTL needs a
+reason from a report, a review finding or a failing test, given in its
+commit message and in a run record.
+
+What the frozen RTL has passed
+------------------------------
+
+Run ``signoff-clean`` is ``make signoff`` from a clean checkout of
+``ccb9b15``, which rebuilt every stage from this RTL and ran the whole
+sign-off command on the result (``runs/signoff-clean.rst``). For the RTL it
+gave:
+
+==============  ==========================================================
+check           result
+==============  ==========================================================
+bench           all twelve runs pass, every beat equal to the model and
+                every unit at 1,001 cycles
+coverage        98.46% of lines, 96.0% of branches (98.53% and 96.20%
+                with the shorter vectors of ``75abc77``)
+equiv           the final netlist proved equal to the RTL
+gatesim         24 of 24 items pass: the twelve runs on the synthesized and
+                the final netlist, each from three random starts and from
+                all ones
+structure       no latch, loop, constant output or unread input
+mutants         19 of 30 over all modules, 17 of 20 in control logic
+                (open, see below)
+==============  ==========================================================
+
+The RTL check and the crossings check had not reported when this record
+was written. In the whole run on ``first-pass``, crossings passed and the
+RTL check was not reached.
+
+The last changes
+----------------
+
+The last three changes to the RTL each came from a report or a test:
+
+===========  ==============================================  ==============================================
+commit       change                                          reason
+===========  ==============================================  ==============================================
+``35f3844``  each of the front's two streams stopped on      the stalls run stopped after 551 of 1,536
+             its own queue's room, and a unit's last beat    output beats, and the bottom-right unit's
+             taken only once the back has settled            latency reached 1,205 cycles
+``e0990cf``  one select flop per line-buffer bank and an     worst path after global route, -80.8 ps in
+             AND-OR of the banks                             run ``final-rtl``, ran through the bank
+                                                             number's eight-way multiplexer
+``9841249``  the line-buffer chroma column chosen by         every run of the mutant check's bench failed
+             comparison, not by a variable part-select       with no mutant on, because the simulator reads
+                                                             a select below bit 0 in the flat netlist as
+                                                             zero
+===========  ==============================================  ==============================================
+
+What may reopen it
+------------------
+
+The size check is open: synthesis gives 232,940 cells (buffers and ties
+aside) against the sign-off bar of 150,000, because every stage keeps its
+own footprint and lag and the order converts between block columns and rows
+twice (``doc/specification.rst``, section Storage and size). Meeting it
+needs a processing order with one shared lag store, which is a change of the
+front and back groups. That change has its reason in the size report, and
+would come with its own bench, coverage, mutant and layout runs.
+
+The mutant check's survivors do not call for an RTL change. Each one gets a
+better test or a proof (``doc/verification.rst``, section Mutant check).
