@@ -92,6 +92,16 @@ those cells empty. Which of the two to change, the pin access of the
 router or the cells that the GDS step draws, is the next work, and it needs
 another run of the deck, about 2.5 hours here.
 
+The routing check had not reported either, but its strips so far hold 287
+markers of OpenROAD's rule check on the DEF read back: end-of-line keep-out
+on M2 to M6, metal spacing on M1 and M3, and minimum width and corner
+spacing on M3. In a session of our own on the same DEF, OpenROAD's checker
+gave 207 markers in the strip below x = 55.6 um, and the router's own
+checker none, also with the technology LEF read again as a rule file. The
+flow's final check is the router's, which is why it reported 0. The router
+does not hold these rules, so the detailed routing step needs a setting
+that makes it hold them, or OpenROAD's router in its place.
+
 The size and mutant checks are open under their rows. In the mutant check
 the kernel stopped the proof step for want of memory, and the step that
 looks for differences no output uses ran out of time. Run alone, the same
