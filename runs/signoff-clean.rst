@@ -92,6 +92,23 @@ those cells empty. Which of the two to change, the pin access of the
 router or the cells that the GDS step draws, is the next work, and it needs
 another run of the deck, about 2.5 hours here.
 
+The timing check had not printed its verdict, but its sessions had written
+their reports for both modes at the three corners. The worst paths in them:
+
+======  ======  ==============  =============
+mode    corner  worst setup     worst hold
+======  ======  ==============  =============
+func    SS      +18.3 ps        +15.5 ps
+func    TT      +155.9 ps       +7.5 ps
+func    FF      +219.5 ps       +2.1 ps
+shift   SS      +523.8 ps       +15.5 ps
+shift   TT      +671.1 ps       +7.5 ps
+shift   FF      +750.5 ps       +2.1 ps
+======  ======  ==============  =============
+
+The flow's own extraction had given +8.1 ps and +2.6 ps. The hold margin at
+FF is thin, which the wider hold margin of run ``second-pass`` answers.
+
 The routing check had not reported either, but its strips so far hold 287
 markers of OpenROAD's rule check on the DEF read back: end-of-line keep-out
 on M2 to M6, metal spacing on M1 and M3, and minimum width and corner
