@@ -38,7 +38,7 @@ minutes. The command's own process held 14.7 GB, and its timing sessions,
 proof steps and gate-level runs took the rest of the 48 GB machine. Its
 lines up to then were the same as those below. The run below was started
 again by hand with the same command line and a 24 GB swap file beside it,
-and had run for 3.5 hours when this record was written, with timing,
+and had run for nearly four hours when this record was written, with timing,
 routing, power, IR drop, LVS, crossings and the RTL check still to report. Even so, the kernel stopped one proof step of the
 mutant check (Yosys, 8.8 GB) 20 minutes in.
 
