@@ -27,3 +27,11 @@ CHECK_CONSTRAINT_LOG = tools/hooks/unmatched_constraints.sh
 equivalence: $(RESULTS)/scan_stitch.v
 	tools/equivalence.sh "$$(realpath $(BUILD))/equivalence" $(RESULTS)/scan_stitch.v $(RESULTS)/stages $(RTL_COPY) \
 	    > $(LOGS)/equivalence.log 2>&1; status=$$?; cat $(LOGS)/equivalence.log; exit $$status
+
+# cell counts by unit, from a synthesis with the units kept as modules (outside the flow)
+UNITS = build/units
+.PHONY: synth-units
+synth-units:
+	rm -rf $(UNITS) && mkdir -p $(UNITS)
+	REPORTS_DIR=$(UNITS) gatesyn tools/synth_units.tcl > $(UNITS)/synth.log 2>&1 || { tail -n 20 $(UNITS)/synth.log; exit 1; }
+	python3 tools/unit_cells.py $(UNITS)/units_cells.txt $(DESIGN_NAME) | tee $(UNITS)/units.txt
