@@ -252,6 +252,15 @@ not kept. Reaching the limit needs a processing order with one shared lag
 store and one conversion between block columns and rows, which is a change
 of the architecture.
 
+That change is planned in the document Stripe order with one lag store.
+Samples stay in 4x4 blocks in stripe order, the horizontal-edge ring is the
+only place where they are held as block columns, and SAO, classification and
+ALF sweep one stripe at a time with a few row lines above it and one lag
+store to its left. The ports, the beat order and ``L`` stay as they are. By
+that document's estimate the block would hold about 80,000 flops and 163,000
+cells in the size check, so the order alone still misses the limit by about
+13,000 cells. Nothing of it has been built yet.
+
 ``LUMA_LANES`` is 2, and only that setting is built. One lane was rejected on
 latency before any RTL was written (section Lanes and throughput), so no
 cell count exists for it.
