@@ -162,7 +162,8 @@ only from X = -12 on, which needs deblocked samples from X = -13, and unit c
 made deblocked samples up to its X = 55 (X = -9 of unit c+1). That gives 7
 SAO, 5 deblocked and 8 vertical-stage columns, 20 in all. The same steps give
 11 chroma columns (4 for the vertical edge, 3 deblocked, 4 SAO for the 5x5
-diamond).
+diamond). CC-ALF of chroma column -8 reads luma SAO from X = -17, inside the
+luma SAO field.
 
 A field has one entry per input stripe (vertical field) or per sweep, and it
 is sized for the most a unit has, 16 stripes and 18 sweeps. Every unit shifts
@@ -230,15 +231,15 @@ dozen cells. Each flop is one cell, since its scan twin replaces it after
 the floorplan. For the plan the table gives the storage above plus the
 pipelines that stay.
 
-=======================  ===============  ===============  ===============  ===============
-group                    flops now        other now        flops plan       other plan
-=======================  ===============  ===============  ===============  ===============
-input and deblocking     15,020           55,530           13,062           40,649
-rings, stores, lines     72,574           11,936           53,058           4,408
-SAO, ALF, output         15,800           42,626           12,272           38,748
-registers, progress      1,589            2,986            1,589            2,986
-total                    104,983          113,078          79,981           86,791
-=======================  ===============  ===============  ===============  ===============
+=======================  ==========  ==========  ==========  ==========
+group                    flops now   other now   flops plan  other plan
+=======================  ==========  ==========  ==========  ==========
+input and deblocking     15,020      55,530      13,062      40,649
+rings, stores, lines     72,574      11,936      53,058      4,408
+SAO, ALF, output         15,800      42,626      12,272      38,748
+registers, progress      1,589       2,986       1,589       2,986
+total                    104,983     113,078     79,981      86,791
+=======================  ==========  ==========  ==========  ==========
 
 What changes in each group:
 
@@ -261,17 +262,18 @@ What changes in each group:
   sequencer is taken at its present size, and the output stage loses its
   top-row shift registers (1,600 flops). The filters, SAO and CC-ALF stay.
 
-Clock gates count with the other cells (246 now, about 100 more in the
-plan). Scaled to the flat synthesis, the plan comes to 79,981 flops and about 83,700 other
-cells, about 163,700 cells in all, or about 163,300 in the size check with
-buffers and ties left aside. The shared filter and the classification are
+Clock gates count with the other cells (246 now, about 100 more in the plan).
+Scaled to the flat synthesis, the plan comes to 79,981 flops and about 83,700
+other cells, about 163,700 cells in all, or about 163,300 in the size check
+with buffers and ties left aside. The shared filter and the classification are
 the least certain estimates, by about 5,000 cells either way.
 
 Size against the limit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the other logic at about 83,700 cells, 150,000 leaves room for about
-66,000 flops. The plan needs about 80,000, so it misses the limit by about
+With the other logic at its present 105,000 cells, 150,000 would leave room
+for 45,000 flops. With the plan's 83,700 it leaves room for about 66,000
+flops. The plan needs about 80,000, so it misses the limit by about
 13,000 cells (9%). We found no order that does better, for these reasons:
 
 - The lag store (22 kbit) is set by the region's offset of 16 columns and
@@ -292,15 +294,15 @@ the memories' assigned use rules out (design review, R12).
 Latency and throughput
 ----------------------
 
-The sequencer keeps the rule it has now. It takes a unit's last beat only
-when the pipeline can go no further without it, and the output stage sends
-the region's last beat exactly ``LATENCY`` cycles after the
-``unit_last_taken`` pulse. The tail of a unit is then the work that still
-depends on the last beat. The last beat is the rightmost Cr block of the
-last chroma stripe (rows 28 to 31), and a sweep ``t`` reads chroma rows up to
-``2t+2``, so sweeps 13 to 15 depend on it (the last four sweeps in the last
-CTU row). We count them in full, although the first of them can run most of
-its columns before the beat. The luma flush does not depend on it.
+The sequencer keeps the rule it has now. It takes a unit's last beat only when
+the pipeline can go no further without it, and the output stage sends the
+region's last beat exactly ``LATENCY`` cycles after the ``unit_last_taken``
+pulse. The tail of a unit is then the work that still depends on the last
+beat. The last beat is the rightmost Cr block of the last chroma stripe (rows
+28 to 31 in a full unit), and a sweep ``t`` reads chroma rows up to ``2t+2``,
+so sweeps 13 to 15 depend on it (the last four sweeps in the last CTU row). We
+count them in full, although the first of them can run most of its columns
+before the beat. The luma flush does not depend on it.
 
 =================================  ==========  ==========  ==========  ==========
 term (cycles)                      interior    last        last CTU    bottom-
@@ -335,13 +337,13 @@ An interior unit's sweeps take 17 x 128 = 2,176 cycles. The output holds a
 region's last beat until its deadline, and the next unit's sweeps stop once
 its first block is ready behind it, about 384 + 128 + 40 = 552 cycles after
 the take (the last sweeps, sweep -1 and the first block). The hold stops the
-sweeps for about 450 cycles, and a unit comes about
-every 1,001 + 13 x 128 = 2,665 cycles, less the 40 cycles of the first block,
-about 2,625. The last unit of a row has sweeps of 160 cycles and comes about
-416 cycles later than an interior unit. A 3840x2160 picture (60 by 34 units)
-then takes about 34 x (60 x 2,625 + 416) = 5.37 million cycles, or 198
-pictures a second. The 4K120 rating needs 120, which allows about 4,340
-cycles a unit. The present design takes 2,643 cycles a unit (run size-1).
+sweeps for about 450 cycles, and a unit comes about every 1,001 + 13 x 128 =
+2,665 cycles, less the 40 cycles of the first block, about 2,625. The last
+unit of a row has sweeps of 160 cycles and comes about 416 cycles later than
+an interior unit. A 3840x2160 picture (60 by 34 units) then takes about 34 x
+(60 x 2,625 + 416) = 5.37 million cycles, or 198 pictures a second. The 4K120
+rating needs 120, which allows about 4,340 cycles a unit. The present design
+takes 2,643 cycles a unit (run size-1).
 
 Timing
 ------
@@ -445,8 +447,8 @@ The design review of this change should work these cases through:
    releases stripe 6 and pass 10 stripe 7, and that the shared filter's
    vertical segments stay two ahead of the horizontal column that reads
    their results.
-4. Sweep 15 of an interior unit makes chroma rows 28 and 29 with CC-ALF
-   taps on luma rows 55 to 59 (the tap on row 60 is pulled back at the
-   virtual boundary) and writes them through ``fin_*``. The next CTU row reads them back as
-   output rows -4 and -3 while sweep 0 makes rows -2 and -1. Check that each
-   line-buffer word is still read before it is written.
+4. Sweep 15 of an interior unit makes chroma rows 28 and 29 with CC-ALF taps
+   on luma rows 55 to 59 (the tap on row 60 is pulled back at the virtual
+   boundary) and writes them through ``fin_*``. The next CTU row reads them
+   back as output rows -4 and -3 while sweep 0 makes rows -2 and -1. Check
+   that each line-buffer word is still read before it is written.
