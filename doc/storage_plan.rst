@@ -375,9 +375,6 @@ read path and the ALF product stages do not change.
 RTL changes, in build order
 ---------------------------
 
-Each step is tested on its own bench before the next, and the whole block
-at step 7.
-
 ====  ==========================================  ================================
 step  units                                       test
 ====  ==========================================  ================================
@@ -441,12 +438,10 @@ The design review of this change should work these cases through:
    stage of 2 block columns and an ALF of 6, and the last CTU row has 14
    sweeps and 4 empty shifts of the store. Check that the first unit of the
    next CTU row reads no entry of the row before.
-3. The long_edge case, CTU (1, 1) with 7+7 edges at X = 0 and row 32. The
-   vertical edge at X = 0 reads the store's vertical field, and the edge at
-   row 32 is filtered in pass 9 with stripes 6 to 9. Check that pass 9 still
-   releases stripe 6 and pass 10 stripe 7, and that the shared filter's
-   vertical segments stay two ahead of the horizontal column that reads
-   their results.
+3. The long_edge case, CTU (1, 1) with 7+7 edges at X = 0 and row 32, the
+   latter filtered in pass 9 with stripes 6 to 9. Check that pass 9 releases
+   stripe 6 and pass 10 stripe 7, and that the shared filter's vertical
+   segments stay two ahead of the horizontal column that reads them.
 4. Sweep 15 of an interior unit makes chroma rows 28 and 29 with CC-ALF taps
    on luma rows 55 to 59 (the tap on row 60 is pulled back at the virtual
    boundary) and writes them through ``fin_*``. The next CTU row reads them
