@@ -273,3 +273,177 @@ as it stands.
        bottom-right unit stays listed as open until a bench figure gives it.
      - Latency check on every unit in every run, which holds L exactly but
        does not print the margin.
+
+Stripe order with one lag store
+-------------------------------
+
+The plan of the document Stripe order with one lag store, which keeps the
+samples in 4x4 blocks in stripe order with one horizontal-edge ring and one
+lag store, was reviewed in the same way, from the requirements, the
+architecture, the specification and the plan alone. Nothing of it is built,
+so each row names the bench run or figure that would show the fault. A
+picture 4,096 wide and a filter-set write racing a filter read gave no
+finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - Sweep 1 of an interior unit below the first CTU row makes Cr SAO row 3,
+       which reads deblocked Cr row 4, the first row of Cr stripe 1. A chroma
+       stripe leaves the ring only in the pass of the next one, so Cr stripe 1
+       is released in pass 5, while sweep 1 takes luma stripe 1 as pass 4
+       releases it and nothing holds a released stripe. Pass 4 waits for sweep
+       1 and sweep 1 for pass 5, and the unit locks. Every odd sweep reads the
+       first row of the next Cr stripe, from sweep -1 on.
+     - high
+     - The first row of a chroma stripe is final after its own pass, because
+       the next chroma edge, four rows lower, moves only the three rows above
+       it. The Cr pass writes that row into the chroma line when it has
+       filtered the block, and the Cr line gets a sixth row (390 bits). The
+       plan has to change in its section Lines, ring and chroma store and in
+       the storage table.
+     - Sweep bench with back-to-back input, a time limit on every sweep, and
+       each sweep's rows compared with the model.
+   * - R20
+     - In the long_edge case, pass 9 of CTU (1, 1) filters the 7+7 edge at row
+       32. Its segment for X = -8 to -5 takes column -5 of rows 36 to 39 into
+       its lines and decisions, and the 7+7 vertical edge at X = 0 of the same
+       stripe moves X = -7 to 6. With the vertical segments two ahead, that
+       vertical segment is the one just before, so the horizontal segment reads
+       column -5 while it is still being filtered. The same holds at any long
+       vertical edge.
+     - high
+     - Vertical segments run three ahead (V0, V1, H-2, V2, H-1, V3, H0 and so
+       on to V15, H12, H13). The 32 segments still fit in 128 cycles, and one
+       segment lies between a vertical write and the horizontal segment that
+       reads it. Plan amended (Cells by unit, risks, case 3).
+     - Front bench on long_edge, released stripes of pass 9 against the model.
+   * - R21
+     - At the start of every even sweep 2k the six rows of the chroma store are
+       full: chroma stripe k-1, which leaves only after the last luma block of
+       sweep 2k-1, and rows 4k-4 and 4k-3. By the plan's figures that block is
+       formed 26 cycles into sweep 2k, the Cb beats follow, and Cr block 0
+       leaves at cycle 35 (37 in the last column). Sweep 2k makes rows 4k-2 and
+       4k-1 at X = -8 and -7 no later than its first luma block (cycle 34),
+       since chroma has no class stages, and can only write them over a row of
+       that block. A unit's start overflows the same way, while the last stripe
+       of the unit before leaves, its rows 28 and 29 wait for their ``fin_*``
+       writes and rows -4 and -3 come in.
+     - high
+     - Eight rows per component (1,600 bits more). A stripe then always sits in
+       one half of the store, and the read select is 40:1 on fixed halves. With
+       six rows a stripe sits at one of three row offsets, so the plan's 20:1
+       select is really 60:1. The plan has to change in its sections Output and
+       Lines, ring and chroma store.
+     - Sweep bench with the beat order, every chroma beat of an interior and a
+       last-column unit compared.
+   * - R22
+     - The tail counts sweeps 13 to 15 as the work that waits for the last
+       beat, which is wrong both ways. In an interior unit the last beat (Cr X
+       = 28 to 31, rows 28 to 31) only enters the vertical field, because
+       chroma SAO reads up to X = 26 and the edge at X = 24 up to X = 27. Taken
+       as written, the rule takes it after the whole region and then holds the
+       region's last beat 1,001 cycles, which gives a unit every 3,065 cycles
+       and about 170 pictures a second rather than 198. ``back_settled``, which
+       the unchanged sequencer waits for, loses its source with the back's
+       queues. In the last column, sweep 12 reads Cr stripe 6 at X = 28 to 31,
+       which leaves the ring only with the last beat, so the bottom-right tail
+       is 16 + 24 + 4 x 160 + 40 + 20 + 1 = 741 cycles (last column 581), not
+       717 (557).
+     - medium
+     - The sequencer takes the last beat once sweep 12 (sweep Hu/4 - 4 in the
+       last CTU row) has finished, or has stopped at the first block column
+       that needs a Cr sample released with the last beat. The condition is
+       decoded from registered sweep state in place of ``back_settled``. An
+       interior unit then keeps its 457-cycle tail and 2,625-cycle period, and
+       the bottom-right unit has 260 cycles of margin. The plan has to change
+       in its section Latency and throughput.
+     - ``FIGURE unit_cycles`` of ``test=workload``, and a margin figure for the
+       bottom-right unit of a 512x128 picture, which the latency check does not
+       print.
+   * - R23
+     - CTB (r, c) has ALF off and CTB (r, c+1) has it on. In unit c+1 the class
+       of the block at X = 0 sums gradient columns -2 to 5, so the running sum
+       carries two columns of CTB (r, c). If the column-sum and running-sum
+       stages take their gate enables from the tag of their block, as the
+       filter stages do, they stop over X = -16 to -1, and the sum stays wrong
+       for the rest of the sweep, because each step only adds the newest column
+       and drops the oldest.
+     - medium
+     - Both stages clock on stage valid for every column, whatever the ALF
+       enable, and only the class stages after them follow the tag. Plan
+       amended (Timing).
+     - ``test=ctb_mix`` with ALF off in one CTB and on in its right neighbour,
+       compared on the neighbour's first block column.
+   * - R24
+     - The flush releases stripes 13 and 14 and row 60 of stripe 15 at once,
+       but sweeps 14 and 15 take them 128 and 256 cycles later, and the ring is
+       the only place that holds them. Pass 0 of the next unit loads
+       line-buffer rows into the same ring columns, so it has to wait for sweep
+       15 column by column, and that unit's first block is ready about 690
+       cycles after the take, not 552.
+     - low
+     - The plan states that pass 0 writes a ring column only after sweep 15 has
+       read it. The period does not change, because the hold of the unit before
+       ends 1,001 cycles after the take.
+     - Sweep bench across a unit boundary with back-to-back input, sweeps 14
+       and 15 compared.
+   * - R25
+     - The first luma blocks of an even sweep are formed at cycles 34 and 42,
+       while the 16 chroma beats of the stripe before leave in cycles 27 to 42
+       (20 beats, to cycle 46, in the last column). The blocks therefore cannot
+       go out at once as the section Output has them, and nothing is counted to
+       hold them.
+     - low
+     - A two-block luma queue in the output stage (320 flops), or a stall of up
+       to 13 cycles in each even sweep (about 100 cycles a unit). The plan has
+       to change in its sections Output and Lines, ring and chroma store.
+     - Sweep bench with the beat order, and ``FIGURE unit_cycles``.
+   * - R26
+     - The luma SAO line is 83 columns wide, the deblocked luma line 77 and the
+       deblocked chroma line 39, none a whole number of steps, so they cannot
+       be rings that turn one block column a step. The lines are sized for a
+       20-column sweep, but an interior sweep turns them 16 times and a sweep
+       of the last unit of a 200x176 picture 6 times, so the head is not back
+       at X = -16 when the next sweep starts.
+     - low
+     - Lines of 84, 80 and 40 columns (220 bits more), each turned once round
+       in every sweep, with empty turns of one cycle after the last column, as
+       the lag store has empty shifts. That costs up to 5 cycles a sweep in an
+       interior unit. The plan has to change in its section Lines, ring and
+       chroma store.
+     - Sweep bench on the 200x176 picture and an interior unit, each sweep's
+       rows against the model.
+   * - R27
+     - The plan scales its other cells by the ratio of total cells (0.964),
+       although nearly all of the 7,778 cells by which the synthesis with kept
+       modules exceeds the flat one are other cells. Their own ratio (0.932)
+       gives about 80,900, not 83,700. The group SAO, ALF, output loses 3,878
+       other cells where the listed changes give 1,500. A 20:1 select of 160
+       bits takes at least nine AND-OR cells a bit, about 1,450 cells, not
+       1,100.
+     - low
+     - With consistent scaling, the 2,378 unexplained cells put back, and the
+       additions of R19, R21, R25 and R26, the plan comes to about 82,500 flops
+       and 167,700 cells, within its own uncertainty of 5,000 cells and about
+       17,700 above the limit.
+     - First synthesis of the plan, and the size check.
+   * - R28
+     - In the last CTU row the beat table has no sweep 2k+1 for the last band
+       (band 8 for Hu = 64 holds luma stripe 16 and chroma stripe 8), the flush
+       is given only at row 60, and a picture one CTU row high, down to the
+       smallest of one unit, fits neither sweep range.
+     - low
+     - Plan amended. The chroma of a band with one luma stripe follows that
+       stripe, the flush of the last CTU row filters row Hu - 4 and releases
+       its last three stripes whole, and a picture one CTU row high has sweeps
+       0 to Hu/4.
+     - ``test=edges`` with its last CTU row of 48 lines, and a 64x64 picture in
+       the sweep bench.

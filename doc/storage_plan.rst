@@ -56,7 +56,8 @@ below. Stripe 0 below
 the first CTU row loads F1 (rows -4 to -1) and the last row of F0 (row -5)
 from the line buffer, and the flush after stripe 15 writes rows 59 to 63
 back, both as now. The flush releases stripes 13 and 14 and row 60 of stripe
-15, which SAO still needs for row 59.
+15, which SAO still needs for row 59. In the last CTU row the flush filters
+row ``Hu-4`` and releases the last three stripes whole.
 
 Chroma edges lie on every other chroma stripe. The pass of chroma stripe
 ``u`` filters its top edge against the ring's block when ``u`` is even and
@@ -83,7 +84,8 @@ to right, one column in 8 cycles (a luma pair and a chroma sample a cycle):
   components.
 
 A unit has sweeps -1 to 15 (17), 0 to 15 in the first CTU row and -1 to
-``Hu/4`` in the last (18 for Hu = 64). Sweep -1 only fills the lines.
+``Hu/4`` in the last (18 for Hu = 64). A picture one CTU row high has sweeps
+0 to ``Hu/4``. Sweep -1 only fills the lines.
 
 Chroma goes two rows a sweep because of CC-ALF. Chroma row ``2t-2`` reads
 luma rows ``4t-5`` to ``4t-2`` and row ``2t-1`` reads ``4t-3`` to ``4t``,
@@ -144,7 +146,9 @@ read through ``fin_*`` at the unit's start into the chroma store, and rows -2
 and -1 come from sweep 0. Sweep 15 makes chroma rows 28 and 29, which go to
 the line buffer through ``fin_*`` as now. In the first CTU row chroma stripe
 ``k`` comes from sweeps ``2k+1`` and ``2k+2`` and is complete together with
-luma stripe ``2k+1``.
+luma stripe ``2k+1``. In the last CTU row the last band can hold a single
+luma stripe (stripe 16 for Hu = 64, stripe 12 for Hu = 48), and its chroma
+stripe follows that luma stripe.
 
 Storage
 -------
@@ -247,11 +251,16 @@ What changes in each group:
   and one chroma segment filter. A luma segment takes 4 cycles when the
   decisions of the next segment overlap the lines of this one, and a pass
   then needs 16 vertical and 16 horizontal segments, 128 cycles, the same as
-  a sweep. Chroma needs at most 13 segments of 8 cycles a pass. The luma
-  filter gains a second set of input lines and decisions (about 900 flops
-  and 900 cells of select), the chroma filter a select of about 300 cells,
-  and one filter of each pair goes (1,873 flops and 11,482 other cells luma,
-  1,131 and 4,639 chroma).
+  a sweep. A horizontal segment of block column ``j`` reads what the
+  vertical segment at X = 4j+8 writes, and its decisions and lines are taken
+  while the segment before it is filtered. The vertical segments therefore
+  run three columns ahead (V0, V1, H-2, V2, H-1, V3, H0 and so on to V15,
+  H12, H13), so that one segment lies between a write and its read. Chroma
+  needs at most 13 segments of 8 cycles a pass. The luma filter gains a
+  second set of input lines and decisions (about 900 flops and 900 cells of
+  select), the chroma filter a select of about 300 cells, and one filter of
+  each pair goes (1,873 flops and 11,482 other cells luma, 1,131 and 4,639
+  chroma).
 - Rings, stores, lines. The emission slots, the back's 46 lines, the four
   back lag stores and the front lag store go, and the lag store, lines and
   chroma store above come in. The rings stay. Rings and fixed-tap shift
@@ -364,7 +373,11 @@ register so that no stage gains a gate level behind a register.
 - Classification sums the gradients of a block from column sums of the
   window. The column sums take one stage and the running sum of eight
   columns another (adding the newest, dropping the oldest), ahead of the six
-  class stages that stay. No stage holds more than one carry chain.
+  class stages that stay. No stage holds more than one carry chain. The
+  column-sum and running-sum stages clock on stage valid for every column,
+  whatever the ALF enable in the tag, because the sum for the first block of
+  a CTB with ALF on holds columns of its left neighbour. Only the class
+  stages after them follow the tag.
 
 The lag store and the lines have no read multiplexer, since the store's tap
 is fixed and the lines are read at their head. Their clock gates are split by
@@ -423,7 +436,7 @@ The main risks are these:
 - Overlapping decisions with lines is safe only because segments of one
   direction never write what another reads. Correct side info guarantees
   it and the model refuses side info that breaks it, but the present filter
-  never relied on it.
+  never relied on it. Between the directions the segment order keeps it.
 - The cell estimate rests on two new designs (shared filter, classification
   per block) and may be off by about 5,000 cells, on top of the 13,000 by
   which the block still misses the size limit.
@@ -441,7 +454,7 @@ The design review of this change should work these cases through:
 3. The long_edge case, CTU (1, 1) with 7+7 edges at X = 0 and row 32, the
    latter filtered in pass 9 with stripes 6 to 9. Check that pass 9 releases
    stripe 6 and pass 10 stripe 7, and that the shared filter's vertical
-   segments stay two ahead of the horizontal column that reads them.
+   segments stay three ahead of the horizontal column that reads them.
 4. Sweep 15 of an interior unit makes chroma rows 28 and 29 with CC-ALF taps
    on luma rows 55 to 59 (the tap on row 60 is pulled back at the virtual
    boundary) and writes them through ``fin_*``. The next CTU row reads them
