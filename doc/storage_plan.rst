@@ -227,7 +227,8 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 For the logic we start from a synthesis of the present RTL (``e04a0fc``)
-with the flow's settings and the units kept as modules. It gave 218,004
+with the flow's settings and the units kept as modules (``make
+synth-units``). It gave 218,004
 cells and 104,979 flops, 3.7% more cells than the flat synthesis (210,226),
 because a register's complement cannot be taken across a kept border. The
 table adds up its counts by module, which differ from those totals by a few
