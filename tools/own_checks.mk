@@ -133,7 +133,7 @@ SYNTH_NETLIST = $(FLOW_RESULTS)/synth.v
 own-gating-vt:
 	python3 scripts/own_gating_vt.py synth=$(SYNTH_NETLIST) placed=$(PLACED_NETLIST)
 
-# every bench run on the RTL, then latency constancy over their figures
+# every bench run on the RTL with the margin probe, then latency constancy and margin
 BENCH_RUNS = $(OWN)/bench/runs.txt
 
 own-bench:
@@ -142,13 +142,35 @@ own-bench:
 	period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/^+//; s/ +/,/g'); \
-	    $(POPPY) $(RTL_SOURCES) tb/ilf_tb.sv -Irtl -Itb --top ilf_tb $$run +period_ns=$$period \
-	        > $(OWN)/bench/run.$$name.log 2>&1; \
+	    $(POPPY) $(RTL_SOURCES) tb/ilf_tb.sv tests/own/latency_probe.sv -Irtl -Itb --top ilf_tb --top latency_probe \
+	        $$run +period_ns=$$period > $(OWN)/bench/run.$$name.log 2>&1; \
 	    echo "$$name: $$(grep -E '^BENCH' $(OWN)/bench/run.$$name.log | tail -1)"; \
 	done < $(BENCH_RUNS)
 
 own-latency: own-bench
 	python3 scripts/own_latency.py $(OWN)/bench
+
+# bad input for the latency check: one run without its margin figure and one unit made two cycles
+# late, both on copies of the bench logs, and the basic run with the deadline three cycles early
+.PHONY: own-latency-bad
+
+own-latency-bad:
+	@test -f $(OWN)/bench/run.test=basic.log || { echo "FAIL latency bad input: no bench logs in $(OWN)/bench"; exit 1; }
+	@mkdir -p $(OWN)/bad/latency_short && cp $(OWN)/bench/run.*.log $(OWN)/bad/latency_short/
+	-period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	$(POPPY) $(RTL_SOURCES) tb/ilf_tb.sv tests/own/latency_probe.sv tests/own/latency_short.sv -Irtl -Itb \
+	    --top ilf_tb --top latency_probe --top latency_short +test=basic +period_ns=$$period \
+	    > $(OWN)/bad/latency_short/run.test=basic.log 2>&1
+	@for kind in no-figure negative short; do \
+	    if [ $$kind != short ]; then \
+	        python3 tests/own/bad_latency_logs.py $$kind $(OWN)/bench $(OWN)/bad/latency_$$kind || exit 1; \
+	    fi; \
+	    status=0; \
+	    python3 scripts/own_latency.py $(OWN)/bad/latency_$$kind > $(OWN)/bad/latency_$$kind.log || status=$$?; \
+	    grep -E '^(FIGURE latency_margin_min|least margin|FAIL)' $(OWN)/bad/latency_$$kind.log; \
+	    echo "$$kind: exit $$status"; \
+	    test $$status -eq 1 || { echo "FAIL latency bad input ($$kind): exit $$status, not 1"; exit 1; }; \
+	done
 
 # power ratios on the final netlist, with extracted parasitics
 # The workload's windows come from its RTL run, which clocks exactly as the netlist does.
