@@ -4,8 +4,8 @@ Own sign-off checks
 Sign-off judges timing, layout, equivalence and the bench, but some promises of
 the block are ours to prove: that the control outputs come out of reset clean in
 four-state simulation, that every scan chain shifts, that clock gating covers
-the flops, that few cells are SLVT, that the latency is one constant, that the
-clock tree is balanced and short, that the layout fills the core as planned,
+the flops, that few cells are SLVT, that the latency is one constant and no
+unit's last beat is late for it, that the clock tree is balanced and short, that the layout fills the core as planned,
 and that idle and half-load power stay well below full load. Each of these has
 a short script that prints its figures, compares them with the bar and exits
 non-zero on a miss. The simulator and the router runs behind them are in
@@ -37,7 +37,8 @@ target                measures                                    bar           
 ``own-scan-flush``    wrong bits shifted out of each chain        0, on all 16 chains          ``final/ilf_top.v``
 ``own-gating-vt``     flops behind a clock gate, SLVT cells       at least 90%, at most 25%    ``results/synth.v``,
                                                                                                ``results/detail_place.v``
-``own-latency``       spread and maximum of the unit latency      0 and 1,024 cycles           every bench run of ``design.json``
+``own-latency``       spread and maximum of the unit latency,     0 and 1,024 cycles, least    every bench run of ``design.json``
+                      least margin of a unit's last beat          margin 0
 ``own-clock``         spread and latest clock arrival over the    a tenth and a third of the   ``final/ilf_top.odb``, ``.v``,
                       register and SRAM clock pins, per clock     clock's period, every SRAM   ``final/ilf_top_slow.spef``,
                       and corner, and the clock gate of each      on its gate of synthesis     ``final/ilf_top_fast.spef``,
@@ -267,8 +268,8 @@ tap area          0                 400 um2
 utilization       53.94%            57.04% (+3.10 points)
 ================  ================  ============================
 
-Latency constancy
------------------
+Latency constancy and margin
+----------------------------
 
 ``make own-latency`` runs the testbench on the RTL once for each entry of
 ``bench.plusargs`` in ``design.json`` with ``+period_ns`` of the core clock, and
@@ -277,6 +278,64 @@ writes ``build/own/bench/run.NAME.log``. ``scripts/own_latency.py`` reads
 the greatest maximum less the least minimum over all runs, so a run whose
 units all agree but differ from another run still fails. A run without a log or
 without the two figures fails the check, whatever its bench verdict.
+
+A constant latency does not tell how close a unit came to missing it, so every
+run also has ``tests/own/latency_probe.sv`` as a second top module beside the
+bench. The probe reads the output stage of the bench's block
+(``ilf_tb.dut.u_back.u_out``) through hierarchical references on each falling
+edge of ``clk``, when the stage's registers and the bench's own counters have
+settled. When a region's last beat is registered in the stage
+(``last_formed``), the probe takes the oldest unit's deadline count
+(``deadline[0]``), which is the number of cycles since that unit's
+``unit_last_taken`` pulse. We call it the unit's ready count. The stage holds
+the beat until the count reaches ``LATENCY - 1`` (999) and then releases it
+(``release_now``), or sends it at once when it is formed in exactly that cycle
+(``last_now``). The cycles it waits are the unit's margin, 999 less the ready
+count. A beat formed after its deadline also goes out at once, and the cycles
+it is late count as a negative margin, so a margin below zero means that the
+unit missed ``L``. A margin of zero is still on time.
+
+The probe prints a ``MARGIN`` line for every unit, with the unit's number and
+place in the picture from the bench's unit counter, its ready count and its
+margin. Units whose last beat carries the picture-end flag are marked
+bottom-right, with the width of the picture's last column. At the end it prints
+the least margin and the number of units, the same for the bottom-right units
+alone, and a count of probe errors. These are a last beat formed while another
+is held, a last beat formed with no deadline running, and a beat still held at
+the end of the run. ``scripts/own_latency.py`` fails a run that lacks any of
+these figures, that has probe errors, or whose ``MARGIN`` lines do not agree
+with its figures. It prints the least margin over all runs with the run and
+unit that give it, and fails the check when that margin is below zero.
+
+In the run of ``make own-latency`` at commit ``e18f173``, on the RTL of commit
+``1a894e1``, all 12 runs passed in about 27 s together, every unit at 1,001 cycles.
+The probe measured 120 units. A unit sent again after a reset is counted
+again, so the core reset run, whose picture has four units, counts ten.
+
+=================================  =====  =============  ==============
+unit                               units  ready count    margin
+=================================  =====  =============  ==============
+bottom-right, last column 64 wide  16     998            1
+bottom-right, last column 32 wide  1      618            381
+bottom-right, last column 8 wide   2      336            663
+any other                          101    264 to 859     140 to 735
+=================================  =====  =============  ==============
+
+The least margin is one cycle, and every bottom-right unit of a picture whose
+last column is 64 wide gives it, in each of the ten runs that have such a
+picture. The check names the first of them::
+
+   FIGURE latency_margin_min_cycles 1
+   FIGURE latency_margin_units 120
+   least margin: test=workload, unit 15, picture 0 row 1 column 7 bottom-right last-column 64, ready 998 cycles after the pulse
+
+This is the bench figure that finding R18 of the Design review asks for.
+Counted from the ``unit_last_taken`` pulse, the beat is ready after 998 cycles
+and waits one, so the margin is one cycle, as the Apalis-ILF specification
+states in section Latency. A tail one cycle longer would still leave on time with a
+margin of zero, but two cycles longer would miss ``L``. The tightest unit that
+is not bottom-right is the last-column unit above the bottom-right one in
+picture 1 of ``test=sizes``, with 140 cycles.
 
 Power ratios
 ------------
@@ -356,7 +415,10 @@ points of the floorplan's aim, with no bar at the end.
 
 The reset check holds data inputs at X rather than 0, so that a control output
 that leans on an unqualified input is caught. The latency check uses every run
-of ``design.json`` and does not accept a run without figures. The checks of the
+of ``design.json`` and does not accept a run without figures. Its margin bar is
+zero rather than one cycle, because a beat formed exactly when due still leaves
+on time, and the present one-cycle margin of the bottom-right unit is printed
+for the reader to judge. The checks of the
 layout run on the final netlist and database only, and a missing file fails
 them.
 
@@ -375,6 +437,13 @@ scan flush             one flop's SE tied low in a copy of the stitched netlist 
 scan flush             no stitched netlist                                           trace fails, exit 1
 gating and Vt          every RVT cell renamed to SLVT in a copy of the netlist       SLVT 88%, exit 1
 latency                the present RTL, whose back group still fails the bench       spread and maximum over the bar
+latency                a copy of the bench logs with ``latency_margin_min_cycles``   ``test=basic`` named as without
+                       taken out of ``test=basic``                                   the figure, exit 1
+latency                a copy with the margin of the bottom-right unit of            margin -2 cycles named with its
+                       ``test=basic`` set to -2                                      run and unit, exit 1
+latency                ``test=basic`` run with ``LATENCY`` set to 997 by a           bottom-right unit two cycles late
+                       ``defparam`` in ``tests/own/latency_short.sv``                (margin -2), latency 998 to 1,000
+                                                                                     cycles and spread 3, exit 1
 power                  the same activity given for all three windows                 both ratios 100%, exit 1
 power                  no routed layout                                              fails naming the missing file
 reset (routed)         the buffer at ``rec_ready`` given an undriven input in a      436 X samples, exit 1
@@ -408,6 +477,12 @@ To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
        CLOCK_MAX_SKEW_PS=150 CLOCK_MAX_LATENCY_PS=600
 
    make -f tools/own_checks.mk own-utilization UTILIZATION_TOLERANCE=0.05
+
+   make -f tools/own_checks.mk own-latency
+   make -f tools/own_checks.mk own-latency-bad
+
+The latency cases work on copies of the logs of ``own-latency`` under
+``build/own/bad/``, so that target must have run first.
 
 For the reset case, point the input of the buffer that drives ``rec_ready`` in
 a copy of the netlist at a new undriven net, and run ``own-reset-placed`` with
