@@ -269,10 +269,12 @@ as it stands.
        other, so the margin reads as one or two cycles.
      - low
      - The signal table now says that the pulse comes one cycle after the
-       take, as the input sequencer registers it. The margin of the
-       bottom-right unit stays listed as open until a bench figure gives it.
-     - Latency check on every unit in every run, which holds L exactly but
-       does not print the margin.
+       take, as the input sequencer registers it. Counted from the pulse,
+       the bottom-right unit of a picture whose last column is 64 wide is
+       ready after 998 cycles and waits one, so the margin is one cycle.
+     - Own latency check with its margin probe: the least margin over the
+       12 bench runs is one cycle, on all 16 such units (own checks
+       document, section Latency constancy and margin).
 
 Stripe order with one lag store
 -------------------------------
