@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts global_route detail_route route_repair final gds route-check report picture signoff \
+.PHONY: all synth floorplan place cts global_route detail_route final gds route-check report picture signoff \
         ci-flow ci-equivalence ci-floorplan-check clean FORCE
 
 all: report picture gds route-check
@@ -24,7 +24,6 @@ place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
 global_route: $(RESULTS)/global_route.odb
 detail_route: $(RESULTS)/detail_route.odb
-route_repair: $(RESULTS)/route_repair.def
 final: $(FINAL)/$(DESIGN_NAME).def
 gds: $(FINAL)/$(DESIGN_NAME).gds
 report: $(KEYS)/report.done
@@ -75,7 +74,6 @@ DETAIL_PLACE_VARIABLES = REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN
 CTS_VARIABLES = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 GLOBAL_ROUTE_VARIABLES = GLOBAL_ROUTE_ADJUSTMENT MIN_CLOCK_ROUTING_LAYER ROUTE_SETUP_SLACK_MARGIN REPAIR_DESIGN_ARGS ROUTE_SLEW_MARGIN
 DETAIL_ROUTE_VARIABLES = ANTENNA_MARGIN ROUTE_SEED DETAIL_ROUTE_ARGS
-ROUTE_REPAIR_VARIABLES = ROUTE_CHECK_STRIP ROUTE_SEED TECH_LEF SC_LEF ADDITIONAL_LEFS ROUTE_REPAIR_VERSION
 FINAL_VARIABLES = FILL_CELLS RCX_RULES
 LAYOUT_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE_CELLS
 
@@ -115,20 +113,6 @@ $(eval $(call layout_stage,detail_route,global_route))
 $(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export CLOCK_TREE_BUILT = 1
 $(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export RESULTS_DIR = $(RESULTS)
 $(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export REPORTS_DIR = $(REPORTS)
-
-$(RESULTS)/detail_route.def: $(RESULTS)/detail_route.odb
-
-# Rule repair of the routed wires, outside the chain to the final views until it has run
-# through on the whole block (runs/route-repair.rst). It checks the router's DEF with the
-# rule checker that sign-off runs and routes the nets at its markers again in another
-# router (tools/README.rst says which).
-$(KEYS)/route_repair.key: $(KEYS)/detail_route.key FORCE
-	$(call write_key,$< flow/route_repair.tcl,$(ROUTE_REPAIR_VARIABLES) NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
-
-$(RESULTS)/route_repair.def: $(KEYS)/route_repair.key $(RESULTS)/detail_route.def
-	INPUT_DEF=$(RESULTS)/detail_route.def INPUT_GUIDE=$(RESULTS)/global_route.guide OUTPUT_DEF=$@ REPORTS_DIR=$(REPORTS) \
-	    $(RUN_ROUTE_REPAIR) flow/route_repair.tcl > $(LOGS)/route_repair.log 2>&1 || { tail -n 20 $(LOGS)/route_repair.log; exit 1; }
-	cat $(REPORTS)/route_repair.txt
 
 # fill, checks, extraction, timing at both corners and the final views
 $(KEYS)/final.key: $(KEYS)/detail_route.key FORCE

@@ -27,10 +27,6 @@ target                       stages                     result
 ``make global_route``        global routing, repair     ``results/global_route.odb``
 ``make detail_route``        antenna repair, detailed   ``results/detail_route.odb``
                              routing
-``make route_repair``        rule check of the routed   ``results/route_repair.def``
-                             wires, the nets at its
-                             markers routed again (not
-                             yet in the chain)
 ``make final``               fill, checks, extraction,  ``final/ilf_top.def``
                              timing at both corners
 ``make gds``                 GDS merge                  ``final/ilf_top.gds``
@@ -316,37 +312,19 @@ routes M2 to M7 on the flow's six threads. It ends when an iteration leaves no
 marker, or after 64 iterations, and writes the markers that are left to
 ``reports/detail_route_drc.rpt``. It writes its database and a DEF.
 
-The router's own check does not hold every rule of the technology LEF. The
-end-of-line keep-out on M2 to M6 (LEF58_EOLKEEPOUT), metal spacing, minimum
-width and corner spacing are found by OpenROAD's checker, which the sign-off
-routing check runs, but not by the router's. For example, on M2 and M3 no
-corner of other metal may lie within 31 nm ahead of a line end (an edge
-shorter than 25 nm) or 12.5 nm to either side of it. On the layout of
-``7924963`` the checker finds 473 markers over the whole die
-(``runs/route-repair.rst``).
-
-``make route_repair`` is a rule repair stage for this, which is not yet part
-of the chain to the final views, because it has not run through on the whole
-block. ``flow/route_repair.tcl`` reads the routed DEF, runs that checker over
-the whole die, takes the wires off every signal net that a marker names and
-routes those nets again with OpenROAD's detailed router along the global
-route's guides, among the wires that stay. Only the marked nets keep their
-guides, because with the guides of every net the router assigned tracks to
-every net and went on to pins of nets that it was not asked to move. It then checks the whole die
-again, writes the counts to ``reports/route_repair.txt`` and the markers
-that are left to ``reports/route_repair_left.rpt``, and writes
-``results/route_repair.def``.
-
-The checker keeps every shape of what it checks until it ends, so it runs
-in strips of ``ROUTE_CHECK_STRIP`` (55 um) across the die. One strip with
-the fill in place took 11 GB. It also marks false markers where the edge
-of one of its tiles parts a via from its wire, so it runs on tiles of 17 um
-rather than the seven routing gcells (4 um) that it would take, and the
-routing grid is put back before the router runs. The checker reads route
-guides too, and with them it needed more than 24 GB, so the guides are read
-only for the router and dropped before the last check. The router first
-finds the access points of every cell pin in the block, which took 82
-minutes on four threads, whatever the number of nets it then routes.
+The sign-off routing check runs OpenROAD's rule checker on the final DEF,
+strip by strip, once on tiles of about 17 um and once on tiles of about
+21 um, and keeps only the markers that both tilings find. The checker marks
+false markers along its own tile edges, where a tile cuts a wire from its via
+or a line end from its neighbour. Counted raw on 17 um tiles, the layout of
+``7924963`` gave 473 markers (end-of-line keep-out on M2 to M6, metal spacing
+on M1 and M3, corner spacing and minimum width), which we first took for
+rules that the router does not hold. They are not. Of the 485 raw markers
+of the sign-off check's 17 um pass on the layout of run ``size-1``, 434 have
+an edge within 20 nm of the line 2 um inside a tile edge, and none of the 485
+is found again by the 21 um pass (``runs/checks-size-1.rst``). A small block routed by the same router gave
+44 raw markers of the same kinds and none at both tile sizes. The router's own
+final check, which ``make route-check`` reads, and the sign-off check agree.
 
 Final views
 -----------

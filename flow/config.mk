@@ -111,10 +111,6 @@ export ANTENNA_MARGIN = 10
 export ROUTE_SEED = 0
 export DETAIL_ROUTE_ARGS =
 
-# rule repair after detailed routing
-# A 55 um strip of the 541 um die took 11 GB in the rule check, with the fill in place.
-export ROUTE_CHECK_STRIP = 55
-
 # fill, in both flavors, so that every gap takes the implant of its neighbours
 FILL_CELL_NAMES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS = $(foreach vt,$(THRESHOLD_FLAVORS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_CELL_NAMES)))

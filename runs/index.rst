@@ -80,5 +80,9 @@ a record beside this page:
 - ``size-1.rst``: the back's queues cut to the depths that their flow control
   needs, and the flow's answers to the electrical misses of that run,
 - ``route-repair.rst``: OpenROAD's rule check on the layout of
-  ``7924963`` (473 markers over the whole die), and the first tries of a
-  repair stage that routes the marked nets again in OpenROAD.
+  ``7924963`` (473 raw markers over the whole die), the first tries of a
+  repair stage that routes the marked nets again in OpenROAD, and why the
+  markers were false ones at the checker's tile edges,
+- ``checks-size-1.rst``: sign-off checks run one group at a time on the
+  layout of ``size-1`` (routing, electrical, slack, RTL, mutants), and the
+  project's own checks on it.

@@ -120,3 +120,23 @@ until it has. The false markers at tile edges were not sorted out. Replacing our
 router by OpenROAD's for the whole detailed routing was not tried. It
 needs the same pin access and then routes all 317,010 nets, so it costs
 more time and memory than the repair.
+
+Tile edges
+----------
+
+The markers were the checker's own. It checks the die in tiles of seven
+gcells and marks false markers along the tile edges, which the sign-off
+routing check removes by checking twice, on tiles of about 17 um and about
+21 um, and keeping only the markers that both passes find. Our counts above
+are raw counts of one tiling. In the sign-off check's 17 um pass on the
+layout of run ``size-1``, 434 of 485 markers have an edge within 20 nm of
+the line 2 um inside a tile edge, and none of the 485 is found again by its
+21 um pass (``runs/checks-size-1.rst``). A block of 18,880 cells built from
+96 copies of a small design and routed by the same router gave 44 raw
+markers of the same kinds (end-of-line keep-out, metal spacing, corner
+spacing, end-of-line spacing, minimum width) and none at both tile sizes,
+and the sign-off routing check passed it.
+
+The repair stage was therefore built on a misreading, and it has been taken
+out of the flow with its script. The router's own final check and the
+sign-off routing check agree on our layouts.
