@@ -1,5 +1,5 @@
-# Tool commands of the flow: gatesyn for synthesis, laypnr for placement, OpenROAD for the rule
-# repair after routing, eqcheck for equivalence
+# Tool commands of the flow: gatesyn for synthesis, laypnr for place and route, eqcheck for
+# equivalence
 
 TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
 
@@ -8,11 +8,6 @@ RUN_SYNTHESIS = gatesyn tools/synth.tcl
 
 # place and route, pinned to the flow's thread count
 RUN_LAYOUT = laypnr -threads $(NUM_CORES) -no_splash -exit
-
-# rule repair of the routed wires in OpenROAD, whose checker is the one that sign-off runs
-# (README.rst)
-ROUTE_REPAIR_VERSION := $(shell openroad -version 2>&1 | head -1)
-RUN_ROUTE_REPAIR = openroad -threads $(NUM_CORES) -no_splash -exit
 
 # scan_en is held by case analysis in both modes, and laypnr leaves such nets unbuffered
 # unless asked.
