@@ -249,19 +249,21 @@ These items of ``signoff/pending`` and the README change the views:
 
 - Size. The sign-off size check counts 209,820 cells in the synthesis of
   this layout, against about 50,000 planned, and the outline is sized from
-  them. The RTL change that gives the stages one shared lag store will shrink
-  the outline and move every pin. The pin edges stay as they are.
+  them. An RTL change that gives the stages one shared lag store would shrink
+  the outline and move every pin (the document Stripe order with one lag
+  store). The pin edges stay as they are.
 - Rule markers. The sign-off rule deck finds M4 spacing markers at the pin
-  edges of line-buffer banks 1 to 3, and the routing check finds end-of-line
-  and spacing markers that the router's own check does not see. Mending them
-  changes the GDS and may move wires near the banks.
+  edges of line-buffer banks 1 to 3. Mending them changes the GDS and may
+  move wires near the banks. The sign-off routing check finds no violation,
+  open or short on this layout (run ``checks-size-1``).
 - Clock insertion. At SS the tree reaches its last register after 406.5 ps
   on the layout of run ``size-1``, against a bar of a third of the period
   (313.7 ps). The figure comes from the timing session of the input hold
   above, which had no driver on ``clk``, and not from the own clock check,
-  which puts a ``BUFx2`` there and gave 459.6 ps on the layout of
-  ``one-make``. A shorter tree will change the tree figures of the models.
-- The whole sign-off run has judged the layout of ``signoff-clean``, not
-  this one (see the README).
+  which puts a ``BUFx2`` there and gave 423.7 ps on this layout (run
+  ``checks-size-1``). A shorter tree will change the tree figures of the
+  models.
+- No whole sign-off run has judged this layout. Its routing, electrical and
+  slack checks were run one group at a time and pass (see the README).
 - The models are of the functional mode only. Scan shift at the top is timed
   with the netlist, the SPEF and ``ilf_top_shift.sdc``.
