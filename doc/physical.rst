@@ -271,7 +271,10 @@ about 165 ps. A clock gate and the two or three
 levels below it take another 100 to 135 ps. None of the builder's settings
 that we tried (cluster size, slew aim, buffer sizes and spacing, inverters,
 wide wires, skew limit, cloned gates) brought its latency below 400 ps
-(``runs/second-pass.rst``).
+(``runs/second-pass.rst``). The tree's buffers and gates in the SLVT flavor
+brought the latest arrival from 423.7 to 365.1 ps on the size-1 netlist, still
+over the bar, so that trial was not taken (``runs/clock-slvt.rst``). A trunk
+of our own from the port to the middle of the die is the next step.
 
 Once the tree stands, the script sets ``clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean arrival of the tree, and

@@ -37,6 +37,8 @@ one-make       2026-12-21  ``4a70806``,        GDS           +9.1      0.0      
                            252083d7e340
 size-1         2026-12-21  ``a801dba``,        GDS           +17.6     0.0       +9.7   \-        0    682,060   80,651
                            8ceeab7a15cb
+clock-slvt     2026-12-21  ``d91a048``,        GDS           +20.0     0.0       +10.2  \-        0    681,036   80,704
+                           8ceeab7a15cb
 =============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -85,4 +87,7 @@ a record beside this page:
   markers were false ones at the checker's tile edges,
 - ``checks-size-1.rst``: sign-off checks run one group at a time on the
   layout of ``size-1`` (routing, electrical, slack, RTL, mutants), and the
-  project's own checks on it.
+  project's own checks on it,
+- ``clock-slvt.rst``: the clock tree's buffers and gates in the SLVT flavor,
+  a trial that took the latest clock arrival at SS from 423.7 to 365.1 ps and
+  was not taken into the flow.
