@@ -273,8 +273,10 @@ that we tried (cluster size, slew aim, buffer sizes and spacing, inverters,
 wide wires, skew limit, cloned gates) brought its latency below 400 ps
 (``runs/second-pass.rst``). The tree's buffers and gates in the SLVT flavor
 brought the latest arrival from 423.7 to 365.1 ps on the size-1 netlist, still
-over the bar, so that trial was not taken (``runs/clock-slvt.rst``). A trunk
-of our own from the port to the middle of the die is the next step.
+over the bar, so that trial was not taken (``runs/clock-slvt.rst``). The far
+corners lie some 525 um from the clock pin along the wires, so the next step
+is a trunk of our own on the upper layers, with fewer and stronger stages
+than the builder's, to the middle of each quarter of the die.
 
 Once the tree stands, the script sets ``clock_tree_built`` and reads the SDC
 again, so that the port budgets count from the mean arrival of the tree, and

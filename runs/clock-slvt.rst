@@ -27,11 +27,12 @@ design area (um2)                      80,651           80,704
 
 The SLVT cells take 58.6 ps off the latest arrival, which is still 51.4 ps
 over the bar. Most of the latency lies ahead of the first register: the
-earliest register is reached after 326.6 ps. The tree carries the clock some
-400 um from the middle of the south edge with cells that branch in twos to
-fours, so the next step is a trunk of our own from the port to the middle
-of the die on the upper layers, with the builder's tree below it (physical
-design document, section Clocking).
+earliest register is reached after 326.6 ps. The far corners lie some
+525 um from the clock pin in the middle of the south edge along the wires,
+and the builder covers that with cells that branch in twos to fours. The
+next step is a trunk of our own on the upper layers, with fewer and stronger
+stages, to the middle of each quarter of the die, and the builder's tree
+below it (physical design document, section Clocking).
 
 The trial was not taken into the flow. It changes the layout, so the
 hand-off views and every sign-off figure of ``checks-size-1`` would have to
