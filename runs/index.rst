@@ -9,42 +9,45 @@ um2. Setup slack is at the slow corner after the stage reached, and hold is
 only timed once the clock tree stands. A dash is a figure that the run did
 not produce, and "not kept" one whose reports are lost.
 
-=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
-run            date        RTL                 stage         WNS       TNS       hold   overflow  DRC  cells     area
-=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
-standin        2026-12-20  stand-ins           detail place  not kept  not kept  \-     \-        \-   not kept  not kept
-complete-1     2026-12-20  before ``eea072d``  detail place  -764.8    not kept  \-     \-        \-   309,497   72,010
-complete-2     2026-12-20  before ``0676c95``  detail place  -288.9    -271,677  \-     \-        \-   344,115   81,343
-units-kept     2026-12-20  ``0676c95``,        scan stitch   \-        \-        \-     \-        \-   374,841   74,938
+=============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
+run            date        RTL                 stage         WNS       TNS       hold    overflow  DRC  cells     area
+=============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
+standin        2026-12-20  stand-ins           detail place  not kept  not kept  \-      \-        \-   not kept  not kept
+complete-1     2026-12-20  before ``eea072d``  detail place  -764.8    not kept  \-      \-        \-   309,497   72,010
+complete-2     2026-12-20  before ``0676c95``  detail place  -288.9    -271,677  \-      \-        \-   344,115   81,343
+units-kept     2026-12-20  ``0676c95``,        scan stitch   \-        \-        \-      \-        \-   374,841   74,938
                            c27afea0e116
-flat-try       2026-12-20  ``0676c95``,        global route  -299.1    -114,290  -9.1   416       \-   383,380   86,378
+flat-try       2026-12-20  ``0676c95``,        global route  -299.1    -114,290  -9.1    416       \-   383,380   86,378
                            c27afea0e116
-ci-flat        2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-     \-        \-   not kept  not kept
+ci-flat        2026-12-20  ``e950aef``,        scan stitch   \-        \-        \-      \-        \-   not kept  not kept
                            not kept
-cts-route      2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7  422       \-   368,571   85,649
+cts-route      2026-12-20  ``e950aef``,        global route  -47.2     -353      +13.7   422       \-   368,571   85,649
                            46f3b61a721d
-final-rtl      2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0  774       \-   329,115   87,087
+final-rtl      2026-12-20  ``35f3844``,        global route  -80.8     -481      +14.0   774       \-   329,115   87,087
                            40b289f0e260
-complement     2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5  814       \-   277,680   80,758
+complement     2026-12-20  ``37523f2``,        global route  0.0       0.0       +15.5   814       \-   277,680   80,758
                            6de8d12e999c
-first-pass     2026-12-21  ``9841249``,        GDS           +11.6     0.0       +5.8   \-        0    742,016   82,797
+first-pass     2026-12-21  ``9841249``,        GDS           +11.6     0.0       +5.8    \-        0    742,016   82,797
                            252083d7e340
-signoff-clean  2026-12-21  ``ccb9b15``,        GDS           +8.1      0.0       +2.6   \-        0    735,507   82,395
+signoff-clean  2026-12-21  ``ccb9b15``,        GDS           +8.1      0.0       +2.6    \-        0    735,507   82,395
                            252083d7e340
-second-pass    2026-12-21  ``2f9fc79``,        GDS           +9.1      0.0       +4.7   \-        0    746,817   84,735
+second-pass    2026-12-21  ``2f9fc79``,        GDS           +9.1      0.0       +4.7    \-        0    746,817   84,735
                            252083d7e340
-one-make       2026-12-21  ``4a70806``,        GDS           +9.1      0.0       +4.7   \-        0    746,817   84,735
+one-make       2026-12-21  ``4a70806``,        GDS           +9.1      0.0       +4.7    \-        0    746,817   84,735
                            252083d7e340
-size-1         2026-12-21  ``a801dba``,        GDS           +17.6     0.0       +9.7   \-        0    682,060   80,651
+size-1         2026-12-21  ``a801dba``,        GDS           +17.6     0.0       +9.7    \-        0    682,060   80,651
                            8ceeab7a15cb
-clock-slvt     2026-12-21  ``d91a048``,        GDS           +20.0     0.0       +10.2  \-        0    681,036   80,704
+clock-slvt     2026-12-21  ``d91a048``,        GDS           +20.0     0.0       +10.2   \-        0    681,036   80,704
                            8ceeab7a15cb
-=============  ==========  ==================  ============  ========  ========  =====  ========  ===  ========  ========
+clock-trunk    2026-12-21  ``9e97dc4``,        tree          -168.8    -58,750   -125.9  \-        \-   291,449   81,410
+                           8ceeab7a15cb
+=============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
 fill too for the runs routed in detail), but for ``complete-1``, whose only kept count is
 that of synthesis, and ``units-kept``, whose area is the synthesis estimate.
-Runs that stop at the global route have figures estimated from its wires.
+Runs that stop at the global route have figures estimated from its wires,
+and ``clock-trunk``, which stopped at the tree, from the placement.
 ``first-pass`` is the first run routed in detail. For it and the runs after
 it the slack is from the extracted wires, setup at the slow corner and hold
 at the fast one, and the DRC count is the router's rule markers. Every run that decided something has
@@ -90,4 +93,7 @@ a record beside this page:
   project's own checks on it,
 - ``clock-slvt.rst``: the clock tree's buffers and gates in the SLVT flavor,
   a trial that took the latest clock arrival at SS from 423.7 to 365.1 ps and
-  was not taken into the flow.
+  was not taken into the flow,
+- ``clock-trunk.rst``: a trunk of our own ahead of the tree builder, a trial
+  that was stopped at the tree stage because the spread at SS grew from 28.6
+  to 312.0 ps on estimated wires and the latest arrival from 401.4 to 646.6 ps.
