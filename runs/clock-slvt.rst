@@ -8,7 +8,8 @@ port to a register, so a faster flavor of the same cells is the first thing
 to try. In a copy of ``d91a048`` we read the SLVT
 libraries and LEF in the layout (still barred from every repair), swapped
 the tree's buffers and the clock gates to their SLVT twins right after the
-clock tree was built (5,213 cells), and added the SLVT fillers to the fill.
+clock tree was built (5,213 cells), and added the SLVT fillers to the fill. The change is kept as
+``runs/clock-slvt.patch``, which ``git apply`` takes on ``d91a048``.
 The synthesized netlist came out the same as in ``size-1``, file for file.
 The placed one did not, because the layout sessions read the SLVT libraries
 too, so the two layouts differ slightly before the tree as well.

@@ -11,7 +11,8 @@ quarter of those (16 tap nets). Every sink of ``clk`` (2,476 pins, the 246
 clock gates and the ungated flops) moves to the nearest tap net. The tree
 builder then runs with ``-clk_nets`` on the tap nets, ``reg_clk`` and the
 output of every clock gate. The trunk's buffers are swapped to SLVT with the
-rest of the tree. The trunk is set in ``flow/config.mk`` by
+rest of the tree. The change is kept as ``runs/clock-trunk.patch``
+(``git apply`` on ``9e97dc4``), which sets the trunk in ``flow/config.mk`` by
 ``CTS_TRUNK_BUFFER``, ``CTS_TRUNK_LEVELS`` (1 or 2) and
 ``CTS_TRUNK_TAP_TREES`` (0 leaves the tap nets without a tree).
 
