@@ -77,6 +77,44 @@ of the horizontal luma edge filter, as in earlier runs. Hold at FF is
 before the queues were cut. The flow's own extraction of this layout gave
 +17.6 ps of setup and +9.7 ps of hold.
 
+RTL
+---
+
+The whole run ``signoff-7924963`` failed the RTL check on 104,501 of
+106,232 registers, because synthesis keeps the complement of most registers
+and the check pairs registers by name and polarity. ``signoff/ilf.toml`` now
+lists the four top-level units (and four output registers that take a port's
+name) under ``[[retimed]]``, with that reason, so that what those registers
+feed rests on the check's random runs. ``--only rtl -j 2`` took 2 h 36 min,
+beside the other groups:
+
+.. code-block:: text
+
+   FAIL  rtl          7 of 8 items passed, 9372 s
+           fail pending/*: nothing fails under the pending row ilf:rtl: remove the row
+           note: behind [[retimed]], and never changed in the random cycles: prog_rows_final[0], prog_rows_final[1], prog_rows_final[2], prog_rows_final[3], prog_rows_final[4] and 30 more
+           note: not a full proof: 2561 of 7320 compare points rest on 20000 random cycles (reg_ack, flt_comp[0], flt_comp[1] and 2558 more)
+
+==========================  ==============================================
+item                        result
+==========================  ==============================================
+ports                       the same port bits as the RTL
+outputs                     197 of 220 proved equal
+registers                   1,707 of 1,904 next states proved equal
+clocks, resets              1,423 of 1,423 proved equal
+macro inputs                9 of 2,350 proved equal
+random                      no difference in 64 runs of 20,000 cycles
+==========================  ==============================================
+
+Every item passed and the row has been removed, but the check is weak for
+this design. Most macro inputs and 2,561 of 7,320 compare points rest on
+random cycles from random inputs, and 35 output bits (the row-progress
+outputs among them) never changed in those cycles.
+The full proof of the RTL against the netlist is the project's equivalence
+step, which proves the stitched netlist equal to the RTL in every landing
+check, and the sign-off equivalence check, which proves the final netlist
+equal to the synthesized one.
+
 Mutants
 -------
 

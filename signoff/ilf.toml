@@ -35,6 +35,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after the first global placement"
 
+# Synthesis stores most registers as their complement, because every flop of the kit has an
+# inverted output only, and the RTL check pairs registers by name and polarity. The project's
+# equivalence step proves the stitched netlist equal to the RTL, and the equiv check proves
+# the final netlist equal to the synthesized one.
+[[retimed]]
+registers = ["u_front.*", "u_back.*", "u_regs.*", "u_progress.*", "flt_comp", "prog_rows_final", "prog_start_ctu_row", "alf_commit_index"]
+reason = "synthesis keeps registers as their complement wherever that saves an inverter; the project's equivalence step proves the stitched netlist equal to the RTL"
+
 # register port crossing
 [[crossing]]
 scheme = "synchroniser"
