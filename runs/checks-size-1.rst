@@ -115,6 +115,45 @@ step, which proves the stitched netlist equal to the RTL in every landing
 check, and the sign-off equivalence check, which proves the final netlist
 equal to the synthesized one.
 
+Other groups
+------------
+
+Near the end of the window two more runs went side by side on the same
+layout, from a copy of ``e04a0fc`` with the ``[[retimed]]`` setting (the
+same RTL, flow and constraints as the commit of this record). All but the
+design rule check passed:
+
+=============  ======================================================  =======
+check          result                                                  time
+=============  ======================================================  =======
+rebuilt        the committed abstract and timing models equal the      1 s
+               ones built from this layout
+structure      no latch, loop or badly driven net but those listed     110 s
+placement      every instance placed legally, taps in reach            206 s
+equiv          final netlist proved equal to the synthesized one       209 s
+grid           every supply pin on its net, each net in one piece      316 s
+macros         inside the die, on the grid, LEF, Liberty and model     538 s
+               agree
+lvs            the GDS's metal and vias traced to the cells' pins      462 s
+               (the kit has no LVS deck)
+gatesim        the bench on the synthesized and final netlists, from   2,324 s
+               random starts and from all ones (24 of 24)
+=============  ======================================================  =======
+
+The design rule check (``--only drc,lvs``) stays open under its row:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 2769 s
+           fail rule/M4.S.2: 86 of 'Min. horizontal spacing between M4 : 40nm' at (129.86, 215.20) in ilf_top, (129.86, 215.63) in ilf_top, (129.89, 215.63) in ilf_top and 83 more; stock blocks have none
+           note: the deck ran on 287 of the die's 1431 windows; --seed draws others
+
+In the GDS of ``7924963`` we looked at one such marker (129.862 to
+129.886 um). On one side is the bank's own supply pin, drawn from the
+memory's abstract, which ends 24 nm short of the signal pin beside it; on
+the other is the router's wire, which covers that signal pin exactly. The
+spacing is therefore the abstract's own, pin to pin.
+
 Mutants
 -------
 
