@@ -365,8 +365,12 @@ file in ``build/flow/final``     content
 
 The GDS is streamed from the routed DEF by ``flow/gds.py`` with KLayout's
 Python module. Each standard cell takes its layout from the kit's GDS (RVT and
-LVT), and the SRAMs keep their LEF abstract, pins and outline, since the kit
-has no layout for them. The LEF files are given by their full paths. The
+LVT). The kit has no layout for the SRAMs, so their cells are left empty, as
+in the stock flow, and the sign-off command takes them as black boxes drawn
+from their LEF pins. An earlier version of the script drew the abstract's
+pins into those cells. The command then counted them as a layout, and judged
+the abstract's own 24 nm gaps between each signal pin and the supply strap
+behind it as 86 M4 spacing markers of the block (run ``checks-size-1``). The LEF files are given by their full paths. The
 platform's layer file names them relative to the DEF's folder, and a DEF
 streamed from another folder then loses its vias with only a warning. The
 script therefore lists every via that the routing of the DEF places and fails

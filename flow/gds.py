@@ -38,8 +38,8 @@ def read_def(def_path, lef_paths):
     config.lef_files = lef_paths
     config.read_lef_with_def = False
 
-    # Macros are drawn from their LEF, so that a memory without a layout keeps its pins.
-    # The cells that have a layout are replaced afterwards.
+    # Macros are drawn from their LEF here. The cells that have a layout are replaced
+    # afterwards, and the black boxes are emptied.
     config.macro_resolution_mode = 1
     config.produce_routing = True
     config.routing_suffix = ""
@@ -148,6 +148,10 @@ def main():
                 cell.shapes(target).insert(source.shapes(index))
             replaced += 1
         elif any(fnmatch.fnmatch(cell.name, pattern) for pattern in args.black_box):
+            # A memory without a layout stays an empty cell, as in the stock flow. Drawn from
+            # its abstract, its pins count as a layout, and its own pin-to-strap gaps of
+            # 24 nm are then judged as spacing markers of the block.
+            cell.clear()
             boxes.append(cell.name)
         elif cell.parent_cells() > 0:
             failures.append(f"no layout for {cell.name}")
