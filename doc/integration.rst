@@ -28,8 +28,9 @@ file                         content
 ``ilf_top.pwr.v``            netlist with ``VDD`` and ``VSS`` on every cell
 ``ilf_top_slow.spef``,       parasitics of the routed wires
 ``ilf_top_fast.spef``
-``ilf_top.gds``              layout, with the SRAMs as their abstracts, since the
-                             kit has no layout for them
+``ilf_top.gds``              layout, with the ten SRAM cells left empty, since
+                             the kit has no layout for them; the chip's merge
+                             brings them in by cell name
 ===========================  ===================================================
 
 The abstract and the three models are small, and copies of them are
@@ -252,10 +253,6 @@ These items of ``signoff/pending`` and the README change the views:
   them. An RTL change that gives the stages one shared lag store would shrink
   the outline and move every pin (the document Stripe order with one lag
   store). The pin edges stay as they are.
-- Rule markers. The sign-off rule deck finds M4 spacing markers at the pin
-  edges of line-buffer banks 1 to 3. Mending them changes the GDS and may
-  move wires near the banks. The sign-off routing check finds no violation,
-  open or short on this layout (run ``checks-size-1``).
 - Clock insertion. At SS the tree reaches its last register after 406.5 ps
   on the layout of run ``size-1``, against a bar of a third of the period
   (313.7 ps). The figure comes from the timing session of the input hold

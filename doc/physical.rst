@@ -370,8 +370,9 @@ in the stock flow, and the sign-off command takes them as black boxes drawn
 from their LEF pins. An earlier version of the script drew the abstract's
 pins into those cells. The command then counted them as a layout, and judged
 the abstract's own 24 nm gaps between each signal pin and the supply strap
-behind it as 86 M4 spacing markers of the block (run ``checks-size-1``). The LEF files are given by their full paths. The
-platform's layer file names them relative to the DEF's folder, and a DEF
+behind it as 86 M4 spacing markers of the block (run ``checks-size-1``).
+
+The LEF files are given by their full paths. The platform's layer file names them relative to the DEF's folder, and a DEF
 streamed from another folder then loses its vias with only a warning. The
 script therefore lists every via that the routing of the DEF places and fails
 when one of them has no cuts in the layout, or when a placed cell has neither
