@@ -58,17 +58,25 @@ module ilf_progress (
     wire [3:0]  last_unit_rows = (cur_height[5:3] == 3'd0) ? 4'd8 : {1'b0, cur_height[5:3]};
     wire [4:0]  last_block_row = {last_unit_rows, 1'b0} + {1'b0, last_unit_rows} + 5'd1;
 
-    reg  [9:0]  entry_last_beat      [0:3];
-    reg  [12:0] entry_height         [0:3];
-    reg  [9:0]  entry_reach          [0:3];
-    reg  [5:0]  entry_last_ctu_row   [0:3];
-    reg  [4:0]  entry_last_block_row [0:3];
+    // Each slot is written on its own gated clock, so each keeps registers of its own.
+    // As one array written on four clocks they stayed a memory, which the mutant
+    // check's proof cannot model.
+    wire [39:0] slot_last_beat;
+    wire [51:0] slot_height;
+    wire [39:0] slot_reach;
+    wire [23:0] slot_last_ctu_row;
+    wire [19:0] slot_last_block_row;
 
     genvar slot;
 
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : g_entry
-            wire gated_clk;
+            wire        gated_clk;
+            reg  [9:0]  entry_last_beat;
+            reg  [12:0] entry_height;
+            reg  [9:0]  entry_reach;
+            reg  [5:0]  entry_last_ctu_row;
+            reg  [4:0]  entry_last_block_row;
 
             ilf_clock_gate u_gate (
                 .clk         (clk),
@@ -79,28 +87,34 @@ module ilf_progress (
 
             always @(posedge gated_clk) begin
                 if (core_reset) begin
-                    entry_last_beat[slot]      <= 10'd0;
-                    entry_height[slot]         <= 13'd0;
-                    entry_reach[slot]          <= 10'd0;
-                    entry_last_ctu_row[slot]   <= 6'd0;
-                    entry_last_block_row[slot] <= 5'd0;
+                    entry_last_beat      <= 10'd0;
+                    entry_height         <= 13'd0;
+                    entry_reach          <= 10'd0;
+                    entry_last_ctu_row   <= 6'd0;
+                    entry_last_block_row <= 5'd0;
                 end else begin
-                    entry_last_beat[slot]      <= last_beat;
-                    entry_height[slot]         <= cur_height;
-                    entry_reach[slot]          <= cur_reach;
-                    entry_last_ctu_row[slot]   <= last_ctu_row;
-                    entry_last_block_row[slot] <= last_block_row;
+                    entry_last_beat      <= last_beat;
+                    entry_height         <= cur_height;
+                    entry_reach          <= cur_reach;
+                    entry_last_ctu_row   <= last_ctu_row;
+                    entry_last_block_row <= last_block_row;
                 end
             end
+
+            assign slot_last_beat[10*slot +: 10]     = entry_last_beat;
+            assign slot_height[13*slot +: 13]        = entry_height;
+            assign slot_reach[10*slot +: 10]         = entry_reach;
+            assign slot_last_ctu_row[6*slot +: 6]    = entry_last_ctu_row;
+            assign slot_last_block_row[5*slot +: 5]  = entry_last_block_row;
         end
     endgenerate
 
     // head picture
-    wire [9:0]  head_last_beat      = entry_last_beat[head];
-    wire [12:0] head_height         = entry_height[head];
-    wire [9:0]  head_reach          = entry_reach[head];
-    wire [5:0]  head_last_ctu_row   = entry_last_ctu_row[head];
-    wire [4:0]  head_last_block_row = entry_last_block_row[head];
+    wire [9:0]  head_last_beat      = slot_last_beat[10*head +: 10];
+    wire [12:0] head_height         = slot_height[13*head +: 13];
+    wire [9:0]  head_reach          = slot_reach[10*head +: 10];
+    wire [5:0]  head_last_ctu_row   = slot_last_ctu_row[6*head +: 6];
+    wire [4:0]  head_last_block_row = slot_last_block_row[5*head +: 5];
 
     // acknowledge counting
     reg  [9:0] beat_count;
