@@ -96,4 +96,7 @@ a record beside this page:
   was not taken into the flow,
 - ``clock-trunk.rst``: a trunk of our own ahead of the tree builder, a trial
   that was stopped at the tree stage because the spread at SS grew from 28.6
-  to 312.0 ps on estimated wires and the latest arrival from 401.4 to 646.6 ps.
+  to 312.0 ps on estimated wires and the latest arrival from 401.4 to 646.6 ps,
+- ``mutants-slots.rst``: the row-progress slots as registers of their own,
+  after which the mutant check's proof step replaces equivalent mutants and
+  the check passes (26 of 30, 18 of 20).

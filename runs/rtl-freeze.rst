@@ -2,10 +2,10 @@ RTL freeze
 ==========
 
 The RTL is frozen as of commit ``9841249``. The copy that synthesis reads
-has the hash ``252083d7e340`` (``results/rtl.sha256``), and no file under
-``rtl/`` has changed since. From here on, every change to the RTL needs a
-reason from a report, a review finding or a failing test, given in its
-commit message and in a run record.
+has the hash ``252083d7e340`` (``results/rtl.sha256``). From here on, every
+change to the RTL needs a reason from a report, a review finding or a failing
+test, given in its commit message and in a run record. The changes since the
+freeze are listed at the end.
 
 What the frozen RTL has passed
 ------------------------------
@@ -66,5 +66,19 @@ needs a processing order with one shared lag store, which is a change of the
 front and back groups. That change has its reason in the size report, and
 would come with its own bench, coverage, mutant and layout runs.
 
-The mutant check's survivors do not call for an RTL change. Each one gets a
+The mutant check's remaining survivors do not call for an RTL change. Each one gets a
 better test or a proof (``doc/verification.rst``, section Mutant check).
+
+Changes after the freeze
+------------------------
+
+===========  ==============================================  ==============================================
+commit       change                                          reason
+===========  ==============================================  ==============================================
+``cdf27c6``  the back's input queues and finished-row        the size check, 232,940 cells against
+             write queue cut to the depths that their flow   150,000 (run ``size-1``)
+             control needs
+``da372a1``  each slot of the row-progress queue keeps       the mutant check's proof step could not model
+             registers of its own instead of one array       the array written on four gated clocks, so no
+             written on four gated clocks                    survivor was replaced (run ``mutants-slots``)
+===========  ==============================================  ==============================================
