@@ -41,11 +41,15 @@ they must be copied from ``build/flow/handoff`` and committed again. The
 netlists, the SPEF files and the GDS are too large to commit. They are hard
 links to the files in ``build/flow/final``.
 
-The committed views come from the routed block of run ``size-1`` (``make
-handoff`` from a clean checkout of ``a801dba``, six threads). On the earlier
-layout of run ``one-make``, two builds in a row gave the same files, byte for
-byte, and a build on two threads gave the same abstract and slow model as one
-on three. These repeat builds were not made again for ``size-1``.
+The committed views come from the routed block of run ``slots-1`` (``make
+handoff`` from a clean checkout of ``3a6ed15``, six threads). That checkout
+holds the RTL of ``da372a1`` and the flow of ``a801dba`` with a newer GDS
+script. The flow's own extraction gives the block +14.1 ps of setup slack at
+SS and +8.3 ps of hold slack at FF, with no marker of the router's check. On
+the earlier layout of run ``one-make``, two builds in a row gave the same
+files, byte for byte, and a build on two threads gave the same abstract and
+slow model as one on three. These repeat builds were not made again for
+``size-1`` or ``slots-1``.
 
 How the views are made
 ----------------------
@@ -99,22 +103,22 @@ below are those of R0.
 =========  =====  ==================================  ===========================
 edge       layer  ports                               span along the edge (um)
 =========  =====  ==================================  ===========================
-west       M4     ``side_*`` (68)                     24.7 to 65.2
-west       M4     ``rec_*`` (164)                     25.7 to 59.0
-east       M4     ``flt_*``, ``wack_valid``,          130.3 to 176.0
+west       M4     ``side_*`` (68)                     31.7 to 79.2
+west       M4     ``rec_*`` (164)                     27.1 to 74.1
+east       M4     ``flt_*``, ``wack_valid``,          127.5 to 176.0
                   ``prog_*`` (186)
 south      M5     ``clk``                             263.77
 south      M5     ``rst_n``                           287.53
 south      M5     ``reg_clk``, ``reg_rst_n``          287.6 to 287.7
 south      M5     ``reg_*`` port (75)                 232.6 to 239.7
-south      M5     ``scan_en``                         481.74
+south      M5     ``scan_en``                         66.92
 south      M5     ``scan_in`` (16)                    4.0 to 523.1
 south      M5     ``scan_out`` (16)                   508.0 to 509.5
 north                                                 no pins
 =========  =====  ==================================  ===========================
 
 Every signal pin is 0.084 um deep and 0.024 um wide, and neighbours are
-0.096 um apart (two tracks), so the 160 bits of ``rec_data`` take about 21 um
+0.096 um apart (two tracks), so the 160 bits of ``rec_data`` take about 23 um
 of the west edge. The pin placer picks each position by wire length inside the
 spans given in Physical design, section Pins. The positions move with every
 layout, while the edges do not.
@@ -159,19 +163,19 @@ of input slew, rising edge:
 clock      period  SS: least period,    TT: least period,    FF: least period,
                    tree                 tree                 tree
 =========  ======  ===================  ===================  ===================
-clk        941 ps  923.4 ps,            659.3 ps,            513.4 ps,
-                   339 to 393 ps        260 to 301 ps        211 to 248 ps
-reg_clk    4 ns    795.9 ps,            546.9 ps,            401.8 ps,
-                   143 to 151 ps        111 to 117 ps        91 to 97 ps
+clk        941 ps  926.9 ps,            658.5 ps,            510.5 ps,
+                   342 to 417 ps        263 to 315 ps        218 to 255 ps
+reg_clk    4 ns    693.2 ps,            476.7 ps,            355.9 ps,
+                   129 to 137 ps        100 to 107 ps        83 to 89 ps
 =========  ======  ===================  ===================  ===================
 
 The least periods are the block's own checks, with its 5% derates and its
-28 ps of setup uncertainty, so 923.4 ps is the period less the 17.6 ps of
+28 ps of setup uncertainty, so 926.9 ps is the period less the 14.1 ps of
 setup slack at SS. The figures are those of the committed models (run
-``size-1``). The models were written with the block's derates in
+``slots-1``). The models were written with the block's derates in
 force, so we suggest that the top leaves the ``ilf_top`` cell out of its own
 derate. The top's clock tree should treat the ``clk`` pin as a sink that adds
-about 390 ps at SS, or the block's registers will run that much behind the
+about 420 ps at SS, or the block's registers will run that much behind the
 top's.
 
 Each arc from the clock to an output is written twice. The group with
@@ -206,14 +210,18 @@ out
 ======================================  ========  ================
 
 The block was closed with a ``BUFx2`` driving every input and 5 fF on every
-output. With an ideal driver instead, all 290 timed inputs meet hold at FF, by
-14.0 ps at least (``reg_rst_n``, and 16.1 ps for ``wack_valid`` on ``clk``),
-so the top needs no added delay before the pins. We found this in a timing
-session on the final netlist and SPEF of run ``size-1``, with the closed
-constraints less their ``set_driving_cell`` lines. The inputs take 279 to
-320 ps of slew at most. Every output may drive 92 fF, except ``scan_out[0]``
-(184 fF) and ``scan_out[10]`` (369 fF), which may drive more. In scan shift
-both clocks run at 10 ns and every port has 4.0 ns outside.
+output. With an ideal driver instead, all 290 timed inputs met hold at FF on
+the layout of run ``size-1``, by 14.0 ps at least (``reg_rst_n``, and 16.1 ps
+for ``wack_valid`` on ``clk``), so the top needs no added delay before the
+pins. We found this in a timing session on the final netlist and SPEF of
+``size-1``, with the closed constraints less their ``set_driving_cell``
+lines, and that session was not repeated on ``slots-1``. The session that
+writes the fast model of ``slots-1`` times the block in the same way, and
+its worst hold slack over all paths is the +8.3 ps given above, so no input
+misses hold there either. The inputs take 305 to 320 ps of slew at most.
+Every output may drive 92 fF, except ``scan_out[0]`` and ``scan_out[10]``,
+which may drive 184 fF. In scan shift both clocks run at 10 ns and every
+port has 4.0 ns outside.
 
 Resets and scan
 ---------------
@@ -229,8 +237,9 @@ particular that write-back must have returned every acknowledge before
 constraints time the block with it at 0. When it is high, every flop shifts
 and every clock gate is held open. There are 16 chains. Chains 0 to 14 run on
 ``clk`` with 6,988 or 6,989 flops each, and chain 15 runs on ``reg_clk`` with
-82 flops. Every flop is an ``SDFH``, which has only an inverted output, so a
-chain inverts at each flop. The netlist gives the order of every chain.
+82 flops (traced in the final netlist of ``slots-1``). Every flop is an
+``SDFH``, which has only an inverted output, so a chain inverts at each flop.
+The netlist gives the order of every chain.
 
 What the top must do
 --------------------
@@ -248,19 +257,25 @@ Open items
 
 These items of ``signoff/pending`` and the README change the views:
 
-- Size. The sign-off size check counts 209,820 cells in the synthesis of
-  this layout, against about 50,000 planned, and the outline is sized from
-  them. An RTL change that gives the stages one shared lag store would shrink
-  the outline and move every pin (the document Stripe order with one lag
-  store). The pin edges stay as they are.
+- Size. The sign-off size check counted 209,820 cells in the synthesis of
+  run ``size-1``, against about 50,000 planned, and the outline is sized from
+  them. It was not run on ``slots-1``, whose synthesis has the same 210,226
+  cells before buffers and ties are set aside. An RTL change that gives the
+  stages one shared lag store would shrink the outline and move every pin
+  (the document Stripe order with one lag store). The pin edges stay as they
+  are.
 - Clock insertion. At SS the tree reaches its last register after 406.5 ps
   on the layout of run ``size-1``, against a bar of a third of the period
   (313.7 ps). The figure comes from the timing session of the input hold
   above, which had no driver on ``clk``, and not from the own clock check,
-  which puts a ``BUFx2`` there and gave 423.7 ps on this layout (run
-  ``checks-size-1``). A shorter tree will change the tree figures of the
-  models.
-- No whole sign-off run has judged this layout. Its routing, electrical and
-  slack checks were run one group at a time and pass (see the README).
+  which puts a ``BUFx2`` there and gave 423.7 ps on that layout (run
+  ``checks-size-1``). The slow model of ``slots-1`` puts the last register
+  417 ps behind the ``clk`` pin at 20 ps of input slew. A shorter tree will
+  change the tree figures of the models.
+- No whole sign-off run has judged the layout of ``size-1`` or
+  ``slots-1``. On ``size-1`` the routing, electrical and slack checks were
+  run one group at a time and pass (see the README). On ``slots-1`` only the
+  flow's own checks and the sign-off comparison of the committed views with
+  the built ones have been run, and both pass.
 - The models are of the functional mode only. Scan shift at the top is timed
   with the netlist, the SPEF and ``ilf_top_shift.sdc``.
