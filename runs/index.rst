@@ -41,6 +41,8 @@ clock-slvt     2026-12-21  ``d91a048``,        GDS           +20.0     0.0      
                            8ceeab7a15cb
 clock-trunk    2026-12-21  ``9e97dc4``,        tree          -168.8    -58,750   -125.9  \-        \-   291,449   81,410
                            8ceeab7a15cb
+slots-1        2026-12-22  ``3a6ed15``,        GDS           +14.1     0.0       +8.3    \-        0    683,265   80,722
+                           8cd00d6f8fed
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -99,4 +101,7 @@ a record beside this page:
   to 312.0 ps on estimated wires and the latest arrival from 401.4 to 646.6 ps,
 - ``mutants-slots.rst``: the row-progress slots as registers of their own,
   after which the mutant check's proof step replaces equivalent mutants and
-  the check passes (26 of 30, 18 of 20).
+  the check passes (26 of 30, 18 of 20),
+- ``slots-1.rst``: the layout of the RTL with the row-progress slots as
+  registers, from which the committed hand-off views and the README's
+  picture come.
