@@ -323,13 +323,27 @@ def case_ctb_mix(seed=31):
     return finish(case)
 
 
+# The smallest width at which line-buffer bank 3 is used on both sides of its address 64 (luma
+# column 1664 is word 832). Every CTU column costs two units of bench time.
+WIDE_WIDTH = 1672
+
+
 def case_edges(seed=41):
     rng = np.random.default_rng(seed)
-    case = Case("edges", note="A 136x176 picture, so the last CTU column is 8 samples wide and the last "
-                       "CTU row has 48 lines")
+    case = Case("edges", note="A 1672x128 picture, whose line-buffer words run from 0 to 835 over four "
+                       "banks, then a 136x176 picture. In both the last CTU column is 8 samples wide, "
+                       "and the last CTU row of the second has 48 lines")
     frame = content.make_frame(rng, 136, 176)
-    content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
-    case.frames.append(frame)
+    sets = fixed_and([0], rng)
+    content.set_ctbs(rng, frame, sets, lambda r, c: content.ALL_ON)
+
+    # A picture with a short last CTU row goes last, because a picture after it gets one extra
+    # output beat (see the short_last_row case). The wide picture has a generator of its own, so
+    # that the other one keeps its vectors.
+    wide_rng = np.random.default_rng(seed + 1)
+    wide = content.make_frame(wide_rng, WIDE_WIDTH, 128)
+    content.set_ctbs(wide_rng, wide, sets, lambda r, c: content.ALL_ON)
+    case.frames += [wide, frame]
     program_luma_set(case, rng, 0)
     program_chroma(case, rng)
     program_pictures(case)
@@ -462,6 +476,23 @@ def case_first_flags(seed=81):
     return finish(case)
 
 
+def case_short_last_row(seed=91):
+    rng = np.random.default_rng(seed)
+    case = Case("short_last_row", note="A 128x176 picture, whose last CTU row has 48 lines, then a "
+                                       "128x128 picture. The RTL at 05f2e0c sends one extra output "
+                                       "beat between the two pictures, so this case fails and is not "
+                                       "among the sign-off runs")
+    sets = fixed_and([0], rng)
+    for height in (176, 128):
+        frame = content.make_frame(rng, 128, height)
+        content.set_ctbs(rng, frame, sets, lambda r, c: content.ALL_ON)
+        case.frames.append(frame)
+    program_luma_set(case, rng, 0)
+    program_chroma(case, rng)
+    program_pictures(case)
+    return finish(case)
+
+
 BUILDERS = {
     "basic": case_basic,
     "filters_off": case_filters_off,
@@ -472,6 +503,7 @@ BUILDERS = {
     "framing": case_framing,
     "long_edge": case_long_edge,
     "first_flags": case_first_flags,
+    "short_last_row": case_short_last_row,
 }
 
 
