@@ -218,7 +218,10 @@ module ilf_back_seq (
                         & luma_ready & chroma_ready & tick & row_end;
     wire join_idle = pending & ~any_live;
     assign start_unit = join_running | join_idle;
-    wire into_b = start_unit & ~join_idle & ~newest;
+    // A unit that starts on an idle back also takes the other slot. The
+    // stages decode the ended unit's last position against its slot in the
+    // next tick, so that descriptor must stay until then.
+    wire into_b = start_unit & ~newest;
 
     // next state
     reg        live_a_next;
