@@ -158,6 +158,18 @@ and the first unit of CTU row 1 both have 28 ticks per row. The chroma order
 of the output and the lag depth follow the newest unit, so those two units
 must not overlap.
 
+Whether it joins or starts on an idle back, a new unit goes into the slot
+other than the newest. In the new unit's first tick the stages still decode
+the last position of the unit that has drained (its end row, last column)
+against that unit's slot, so that descriptor has to stay for one more tick. A
+unit that started on an idle back used to go into slot A every time. When the
+drained unit was also in slot A, the luma window read its end row against the
+new descriptor, and where that row fell inside the new unit's filtered rows
+the output stage sent one extra luma beat. A last CTU row of 48 lines ends in
+tick row 68, which the window took as filtered row 59 of the next picture's
+first unit (case ``short_last_row``). Last CTU rows of 56 and 64 lines end
+beyond tick row 72 and were not hit.
+
 The columns left of a unit come from the previous unit through *lag stores*:
 one entry per input tick row, holding the last pairs of the row, read back by
 the next unit in the same tick row. An entry comes out after as many shifts
@@ -556,8 +568,11 @@ long_edge    192x192                     9       3,456 beats equal
 The pictures in this table are those of the vectors at the time of the
 runs. The edges, ctb_mix, sizes and long_edge cases were later cut to
 smaller pictures to shorten the top-level runs (``doc/verification.rst``,
-section Run time), and this unit testbench has not been run on the smaller
-cases.
+section Run time). On the RTL of 0aaf8e8 the unit testbench was run on the
+current vectors of all nine cases and of ``short_last_row``, with
+``LATENCY`` = 1 and 1,000, and every beat was equal. On the RTL before it,
+``short_last_row`` fails with 1,536 of its 3,648 beats wrong at ``LATENCY``
+= 1,000.
 
 All nine cases pass in Verilator with ``LATENCY`` = 1 (no holds) and 1,000
 (latency checked, with the readies throttling the front model), with
