@@ -337,9 +337,7 @@ def case_edges(seed=41):
     sets = fixed_and([0], rng)
     content.set_ctbs(rng, frame, sets, lambda r, c: content.ALL_ON)
 
-    # A picture with a short last CTU row goes last, because a picture after it gets one extra
-    # output beat (see the short_last_row case). The wide picture has a generator of its own, so
-    # that the other one keeps its vectors.
+    # The wide picture has a generator of its own, so that the other one keeps its vectors.
     wide_rng = np.random.default_rng(seed + 1)
     wide = content.make_frame(wide_rng, WIDE_WIDTH, 128)
     content.set_ctbs(wide_rng, wide, sets, lambda r, c: content.ALL_ON)
@@ -352,10 +350,11 @@ def case_edges(seed=41):
 
 def case_sizes(seed=51):
     rng = np.random.default_rng(seed)
-    case = Case("sizes", note="Pictures of 136x128, 128x192 and 128x128 back to back. Register set 2 is "
-                       "committed while the first picture runs and is first used by the third, and "
-                       "set 5 is committed while the second picture runs and is never used")
-    shapes = ((136, 128, [0, 1]), (128, 192, [0, 1]), (128, 128, [2]))
+    case = Case("sizes", note="Pictures of 136x128, 128x176 and 128x128 back to back, the second with a "
+                       "last CTU row of 48 lines. Register set 2 is committed while the first picture "
+                       "runs and is first used by the third, and set 5 is committed while the second "
+                       "picture runs and is never used")
+    shapes = ((136, 128, [0, 1]), (128, 176, [0, 1]), (128, 128, [2]))
     for width, height, register_sets in shapes:
         frame = content.make_frame(rng, width, height, reach=int(rng.integers(16, 200)))
         content.set_ctbs(rng, frame, fixed_and(register_sets, rng))
@@ -479,9 +478,9 @@ def case_first_flags(seed=81):
 def case_short_last_row(seed=91):
     rng = np.random.default_rng(seed)
     case = Case("short_last_row", note="A 128x176 picture, whose last CTU row has 48 lines, then a "
-                                       "128x128 picture. The RTL at 05f2e0c sends one extra output "
-                                       "beat between the two pictures, so this case fails and is not "
-                                       "among the sign-off runs")
+                                       "128x128 picture. The RTL before 0aaf8e8 sent one extra output "
+                                       "beat between the two pictures. The back group's unit bench "
+                                       "runs this case, and the sizes run has the same sequence")
     sets = fixed_and([0], rng)
     for height in (176, 128):
         frame = content.make_frame(rng, 128, height)
