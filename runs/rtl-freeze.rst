@@ -81,4 +81,8 @@ commit       change                                          reason
 ``da372a1``  each slot of the row-progress queue keeps       the mutant check's proof step could not model
              registers of its own instead of one array       the array written on four gated clocks, so no
              written on four gated clocks                    survivor was replaced (run ``mutants-slots``)
+``0aaf8e8``  a unit that starts on an idle back takes the    a picture whose last CTU row has 8 to 48
+             sequencer slot other than the newest, as every  lines, followed by another picture, got one
+             other unit does                                 extra luma beat (case ``short_last_row``, and
+                                                             the sizes run since ``00a5405``)
 ===========  ==============================================  ==============================================
