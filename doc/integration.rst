@@ -41,15 +41,16 @@ they must be copied from ``build/flow/handoff`` and committed again. The
 netlists, the SPEF files and the GDS are too large to commit. They are hard
 links to the files in ``build/flow/final``.
 
-The committed views come from the routed block of run ``slots-1`` (``make
-handoff`` from a clean checkout of ``3a6ed15``, six threads). That checkout
-holds the RTL of ``da372a1`` and the flow of ``a801dba`` with a newer GDS
-script. The flow's own extraction gives the block +14.1 ps of setup slack at
-SS and +8.3 ps of hold slack at FF, with no marker of the router's check. On
-the earlier layout of run ``one-make``, two builds in a row gave the same
-files, byte for byte, and a build on two threads gave the same abstract and
-slow model as one on three. These repeat builds were not made again for
-``size-1`` or ``slots-1``.
+The committed views come from the routed block of run ``seq-1`` (``make
+handoff`` from a clean checkout of ``00a5405``, six threads). That checkout
+holds the RTL of ``0aaf8e8``, which differs from that of run ``slots-1`` only
+in the back sequencer, and the flow of ``slots-1``, which is that of
+``a801dba`` with a newer GDS script. The flow's own extraction gives the block
++23.9 ps of setup slack at SS and +6.9 ps of hold slack at FF, with no marker
+of the router's check. On the earlier layout of run ``one-make``, two builds
+in a row gave the same files, byte for byte, and a build on two threads gave
+the same abstract and slow model as one on three. These repeat builds were
+not made again for ``size-1``, ``slots-1`` or ``seq-1``.
 
 How the views are made
 ----------------------
@@ -103,17 +104,17 @@ below are those of R0.
 =========  =====  ==================================  ===========================
 edge       layer  ports                               span along the edge (um)
 =========  =====  ==================================  ===========================
-west       M4     ``side_*`` (68)                     31.7 to 79.2
-west       M4     ``rec_*`` (164)                     27.1 to 74.1
-east       M4     ``flt_*``, ``wack_valid``,          127.5 to 176.0
+west       M4     ``side_*`` (68)                     35.8 to 83.3
+west       M4     ``rec_*`` (164)                     37.1 to 78.3
+east       M4     ``flt_*``, ``wack_valid``,          126.3 to 176.0
                   ``prog_*`` (186)
 south      M5     ``clk``                             263.77
 south      M5     ``rst_n``                           287.53
 south      M5     ``reg_clk``, ``reg_rst_n``          287.6 to 287.7
 south      M5     ``reg_*`` port (75)                 232.6 to 239.7
-south      M5     ``scan_en``                         66.92
+south      M5     ``scan_en``                         57.71
 south      M5     ``scan_in`` (16)                    4.0 to 523.1
-south      M5     ``scan_out`` (16)                   508.0 to 509.5
+south      M5     ``scan_out`` (16)                   508.1 to 509.6
 north                                                 no pins
 =========  =====  ==================================  ===========================
 
@@ -163,19 +164,19 @@ of input slew, rising edge:
 clock      period  SS: least period,    TT: least period,    FF: least period,
                    tree                 tree                 tree
 =========  ======  ===================  ===================  ===================
-clk        941 ps  926.9 ps,            658.5 ps,            510.5 ps,
-                   342 to 417 ps        263 to 315 ps        218 to 255 ps
-reg_clk    4 ns    693.2 ps,            476.7 ps,            355.9 ps,
-                   129 to 137 ps        100 to 107 ps        83 to 89 ps
+clk        941 ps  917.1 ps,            651.8 ps,            542.5 ps,
+                   347 to 408 ps        264 to 305 ps        217 to 249 ps
+reg_clk    4 ns    657.5 ps,            447.3 ps,            329.9 ps,
+                   125 to 134 ps        99 to 105 ps         83 to 89 ps
 =========  ======  ===================  ===================  ===================
 
 The least periods are the block's own checks, with its 5% derates and its
-28 ps of setup uncertainty, so 926.9 ps is the period less the 14.1 ps of
+28 ps of setup uncertainty, so 917.1 ps is the period less the 23.9 ps of
 setup slack at SS. The figures are those of the committed models (run
-``slots-1``). The models were written with the block's derates in
+``seq-1``). The models were written with the block's derates in
 force, so we suggest that the top leaves the ``ilf_top`` cell out of its own
 derate. The top's clock tree should treat the ``clk`` pin as a sink that adds
-about 420 ps at SS, or the block's registers will run that much behind the
+about 410 ps at SS, or the block's registers will run that much behind the
 top's.
 
 Each arc from the clock to an output is written twice. The group with
@@ -215,10 +216,11 @@ the layout of run ``size-1``, by 14.0 ps at least (``reg_rst_n``, and 16.1 ps
 for ``wack_valid`` on ``clk``), so the top needs no added delay before the
 pins. We found this in a timing session on the final netlist and SPEF of
 ``size-1``, with the closed constraints less their ``set_driving_cell``
-lines, and that session was not repeated on ``slots-1``. The session that
-writes the fast model of ``slots-1`` times the block in the same way, and
-its worst hold slack over all paths is the +8.3 ps given above, so no input
-misses hold there either. The inputs take 305 to 320 ps of slew at most.
+lines, and that session was not repeated on ``slots-1`` or ``seq-1``. The
+session that writes the fast model of ``seq-1`` times the block in the same
+way. Its worst hold slack over all paths is +5.7 ps, a little below the
++6.9 ps given above with the ``BUFx2`` drivers, so no input misses hold there
+either. The inputs take 299 to 320 ps of slew at most.
 Every output may drive 92 fF, except ``scan_out[0]`` and ``scan_out[10]``,
 which may drive 184 fF. In scan shift both clocks run at 10 ns and every
 port has 4.0 ns outside.
@@ -237,7 +239,7 @@ particular that write-back must have returned every acknowledge before
 constraints time the block with it at 0. When it is high, every flop shifts
 and every clock gate is held open. There are 16 chains. Chains 0 to 14 run on
 ``clk`` with 6,988 or 6,989 flops each, and chain 15 runs on ``reg_clk`` with
-82 flops (traced in the final netlist of ``slots-1``). Every flop is an
+82 flops (traced in the final netlist of ``seq-1``). Every flop is an
 ``SDFH``, which has only an inverted output, so a chain inverts at each flop.
 The netlist gives the order of every chain.
 
@@ -259,8 +261,9 @@ These items of ``signoff/pending`` and the README change the views:
 
 - Size. The sign-off size check counted 209,820 cells in the synthesis of
   run ``size-1``, against about 50,000 planned, and the outline is sized from
-  them. It was not run on ``slots-1``, whose synthesis has the same 210,226
-  cells before buffers and ties are set aside. An RTL change that gives the
+  them. It was not run on ``slots-1`` or ``seq-1``. Before buffers and ties
+  are set aside, the synthesis of ``seq-1`` has 210,039 cells and that of
+  ``size-1`` and ``slots-1`` 210,226. An RTL change that gives the
   stages one shared lag store would shrink the outline and move every pin
   (the document Stripe order with one lag store). The pin edges stay as they
   are.
@@ -269,13 +272,13 @@ These items of ``signoff/pending`` and the README change the views:
   (313.7 ps). The figure comes from the timing session of the input hold
   above, which had no driver on ``clk``, and not from the own clock check,
   which puts a ``BUFx2`` there and gave 423.7 ps on that layout (run
-  ``checks-size-1``). The slow model of ``slots-1`` puts the last register
-  417 ps behind the ``clk`` pin at 20 ps of input slew. A shorter tree will
+  ``checks-size-1``). The slow model of ``seq-1`` puts the last register
+  408 ps behind the ``clk`` pin at 20 ps of input slew. A shorter tree will
   change the tree figures of the models.
-- No whole sign-off run has judged the layout of ``size-1`` or
-  ``slots-1``. On ``size-1`` the routing, electrical and slack checks were
-  run one group at a time and pass (see the README). On ``slots-1`` only the
-  flow's own checks and the sign-off comparison of the committed views with
-  the built ones have been run, and both pass.
+- No whole sign-off run has judged the layout of ``size-1``, ``slots-1`` or
+  ``seq-1``. On ``size-1`` the routing, electrical and slack checks were run
+  one group at a time and pass (see the README). On ``slots-1`` and on
+  ``seq-1`` only the flow's own checks and the sign-off comparison of the
+  committed views with the built ones have been run, and both pass.
 - The models are of the functional mode only. Scan shift at the top is timed
   with the netlist, the SPEF and ``ilf_top_shift.sdc``.
