@@ -43,6 +43,8 @@ clock-trunk    2026-12-21  ``9e97dc4``,        tree          -168.8    -58,750  
                            8ceeab7a15cb
 slots-1        2026-12-22  ``3a6ed15``,        GDS           +14.1     0.0       +8.3    \-        0    683,265   80,722
                            8cd00d6f8fed
+seq-1          2026-12-22  ``00a5405``,        GDS           +23.9     0.0       +6.9    \-        0    683,787   80,916
+                           61497de77c6a
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -103,5 +105,9 @@ a record beside this page:
   after which the mutant check's proof step replaces equivalent mutants and
   the check passes (26 of 30, 18 of 20),
 - ``slots-1.rst``: the layout of the RTL with the row-progress slots as
-  registers, from which the committed hand-off views and the README's
-  picture come.
+  registers,
+- ``signoff-d1c6103.rst``: ``make signoff`` from a clean checkout with the
+  memories as black boxes in the GDS, the first whole sign-off run to reach
+  a verdict,
+- ``seq-1.rst``: the layout of the RTL with the back sequencer fixed, from
+  which the committed hand-off views and the README's picture come.
