@@ -110,4 +110,6 @@ a record beside this page:
   memories as black boxes in the GDS, the first whole sign-off run to reach
   a verdict,
 - ``seq-1.rst``: the layout of the RTL with the back sequencer fixed, from
-  which the committed hand-off views and the README's picture come.
+  which the committed hand-off views and the README's picture come,
+- ``checks-seq-1.rst``: the sign-off command's layout groups on the layout
+  of ``seq-1``, all passing.
