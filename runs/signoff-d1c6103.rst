@@ -97,4 +97,7 @@ difference beyond that.
 
 ``runs/signoff.csv`` holds the 25 figures that this run recorded; the
 command writes it with ``--record``. ``make signoff`` then ran the project's
-own checks on the same layout (run ``checks-size-1`` has their figures).
+own checks on the same layout. Seven passed and the clock check failed at
+the slow corner (423.7 ps against 313.7), with the figures of run
+``checks-size-1`` again (idle 11.6% and half load 50.9% of full load,
+utilization 53.94% at the start), so ``make signoff`` ended with an error.
