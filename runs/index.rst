@@ -112,4 +112,6 @@ a record beside this page:
 - ``seq-1.rst``: the layout of the RTL with the back sequencer fixed, from
   which the committed hand-off views and the README's picture come,
 - ``checks-seq-1.rst``: the sign-off command's layout groups on the layout
-  of ``seq-1``, all passing.
+  of ``seq-1``, all passing.,
+- ``ci-f754161.rst``: the landing checks stopped by a full disk, the free
+  space check that ``.ci/run`` now makes first, and the run after it.
