@@ -262,8 +262,15 @@ cells in the size check, so the order alone still misses the limit by about
 13,000 cells. Nothing of it has been built yet.
 
 ``LUMA_LANES`` is 2, and only that setting is built. One lane was rejected on
-latency before any RTL was written (section Lanes and throughput), so no
-cell count exists for it.
+latency before any RTL was written (section Lanes and throughput), and run
+``lanes`` estimates its size from the RTL, unit by unit. One lane would drop
+the second luma ALF filter, one SAO sample filter and the pair-wide parts of
+the window, classification, luma lines and input queue, about 8,800 cells.
+The lines, lag stores, rings and emission slots hold the same region with
+either setting, so one lane would come to about 208,600 cells against the
+217,360 that a synthesis with the units kept counts for two. No synthesis
+made that figure. The same run checks the latency argument on the measured
+tails.
 
 Clock gating
 ------------

@@ -114,4 +114,8 @@ a record beside this page:
 - ``checks-seq-1.rst``: the sign-off command's layout groups on the layout
   of ``seq-1``, all passing.,
 - ``ci-f754161.rst``: the landing checks stopped by a full disk, the free
-  space check that ``.ci/run`` now makes first, and the run after it.
+  space check that ``.ci/run`` now makes first, and the run after it,
+- ``lanes.rst``: cells by unit for the two luma lanes that were built, an
+  estimate for one lane read from the RTL (about 208,600 cells against
+  217,360, no synthesis made it), and the latency argument against one lane
+  checked on the measured tails.
