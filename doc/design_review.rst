@@ -107,7 +107,10 @@ built, after the first synthesis, with two of them shown in simulation.
        leaves about ten output stripes after its last beat, over 1,024
        cycles.
      - high
-     - Two luma lanes, and L derived from the longest tail.
+     - Two luma lanes, and L derived from the longest tail. The count of
+       ten stripes would exceed 1,024 cycles with two lanes too, so it does
+       not describe the built pipeline. Run ``lanes`` puts one lane at 1,375
+       to about 2,000 cycles from the measured tails.
      - Latency check on every unit, and ``test=long_edge`` (an interior unit
        whose edges are all 7+7).
    * - D4

@@ -25,11 +25,17 @@ Lanes and throughput
 --------------------
 
 ``LUMA_LANES`` is 2. Every stage moves two luma samples and one chroma sample
-a cycle, so an interior unit takes about 2,048 cycles when the input comes
-back to back. One lane would take 4,096 cycles and, more to the point, could
-not meet the latency limit: after a unit's last beat, about ten output luma
-stripes still depend on it (the 7+7 edge case in the design review), which
-is more than 1,024 cycles at one sample a cycle.
+a cycle. An interior unit runs 68 tick rows of 32 ticks in the back, and
+takes 2,643 cycles when the input comes back to back (run ``size-1``). With
+one lane every tick row would hold 64 ticks, so an interior unit would need
+4,352 ticks before any wait, more than the 4,096 cycles a unit that the
+4K120 rating allows. The tail after a unit's last beat would grow with the
+back's ticks too, from the 1,001 cycles measured with two lanes to between
+about 1,375 and 2,000, over the latency limit of 1,024 (run ``lanes``).
+One lane was first rejected on a count of about ten output stripes left
+after the last beat (design review, finding D3). That count would rule out
+two lanes as well, so it does not describe the pipeline as built, and the
+figures above replace it.
 
 Processing order
 ----------------
