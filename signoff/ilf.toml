@@ -38,9 +38,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 # Synthesis stores most registers as their complement, because every flop of the kit has an
 # inverted output only, and the RTL check pairs registers by name and polarity. The project's
 # equivalence step proves the stitched netlist equal to the RTL, and the equiv check proves
-# the final netlist equal to the synthesized one.
+# the final netlist equal to the synthesized one. The two reset synchronizers are listed
+# because in the layout of seq-1 the second stage of each holds its complement, which the
+# check took for a difference.
 [[retimed]]
-registers = ["u_front.*", "u_back.*", "u_regs.*", "u_progress.*", "flt_comp", "prog_rows_final", "prog_start_ctu_row", "alf_commit_index"]
+registers = ["u_front.*", "u_back.*", "u_regs.*", "u_progress.*", "u_core_reset_sync.*", "u_reg_reset_sync.*", "flt_comp", "prog_rows_final", "prog_start_ctu_row", "alf_commit_index"]
 reason = "synthesis keeps registers as their complement wherever that saves an inverter; the project's equivalence step proves the stitched netlist equal to the RTL"
 
 # register port crossing
