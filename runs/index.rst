@@ -112,10 +112,13 @@ a record beside this page:
 - ``seq-1.rst``: the layout of the RTL with the back sequencer fixed, from
   which the committed hand-off views and the README's picture come,
 - ``checks-seq-1.rst``: the sign-off command's layout groups on the layout
-  of ``seq-1``, all passing.,
+  of ``seq-1``, all passing,
 - ``ci-f754161.rst``: the landing checks stopped by a full disk, the free
   space check that ``.ci/run`` now makes first, and the run after it,
 - ``lanes.rst``: cells by unit for the two luma lanes that were built, an
   estimate for one lane read from the RTL (about 208,600 cells against
   217,360, no synthesis made it), and the latency argument against one lane
-  checked on the measured tails.
+  checked on the measured tails,
+- ``signoff-f754161.rst``: ``make signoff`` from a clean checkout on the
+  current RTL (the layout of ``seq-1`` again), which failed only the RTL
+  check, on the reset synchronizers' complement storage, with size open.
