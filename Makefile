@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts global_route detail_route final gds route-check report picture signoff \
+.PHONY: all synth floorplan place cts global_route detail_route final gds route-check report picture signoff signoff-memory \
         ci-flow ci-equivalence ci-floorplan-check clean FORCE
 
 all: report picture gds route-check
@@ -62,7 +62,7 @@ $(RESULTS)/synth.v: $(KEYS)/synth.key
 	mv $(RESULTS)/1_synth.v $@
 
 # layout stages, each on the database of the one before
-FLOORPLAN_VARIABLES = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN PLACE_SITE
+FLOORPLAN_VARIABLES = DIE_AREA CORE_AREA CORE_UTILIZATION PLACE_SITE
 MACROS_VARIABLES = MACRO_HALO BANK_CHANNEL BANK_PAIR_GAP
 PINS_VARIABLES = IO_PLACER_H IO_PLACER_V
 PDN_VARIABLES = PDN_PIN_LAYERS PDN_MESH_PITCH PDN_MESH_OFFSET MACRO_HALO
@@ -251,7 +251,18 @@ $(error make signoff runs on build/flow only, not on $(BUILD))
 endif
 endif
 
-signoff: $(FINAL)/$(DESIGN_NAME).gds $(RESULTS)/synth.v route-check
+# The sign-off command held up to 43 GB while its RTL check ran, beside timing sessions of
+# about 7 GB each, so it needs memory and swap of SIGNOFF_MEMORY_GB together. The README's
+# build section gives the step that adds the swap.
+signoff-memory:
+	@total_kb=$$(awk '/^(MemTotal|SwapTotal):/ { sum += $$2 } END { print sum }' /proc/meminfo); \
+	if [ "$$total_kb" -lt $$(($(SIGNOFF_MEMORY_GB) * 1000 * 1000)) ]; then \
+	    echo "make signoff needs $(SIGNOFF_MEMORY_GB) GB of memory and swap together, and this machine has $$((total_kb / 1000000)) GB:"; \
+	    echo "add swap as the README says (Building and testing) and run it again"; \
+	    exit 1; \
+	fi
+
+signoff: signoff-memory $(FINAL)/$(DESIGN_NAME).gds $(RESULTS)/synth.v route-check
 	signoff run signoff/ilf.toml -j $(SIGNOFF_JOBS) --record --out build/signoff; echo $$? > $(BUILD)/signoff.status
 	$(MAKE) --no-print-directory own-checks; echo $$? > $(BUILD)/own_checks.status
 	@test "$$(cat $(BUILD)/signoff.status)" = 0 && test "$$(cat $(BUILD)/own_checks.status)" = 0

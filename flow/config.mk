@@ -46,7 +46,12 @@ export MIN_BUF_CELL_AND_PORTS = BUFx2_ASAP7_75t_R A Y
 export SYNTH_EFFORT = medium
 
 # floorplan
+# The outline is fixed at RTL freeze: the frozen netlist's cells (as scan flops) and macros
+# at 54% of the core, two to one (derivation in the physical design document). Lower-left
+# and upper-right corners in um.
 export PLACE_SITE = asap7sc7p5t
+export DIE_AREA = 0 0 527.58 266.22
+export CORE_AREA = 2.16 2.16 525.42 264.06
 export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
@@ -125,8 +130,8 @@ export REPORT_PATH_COUNT = 20
 export EQUIVALENCE_BUDGET = 900
 
 # sign-off
-# At this size the sign-off command holds about 15 GB itself, and each of its timing
-# sessions about 7 GB and each routing-rule tile about 11 GB, so the whole run needs
-# more than 48 GB at eight jobs (swap takes the peak). The rule deck's 308 windows take
-# 2 to 4 minutes each, one a job.
+# The command held up to 43 GB itself while its RTL check ran (run signoff-d1c6103), and
+# each timing session about 7 GB, so a 48 GB machine needs about 24 GB of swap beside it.
+# The rule deck's 308 windows take 2 to 4 minutes each, one a job.
 export SIGNOFF_JOBS = 8
+export SIGNOFF_MEMORY_GB = 70

@@ -1,4 +1,4 @@
-# Floorplan: outline from the cell and macro area at the starting utilization
+# Floorplan: the fixed outline, and the utilization that the netlist gives it
 set_thread_count $::env(NUM_CORES)
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -31,25 +31,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# outline
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} {
-        break
-    }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(CORE_ASPECT_RATIO))}]
-set core_width [expr {ceil($core_width / $site_width / 2) * 2 * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height / 2) * 2 * $row_height}]
-set margin $::env(CORE_MARGIN)
-puts [format "cells %.0f um2, macros %.0f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+# outline, fixed at RTL freeze
+set core [split $::env(CORE_AREA)]
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+puts [format "cells %.0f um2, macros %.0f um2, core %s um, utilization %.2f%% (planned %s%%)" \
+    $cell_area $macro_area $::env(CORE_AREA) $utilization $::env(CORE_UTILIZATION)]
 
-initialize_floorplan -site $::env(PLACE_SITE) \
-    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 write_db $::env(OUTPUT_DB)

@@ -7,6 +7,7 @@ import sys
 from collections import defaultdict
 
 UTILIZATION_RANGE = (53.0, 62.0)
+MAX_DIE_AREA = 140500
 EDGE_TOLERANCE = 0.5
 CLOCK_PIN_TOLERANCE = 2.0
 TOP_SIGNAL_LAYER = "M7"
@@ -148,6 +149,14 @@ def main(def_path):
     die = [n / dbu for n in design["die"]]
     margin = float(setting("CORE_MARGIN"))
     core = [die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin]
+
+    # fixed outline
+    for name, box in (("DIE_AREA", die), ("CORE_AREA", core)):
+        wanted = [float(n) for n in setting(name).split()]
+        check.expect(len(wanted) == 4 and all(abs(a - b) < 0.001 for a, b in zip(box, wanted)), "outline",
+                     f"{name} is {' '.join(f'{n:.3f}' for n in box)}, fixed at {setting(name)}")
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check.expect(die_area <= MAX_DIE_AREA, "outline", f"die {die_area:.0f} um2, at most {MAX_DIE_AREA}")
     halo = float(setting("MACRO_HALO"))
     channel = float(setting("BANK_CHANNEL"))
     components = design["components"]

@@ -2,8 +2,9 @@
 kind = "block"
 kit = "asap7"
 
-# planned size ceiling: twice the estimate of about 50,000 placed cells
-cells = 100000
+# planned size of the complete design at RTL freeze, two luma lanes: about 210,000
+# cells, nearly half of them the flops of the stage stores (first estimate 50,000)
+cells = 210000
 
 [limits]
 ir_drop_pct = 2
@@ -128,3 +129,8 @@ max = 1024
 figure = "latency_spread_cycles"
 value = "bench_latency_max_cycles - bench_latency_min_cycles"
 max = 0
+
+# outline at RTL freeze: cells and macros at 54% utilization, 527.58 x 266.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 140500
