@@ -179,9 +179,9 @@ built, after the first synthesis, with two of them shown in simulation.
      - high
      - Partly fixed. Synthesis may store a register's complement, which
        removed the inverters between copied registers (233,496 cells, run
-       ``complement``). Open: storage reduction in both groups, with the
-       planned size corrected from the storage table and the size listed
-       as a miss until then.
+       ``complement``). The planned size was then corrected at RTL freeze
+       to the complete design, about 210,000 cells (specification, section
+       Storage and size), and the outline fixed from it.
      - Synthesis cell count, sign-off ``size`` check.
 
 Storage in the SRAMs

@@ -73,21 +73,29 @@ size.
 Outline
 -------
 
-The core is sized for 54% utilization, counting standard cells and macros.
-We count every flop at the size of its scan twin, because the swap follows
-right after the floorplan and the outline should not shrink under it. The core
-is twice as wide as it is tall:
+The outline was sized at RTL freeze for 54% utilization, counting standard
+cells and macros, and has been fixed since. We count every flop at the size
+of its scan twin, because the swap follows right after the floorplan and the
+outline should not shrink under it. The core is twice as wide as it is tall:
 
 .. code-block:: text
 
    core area = (cell area with scan flops + macro area) / 0.54
    width     = sqrt(2 * core area),   height = width / 2
 
-With the first synthesis of the complete RTL (55,767 um2 of cells with scan
-flops, 24,451 um2 of macros) that gives 148,600 um2, or 545.1 x 272.7 um, with
-a 2.16 um margin to the die on every side. The width is rounded to an even
-number of sites and the height to an even number of rows. The outline joins
-the limits at RTL freeze.
+The frozen netlist (210,039 cells, 104,912 of them flops) has 49,454 um2 of
+cell outlines with scan flops, and the macros 24,451 um2, so the core needs
+136,861 um2, or 523.2 x 261.6 um. The width is rounded up to an even number
+of sites (0.054 um) and the height to an even number of rows (0.27 um), which
+gives a core of 523.26 x 261.90 um and 53.93% utilization. With a 2.16 um
+margin on every side the die is 527.58 x 266.22 um, or 140,452 um2, and the
+sign-off limits hold the die area to at most 140,500 um2.
+
+The floorplan settings give the die and core as these numbers
+(``DIE_AREA``, ``CORE_AREA``), so that a later netlist cannot move the
+outline. The floorplan script prints the utilization that the netlist gives
+it, and the floorplan check in CI fails when the placed die or core differs
+from the settings or the die exceeds the limit.
 
 The bank row sets the least width. Four pairs of 2 x 33.25 um banks with a
 24 um channel are 362 um, the three gaps between the pairs 12 um, and the

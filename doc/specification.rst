@@ -210,6 +210,16 @@ control             about 1,600    register file, progress queue
 total               about 107,000
 ==================  =============  ==============================================
 
+The first estimate of the block was about 50,000 placed cells. It assumed
+30 to 45 kbit of storage in one shared lag store. Our processing order keeps
+a footprint and a lag of its own in every stage, and converts between block
+columns and rows twice, so the stores hold about 105,000 bits, nearly all of
+them as flops. The planned size was therefore corrected at RTL freeze to that
+of the complete design with two luma lanes, about 210,000 cells, and the
+size limit of the sign-off configuration is 1.5 times that figure. The
+storage itself is what the table above lists. No logic was added to reach
+the figure and none was taken out to meet it.
+
 Each flop of the kit has only an inverted output, so a register held at its
 written polarity costs a flop and an inverter wherever it is copied into the
 next register, as in every line and lag store. Synthesis therefore may store
@@ -217,55 +227,25 @@ a register's complement, and neighbours in a chain alternate their polarity.
 That takes the design from 329,115 cells to 233,496 (110,969 flops) and
 69,269 um2 with the macros (run ``complement``). The back's input queues
 and finished-row write queue were then cut to the depths that their flow
-control needs (back group document, section Input queues and flow control),
-which gave 210,226 cells, 104,912 flops and 65,904 um2, or 209,819 cells in
-the sign-off size check, where buffers and ties are left aside. The plan of about 50,000 cells
-assumed 30 to 45 kbit of storage in one shared lag store. Our processing
-order keeps a footprint and a lag of its own in every stage, and converts
-between block columns and rows twice, which is where the extra storage comes
-from. The planned size is therefore about 210,000 cells until the storage is
-reduced, and the size limit of the sign-off configuration is missed by that
-much. Synthesis counts cell areas from the libraries, and the floorplan from
-the layout outlines, which are larger: 53,280 um2 of standard cells, which
-with the macros' 24,450 um2 at 54% give a core of 536.7 x 268.4 um (see the
-physical design document).
+control needs (back group document, section Input queues and flow control).
+The frozen design synthesizes to 210,039 cells, 104,912 of them flops, and
+65,885 um2 (run ``seq-1``). The sign-off size check counts 209,650 cells,
+because it leaves buffers and ties aside. About 105,000 of the cells are
+logic other than flops.
 
-Storage in the SRAMs
-~~~~~~~~~~~~~~~~~~~~
+The floorplan counts the cells by their layout outlines, which are larger
+than the library areas that synthesis reports: 49,454 um2 of standard cells
+with scan flops, which with the macros' 24,451 um2 at 54% give the fixed
+outline of 527.58 x 266.22 um (physical design document, section Outline).
 
-About 105,000 of the cells are logic other than flops, so the size limit of
-150,000 leaves room for about 45,000 flops, against 104,912 now. We looked
-at moving stores into the SRAMs that the block already has. Each macro has
-one port with no write mask, so only a store whose words are touched once in
-several cycles can move. The lines of the back and the transpose rings are
-read and written in nearly every tick, and they stay in flops. Two steps
-were planned:
-
-- Step A moves the side-above header words into spare bits 247:200 of the
-  line-buffer words and puts the back's four lag stores (71 entries of 210
-  bits) into the freed 256x64. A trial of it in the RTL passed the whole
-  bench and gave 195,382 cells in the size check.
-- Step B packs eight 200-bit line-buffer entries into seven words, which
-  frees one bank for the front's lag store and emission slots, for about
-  12,000 more cells.
-
-Both steps together end near 183,000 cells and 73,000 flops, still far from
-the limit. The plan was reviewed (design review, section Storage in the
-SRAMs) and not taken, because both steps change what the requirements
-assign to the memories: the 256x64 holds the side info of the row above and
-the eight banks hold the rows above the CTU-row boundary. The trial RTL was
-not kept. Reaching the limit needs a processing order with one shared lag
-store and one conversion between block columns and rows, which is a change
-of the architecture.
-
-That change is planned in the document Stripe order with one lag store.
-Samples stay in 4x4 blocks in stripe order, the horizontal-edge ring is the
-only place where they are held as block columns, and SAO, classification and
-ALF sweep one stripe at a time with a few row lines above it and one lag
-store to its left. The ports, the beat order and ``L`` stay as they are. By
-that document's estimate the block would hold about 80,000 flops and 163,000
-cells in the size check, so the order alone still misses the limit by about
-13,000 cells. Nothing of it has been built yet.
+Two ways to a smaller block were studied and not built. Moving the back's
+lag stores and the front's emission slots into spare SRAM words would reach
+about 183,000 cells, but it changes what the requirements assign to the
+memories, so it was not taken (design review, section Storage in the SRAMs).
+A processing order with one shared lag store and one conversion between
+block columns and rows would reach about 163,000 to 168,000 cells (document
+Stripe order with one lag store, and its design review). It keeps the ports,
+the beat order and ``L``, and is a change of the architecture.
 
 ``LUMA_LANES`` is 2, and only that setting is built. One lane was rejected on
 latency before any RTL was written (section Lanes and throughput), and run

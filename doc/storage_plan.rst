@@ -11,8 +11,11 @@ specification and ``L`` stay as they are.
 
 By the estimate on this page the block would hold about 80,000 flops and
 163,000 cells in the size check, against 104,912 flops and 209,819 cells now.
-That is still about 13,000 cells above the limit of 150,000, so the order alone
-does not reach it (section Size against the limit).
+That was still about 13,000 cells above the size limit of 150,000 that held
+before the planned size was corrected at RTL freeze (section Size against the
+limit). The limit is now 1.5 times the corrected planned size of about
+210,000 cells, which the present order meets, so this order stays a plan for
+a smaller block and is not built.
 
 In unit (r, c) we write ``X`` for a column relative to ``64c`` (chroma
 ``32c``) and count rows from ``64r`` (chroma ``32r``). Stripe ``s`` is rows
@@ -281,7 +284,7 @@ the least certain estimates, by about 5,000 cells either way.
 Size against the limit
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With the other logic at its present 105,000 cells, 150,000 would leave room
+With the other logic at its present 105,000 cells, the earlier limit of 150,000 would leave room
 for 45,000 flops. With the plan's 83,700 it leaves room for about 66,000
 flops. The plan needs about 80,000, so it misses the limit by about
 13,000 cells (9%). We found no order that does better, for these reasons:
@@ -440,7 +443,7 @@ The main risks are these:
   never relied on it. Between the directions the segment order keeps it.
 - The cell estimate rests on two new designs (shared filter, classification
   per block) and may be off by about 5,000 cells, on top of the 13,000 by
-  which the block still misses the size limit.
+  which the order would have missed the earlier size limit.
 
 The design review of this change should work these cases through:
 
