@@ -45,6 +45,8 @@ slots-1        2026-12-22  ``3a6ed15``,        GDS           +14.1     0.0      
                            8cd00d6f8fed
 seq-1          2026-12-22  ``00a5405``,        GDS           +23.9     0.0       +6.9    \-        0    683,787   80,916
                            61497de77c6a
+clock-root     2026-12-22  ``d915a72``,        GDS           +8.4      0.0       +4.1    \-        0    685,997   80,454
+                           61497de77c6a
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -121,4 +123,8 @@ a record beside this page:
   checked on the measured tails,
 - ``signoff-f754161.rst``: ``make signoff`` from a clean checkout on the
   current RTL (the layout of ``seq-1`` again), which failed only the RTL
-  check, on the reset synchronizers' complement storage, with size open.
+  check, on the reset synchronizers' complement storage, with size open,
+- ``clock-root.rst``: the clock tree's leaf clusters at 64 sinks within 80 um,
+  alone and with the SLVT clock cells, a trial that took the latest clock
+  arrival at SS from 439.0 to 418.4 and 353.4 ps and was not taken into the
+  flow.
