@@ -18,9 +18,10 @@ FINAL_DB = $(OWN_FINAL)/$(DESIGN_NAME).odb
 FINAL_DEF = $(OWN_FINAL)/$(DESIGN_NAME).def
 FINAL_SPEF = $(OWN_FINAL)/$(DESIGN_NAME)_%.spef
 
-OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-clock own-utilization own-power
+OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-clock own-utilization own-power \
+             own-models
 
-.PHONY: own-checks $(OWN_CHECKS) own-bench own-power-placed own-clock-cts
+.PHONY: own-checks $(OWN_CHECKS) own-bench own-power-placed own-clock-cts own-models-bad
 
 # every check runs, and a miss does not stop the others
 own-checks:
@@ -204,6 +205,59 @@ own-power: $(OWN)/cell_aliases.v
 own-power-placed:
 	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-power POWER_NETLIST=$(PLACED_NETLIST) \
 	    POWER_DB=$(FLOW_RESULTS)/detail_place.odb POWER_DEF= POWER_SPEF= POWER_DIR=$(OWN)/power_placed
+
+# hand-off timing models against the routed block, two laypnr sessions a corner
+# % in the model's name stands for the corner. The typical corner takes the slow SPEF,
+# because the kit has one set of extraction rules.
+MODEL_CORNERS = slow fast typical
+MODEL_DB = $(FINAL_DB)
+MODEL_SPEF = $(FINAL_SPEF)
+MODEL_LIBS = build/flow/handoff/$(DESIGN_NAME)_%.lib
+MODEL_DIR = $(OWN)/models
+MODEL_THREADS = 4
+MODEL_BAR_PS =
+MODEL_DERATE = none
+TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
+
+own-models:
+	@test -n "$(MODEL_CORNERS)" || { echo "FAIL models: no corners in MODEL_CORNERS"; exit 1; }
+	@status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    dir=$(MODEL_DIR)/$$corner; mkdir -p $$dir && rm -f $$dir/*.txt $$dir/*.v; \
+	    parasitics=$$corner; [ $$corner = typical ] && parasitics=slow; \
+	    MODEL_CORNER=$$corner MODEL_SESSION=block INPUT_DB=$(MODEL_DB) SPEF_FILE=$(subst %,$$parasitics,$(MODEL_SPEF)) \
+	        FIGURES_FILE=$$dir/block.txt TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" NUM_CORES=$(MODEL_THREADS) \
+	        laypnr -threads $(MODEL_THREADS) -no_splash -exit scripts/own_model_check.tcl > $$dir/block.log 2>&1 || status=1; \
+	    MODEL_CORNER=$$corner MODEL_SESSION=model MODEL_LIB=$(subst %,$$corner,$(MODEL_LIBS)) BLOCK_FIGURES=$$dir/block.txt \
+	        MODEL_DERATE=$(MODEL_DERATE) FIGURES_FILE=$$dir/model.txt TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" NUM_CORES=$(MODEL_THREADS) \
+	        laypnr -threads $(MODEL_THREADS) -no_splash -exit scripts/own_model_check.tcl > $$dir/model.log 2>&1 || status=1; \
+	    grep -hE '^(input|FAIL)' $$dir/block.log $$dir/model.log; \
+	    python3 scripts/own_model_compare.py $$corner $$dir/block.txt $$dir/model.txt \
+	        --model-lib $(subst %,$$corner,$(MODEL_LIBS)) $(if $(MODEL_BAR_PS),--bar-ps $(MODEL_BAR_PS)) \
+	        > $$dir/compare.log 2>&1 || status=1; \
+	    cat $$dir/compare.log; \
+	done; \
+	exit $$status
+
+# bad input for the model check: copies of the slow model with the clock-to-output arcs
+# of flt_valid scaled by 1.1, and with the setup arc of rec_valid taken out
+MODEL_BAD_DIR = $(OWN)/bad/models
+
+own-models-bad:
+	@mkdir -p $(MODEL_BAD_DIR)
+	@for kind in scale remove; do \
+	    if [ $$kind = scale ]; then expected='^FIGURE model_slow_worst_difference_ps .*\(flt_valid '; \
+	    else expected='^FAIL models \(slow\): rec_valid setup is timed on the block'; fi; \
+	    python3 tests/own/bad_model.py $$kind $(subst %,slow,$(MODEL_LIBS)) $(MODEL_BAD_DIR)/$${kind}_slow.lib || exit 1; \
+	    status=0; \
+	    $(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-models MODEL_CORNERS=slow \
+	        MODEL_LIBS=$(MODEL_BAD_DIR)/$${kind}_%.lib MODEL_DIR=$(MODEL_BAD_DIR)/$$kind > $(MODEL_BAD_DIR)/$$kind.log 2>&1 \
+	        || status=$$?; \
+	    grep -E "$$expected" $(MODEL_BAD_DIR)/$$kind.log \
+	        || { echo "FAIL models bad input ($$kind): no line of the changed port"; exit 1; }; \
+	    echo "$$kind: exit $$status"; \
+	    test $$status -ne 0 || { echo "FAIL models bad input ($$kind): the check passed"; exit 1; }; \
+	done
 
 # survivors of the sign-off mutant check, each proved equal to the design or shown to differ
 # eqcheck refuses paths through links, so the work folder is passed as a real path.
