@@ -6,7 +6,8 @@ the block are ours to prove: that the control outputs come out of reset clean in
 four-state simulation, that every scan chain shifts, that clock gating covers
 the flops, that few cells are SLVT, that the latency is one constant and no
 unit's last beat is late for it, that the clock tree is balanced and short, that the layout fills the core as planned,
-and that idle and half-load power stay well below full load. Each of these has
+that idle and half-load power stay well below full load, and that the hand-off
+timing models time the ports as the block does. Each of these has
 a short script that prints its figures, compares them with the bar and exits
 non-zero on a miss. The simulator and the router runs behind them are in
 ``tools/own_checks.mk``.
@@ -25,7 +26,8 @@ lines. The checks of the layout read the final layout and nothing older. When
 a file of it does not exist yet, the check fails and names the file, and never
 falls back to an earlier stage. Logs and figures go to ``build/own/``, or to
 the folder given as ``OWN`` on make's command line. All simulations and
-timing sessions run on three threads. On the final layout of run
+timing sessions run on three threads, except those of the model check, which
+run on four. On the final layout of run
 ``first-pass`` the whole set took 20 minutes, most of it in the power check,
 with seven checks passed and the clock check failed at the slow corner.
 
@@ -47,6 +49,9 @@ target                measures                                    bar           
                       the floorplan and on the final layout       floorplan                    ``final/ilf_top.odb``
 ``own-power``         standard-cell power of idle and half load   15% and 55% of full load     ``final/ilf_top.v``, ``.def``,
                       against full load                                                        ``final/ilf_top_slow.spef``
+``own-models``        setup and hold slack at every port and      9.4 ps, model less block     ``final/ilf_top.odb``,
+                      clock to output at every output, model                                   ``final/ilf_top_*.spef``,
+                      against block, per corner                                                ``handoff/ilf_top_*.lib``
 ====================  ==========================================  ===========================  ==================================
 
 The folders in the last column are under ``build/flow/``. Other files can be
@@ -68,6 +73,10 @@ variable                    names
 ``POWER_NETLIST``,          the netlist, DEF and SPEF of ``own-power``
 ``POWER_DEF``,
 ``POWER_SPEF``
+``MODEL_DB``,               the database and SPEF files of ``own-models``, with ``%``
+``MODEL_SPEF``              for the corner in the SPEF's name
+``MODEL_LIBS``              its models (``build/flow/handoff/ilf_top_%.lib``)
+``MODEL_CORNERS``           its corners (``slow fast typical``)
 ==========================  ========================================================
 
 ``make own-clock-cts`` runs the clock check on ``results/cts.odb`` with
@@ -396,6 +405,83 @@ bar.
 ``make own-power-placed`` runs the same steps on the placed database with
 estimated parasitics, as a trial while no routed layout exists.
 
+Hand-off models
+---------------
+
+The chip times the block with the Liberty model of each corner that ``make
+handoff`` writes (Integration notes, section Views). The model check times
+the block and the model with the same constraints and compares them port by
+port. It runs two timing sessions a corner, slow, fast and typical, and the
+typical corner reads the slow SPEF, as the model of that corner does.
+
+The first session loads the corner's libraries, the final database, the
+corner's SPEF and the functional constraints with the tree counted as built,
+and propagates the clocks, as the session that writes the model does. For
+every input it takes the worst setup and hold slack of the paths that start
+there, and for every output the worst setup and hold slack of the paths that
+end there and the late and early arrival, counted from the edge at the clock
+port. It also prints the slew at each clock port and the earliest and latest
+clock arrival at the clock's registers.
+
+The second session loads the same libraries and the model, writes a small
+top (``ilf_top_model``) that instantiates the model cell with every port
+brought out under its own name, and reads the same constraints. Two things
+differ from the block:
+
+- The model has no tree inside, but its arcs carry the tree, and its clock
+  pins carry it again as ``min_clock_tree_path`` and
+  ``max_clock_tree_path``. With ideal clocks the timer puts the model's clock
+  pin that much ahead of the edge, so the port budgets count from the
+  registers' edge as they do on the block. The slacks are therefore taken
+  with ideal clocks, with each clock's transition set to the slew of the
+  block's clock port. The arrivals are taken afterwards with the clocks
+  propagated, so that they count from the edge at the clock port as on the
+  block.
+- The model cell is kept out of the constraints' 5% derate, as the
+  integration notes advised the top when the check was written.
+  ``MODEL_DERATE=block`` keeps the derate on the model instead.
+
+``scripts/own_model_compare.py`` then subtracts the block's figure from the
+model's for every port, so a positive slack difference is slack that the
+model promises and the block does not have. It fails on a difference over
+the bar, on a port that is missing on either side, on a figure that is timed
+on one side only, on a missing file of any corner and on any line of the
+figures that it cannot read. It prints the differences by port group, the
+worst one with its port, and the clock latency on both sides. For the block
+that is the range of clock arrival at the registers, and for the model the
+range of its clock tree paths at the block's clock slew, the least of the
+shortest and the greatest of the longest over both edges.
+
+The bar is 1% of the core period, 9.4 ps, for every port and figure, because
+a model that is off by more than that would use up a third of the 28 ps of
+setup uncertainty that the top adds, and could hide a miss in the block's
+own hold margin of about 10 ps at FF.
+
+On the final layout of commit ``d915a72`` (run ``models-d915a72``) the check
+took 27 s for the three corners, and every corner failed:
+
+========  ==========================  ==========================
+corner    slack, model less block     worst port
+========  ==========================  ==========================
+SS        +5.7 to +76.9 ps            ``side_ready`` setup
+TT        +5.7 to +53.6 ps            ``rec_ready`` hold
+FF        +5.6 to +44.7 ps            ``scan_out[0]`` setup
+========  ==========================  ==========================
+
+All 527 timed ports miss the bar at SS and TT on at least one figure, and
+525 at FF (only ``reg_wdata[25]`` and ``reg_wdata[26]`` stay within it). The
+model is optimistic at every port and on both checks. The ``reg_clk`` ports
+are off the least (5.6 to 28.7 ps over the corners). Two causes show in the
+figures. The model's arcs carry no derate, since at SS the late
+clock-to-output times are 24 to 32 ps shorter than the block's and the early
+ones 24 to 30 ps longer, and with
+``MODEL_DERATE=block`` they agree within 1.3 ps at every corner. The rest,
+up to 59 ps at SS with the derate kept, comes from where the budgets count
+from. On the block they count from the arrival at one reference register,
+late for a launch and early for a capture, while on the model they count
+from the edge that the model's tree paths imply. The table by port group
+and corner is in the integration notes (section Models against the block).
+
 Decisions
 ---------
 
@@ -410,8 +496,9 @@ not the other bars. We took them from the block's power and test plan:
 
 The clock and utilization bars are our own, derived in their sections above:
 spread of clock arrival at most a tenth and latest arrival at most a third of
-each clock's period, at every corner, and starting utilization within two
-points of the floorplan's aim, with no bar at the end.
+each clock's period, at every corner, starting utilization within two
+points of the floorplan's aim, with no bar at the end, and model figures
+within 1% of the core period of the block's.
 
 The reset check holds data inputs at X rather than 0, so that a control output
 that leans on an unqualified input is caught. The latency check uses every run
@@ -463,6 +550,12 @@ clock                  the final layout of the earlier netlist and the clock tre
 utilization            ``UTILIZATION_TOLERANCE=0.05``                                start 53.94% against 54%, exit 1
 utilization            no final layout                                               start passes, end fails naming
                                                                                      the missing file
+models                 the slow model with the clock-to-output arcs of               worst difference +361.5 ps on
+                       ``flt_valid`` scaled by 1.5                                   ``flt_valid`` hold, exit 2
+models                 the slow model without the setup arc of ``rec_valid``         ``rec_valid`` setup timed on the
+                                                                                     block (78.0 ps) and not in the
+                                                                                     model, exit 2
+models                 no built models or final layout in ``build/flow``             fails naming each missing file
 =====================  ============================================================  ==================================
 
 To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
@@ -481,8 +574,13 @@ To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
    make -f tools/own_checks.mk own-latency
    make -f tools/own_checks.mk own-latency-bad
 
+   make -f tools/own_checks.mk own-models-bad
+
 The latency cases work on copies of the logs of ``own-latency`` under
-``build/own/bad/``, so that target must have run first.
+``build/own/bad/``, so that target must have run first. The model cases are written by
+``tests/own/bad_model.py`` from the slow model into ``build/own/bad/models/``,
+and ``own-models-bad`` runs the check on each and requires both the failure
+and a line that names the changed port, because the good models fail too.
 
 For the reset case, point the input of the buffer that drives ``rec_ready`` in
 a copy of the netlist at a new undriven net, and run ``own-reset-placed`` with
