@@ -121,4 +121,7 @@ a record beside this page:
   checked on the measured tails,
 - ``signoff-f754161.rst``: ``make signoff`` from a clean checkout on the
   current RTL (the layout of ``seq-1`` again), which failed only the RTL
-  check, on the reset synchronizers' complement storage, with size open.
+  check, on the reset synchronizers' complement storage, with size open,
+- ``models-d915a72.rst``: the own model check on the routed build of
+  ``d915a72``, which fails at every corner (the models up to 76.9 ps
+  optimistic at SS, their arcs without derate), and its two bad inputs.
