@@ -173,9 +173,9 @@ reg_clk    4 ns    657.5 ps,            447.3 ps,            329.9 ps,
 The least periods are the block's own checks, with its 5% derates and its
 28 ps of setup uncertainty, so 917.1 ps is the period less the 23.9 ps of
 setup slack at SS. The figures are those of the committed models (run
-``seq-1``). The models were written with the block's derates in
-force, so we suggest that the top leaves the ``ilf_top`` cell out of its own
-derate. The top's clock tree should treat the ``clk`` pin as a sink that adds
+``seq-1``). The models' arcs carry no derate (section Models against the
+block), so the top must keep its own derate on the ``ilf_top`` cell. The
+top's clock tree should treat the ``clk`` pin as a sink that adds
 about 410 ps at SS, or the block's registers will run that much behind the
 top's.
 
@@ -192,8 +192,10 @@ Port budgets
 The constraints give each port group a share of the period outside the
 block. The share counts from the mean clock arrival at the block's
 registers, which comes the tree's insertion delay after the edge at the
-``clk`` pin. The models take that into account. Every minimum delay is 0, so
-the top must hold its data until that edge.
+``clk`` pin. The models carry the tree in their arcs, but a timer that uses
+them counts the budgets from another edge than the block does (section
+Models against the block). Every minimum delay is 0, so the top must hold
+its data until that edge.
 
 ======================================  ========  ================
 ports                                   clock     outside, max
@@ -224,6 +226,59 @@ either. The inputs take 299 to 320 ps of slew at most.
 Every output may drive 92 fF, except ``scan_out[0]`` and ``scan_out[10]``,
 which may drive 184 fF. In scan shift both clocks run at 10 ns and every
 port has 4.0 ns outside.
+
+Models against the block
+------------------------
+
+The own model check (Own sign-off checks, section Hand-off models) times
+every port of the routed block with its extracted parasitics and every port
+of the corner's model in a small top, both with the functional constraints.
+For the model the clocks are ideal, so the timer puts the ``clk`` pin ahead
+of the edge by the model's clock tree paths, and the model is kept out of
+the 5% derate. The table gives the port slack of the model less that of the
+block, setup and hold together, from run ``models-d915a72`` (the final
+layout of ``d915a72``). The typical corner reads the slow SPEF. A positive
+figure is slack that the model promises and the block does not have.
+
+================  ==================  ==================  ==================
+ports             SS                  TT                  FF
+================  ==================  ==================  ==================
+``rec_*``         +54.2 to +76.0 ps   +38.4 to +53.6 ps   +31.6 to +40.4 ps
+``side_*``        +51.2 to +76.9 ps   +36.3 to +53.6 ps   +28.1 to +40.9 ps
+``flt_*``         +68.3 to +76.5 ps   +49.6 to +53.5 ps   +27.4 to +37.2 ps
+``wack_valid``    +54.2 to +56.6 ps   +38.6 to +39.5 ps   +31.6 to +32.1 ps
+``prog_*``        +69.1 to +76.0 ps   +50.0 to +53.1 ps   +27.7 to +34.9 ps
+``reg_*``         +5.7 to +28.7 ps    +5.7 to +19.6 ps    +5.6 to +14.8 ps
+``rst_n``         +54.3 to +56.5 ps   +38.4 to +39.8 ps   +31.8 to +31.9 ps
+``scan_*``        +5.7 to +74.1 ps    +5.7 to +52.0 ps    +5.9 to +44.7 ps
+================  ==================  ==================  ==================
+
+The late clock-to-output times of the model are 24 to 32 ps shorter than the
+block's at SS (16 to 24 ps at TT, 12 to 19 ps at FF) and the early ones about
+as much longer. With the block's derate kept on the model they agree within
+1.3 ps at every corner, and the slack differences shrink to -13.1 to +59.3 ps
+at SS, -11.7 to +42.2 ps at TT and -8.0 to +35.3 ps at FF. The check's bar is
+9.4 ps, so the models fail it at every corner either way. What is left with
+the derate kept comes from where the budgets count from. On the block they
+count from one reference register's clock arrival, late for a launch and
+early for a capture, and on the model from the edge that its tree paths
+imply.
+
+The clock latency of the block is the range of clock arrival at its
+registers, with the 5% derates. That of the model is the range of its clock
+tree paths, over both edges, at the slew that the block's clock port had
+(the ``BUFx2`` of the constraints driving it).
+
+=========  ======  ===================  ===================  ===================
+clock      side    SS                   TT                   FF
+=========  ======  ===================  ===================  ===================
+clk        block   336.9 to 439.0 ps    253.5 to 325.8 ps    207.3 to 264.3 ps
+clk        model   348.8 to 437.0 ps    262.6 to 317.5 ps    214.9 to 257.7 ps
+                   (24.6 ps slew)       (16.3 ps slew)       (12.3 ps slew)
+reg_clk    block   137.9 to 164.8 ps    103.8 to 123.6 ps    84.9 to 101.0 ps
+reg_clk    model   131.3 to 151.5 ps    100.3 to 114.1 ps    83.1 to 94.0 ps
+                   (43.4 ps slew)       (28.2 ps slew)       (20.6 ps slew)
+=========  ======  ===================  ===================  ===================
 
 Resets and scan
 ---------------
@@ -282,3 +337,7 @@ These items of ``signoff/pending`` and the README change the views:
   committed views with the built ones have been run, and both pass.
 - The models are of the functional mode only. Scan shift at the top is timed
   with the netlist, the SPEF and ``ilf_top_shift.sdc``.
+- Models. The own model check fails at every corner, with the models up to
+  76.9 ps optimistic at SS (run ``models-d915a72``, section Models against
+  the block). Until the models pass it, we suggest that the top times the
+  block's ports with the netlist, the SPEF and ``ilf_top_func.sdc`` as well.
