@@ -76,7 +76,11 @@ if {$session eq "block"} {
     # routed block with its tree and the corner's parasitics
     read_db $::env(INPUT_DB)
     read_spef $::env(SPEF_FILE)
-    set ::clock_tree_built 1
+
+    # The top gives its port delays against the edge at the block's clock pins, so the tree is
+    # not counted as built here, and the constraints' budgets take a plain -clock with no
+    # reference register.
+    set ::clock_tree_built 0
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
     set lines {}
@@ -103,7 +107,7 @@ if {$session eq "block"} {
         lappend lines [list LATENCY $clock min [figure $earliest] max [figure $latest]]
     }
 } else {
-    # the model in a wrapper with the same ports, and the block's clock slews
+    # the model in a wrapper with the same ports
     read_liberty $::env(MODEL_LIB)
     set model_cells [get_lib_cells */$::env(DESIGN_NAME)]
     if {[llength $model_cells] != 1} {
@@ -138,31 +142,23 @@ if {$session eq "block"} {
     read_verilog $wrapper
     link_design $::env(DESIGN_NAME)_model
 
-    # The clocks stay ideal for the slacks. The timer then puts the model's clock pin ahead
-    # of the edge by the clock tree paths that the model carries, so that the port budgets
-    # count from the registers' edge as on the block. The pin takes the block's clock slew.
+    # constraints as on the block, clocks propagated as at the top
     read_sdc $::env(SDC_FILE)
-    set lines {}
-    set in [open $::env(BLOCK_FIGURES)]
-    set block_lines [split [read -nonewline $in] \n]
-    close $in
-    foreach line $block_lines {
-        if {[lindex $line 0] eq "CLOCK"} {
-            lassign $line - clock - slew
-            if {![finite $slew]} {
-                fail "the block gives no slew for $clock"
-            }
-            set_clock_transition $slew [get_clocks $clock]
-            lappend lines $line
-        }
-    }
+    set_propagated_clock [all_clocks]
 
-    # The integration notes ask the top to keep the model out of its derate, and so do we
-    # unless MODEL_DERATE is "block", which leaves the block's derate on the model's arcs.
-    if {![info exists ::env(MODEL_DERATE)] || $::env(MODEL_DERATE) ne "block"} {
-        set_timing_derate -early -cell_delay 1.0 $model_cells
-        set_timing_derate -late -cell_delay 1.0 $model_cells
+    # The model's arcs are nominal, and the top applies its own OCV derate to every cell, the
+    # model cell included, so the model is timed under that derate (MODEL_DERATE, 0 for none).
+    set derate 0.05
+    if {[info exists ::env(MODEL_DERATE)] && $::env(MODEL_DERATE) ne ""} {
+        set derate $::env(MODEL_DERATE)
     }
+    if {![string is double -strict $derate] || $derate < 0 || $derate >= 1} {
+        fail "MODEL_DERATE $derate is no fraction"
+    }
+    set_timing_derate -early -cell_delay [expr {1.0 - $derate}] $model_cells
+    set_timing_derate -late -cell_delay [expr {1.0 + $derate}] $model_cells
+    puts "model derate: early [expr {1.0 - $derate}], late [expr {1.0 + $derate}]"
+    set lines {}
 }
 
 # port figures
@@ -175,11 +171,7 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     }
 }
 
-# The arrivals at the outputs are taken with the clocks propagated, so that both sessions
-# count them from the edge at the clock port.
-if {$session eq "model"} {
-    set_propagated_clock [all_clocks]
-}
+# output arrivals from the edge at the clock port
 dict for {port line} $ports {
     if {[lindex $line 2] eq "output"} {
         lappend line {*}[arrival_words [get_ports $port]]
