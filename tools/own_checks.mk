@@ -216,7 +216,8 @@ MODEL_LIBS = build/flow/handoff/$(DESIGN_NAME)_%.lib
 MODEL_DIR = $(OWN)/models
 MODEL_THREADS = 4
 MODEL_BAR_PS =
-MODEL_DERATE = none
+# The top applies its own 5% OCV derate to every cell, the model cell included.
+MODEL_DERATE = 0.05
 TYPICAL_LIB_FILES ?= $(subst _SS_,_TT_,$(SLOW_LIB_FILES))
 
 own-models:
@@ -231,7 +232,7 @@ own-models:
 	    MODEL_CORNER=$$corner MODEL_SESSION=model MODEL_LIB=$(subst %,$$corner,$(MODEL_LIBS)) BLOCK_FIGURES=$$dir/block.txt \
 	        MODEL_DERATE=$(MODEL_DERATE) FIGURES_FILE=$$dir/model.txt TYPICAL_LIB_FILES="$(TYPICAL_LIB_FILES)" NUM_CORES=$(MODEL_THREADS) \
 	        laypnr -threads $(MODEL_THREADS) -no_splash -exit scripts/own_model_check.tcl > $$dir/model.log 2>&1 || status=1; \
-	    grep -hE '^(input|FAIL)' $$dir/block.log $$dir/model.log; \
+	    grep -hE '^(input|model derate|FAIL)' $$dir/block.log $$dir/model.log; \
 	    python3 scripts/own_model_compare.py $$corner $$dir/block.txt $$dir/model.txt \
 	        --model-lib $(subst %,$$corner,$(MODEL_LIBS)) $(if $(MODEL_BAR_PS),--bar-ps $(MODEL_BAR_PS)) \
 	        > $$dir/compare.log 2>&1 || status=1; \
@@ -240,7 +241,7 @@ own-models:
 	exit $$status
 
 # bad input for the model check: copies of the slow model with the clock-to-output arcs
-# of flt_valid scaled by 1.1, and with the setup arc of rec_valid taken out
+# of flt_valid scaled by 1.5, and with the setup arc of rec_valid taken out
 MODEL_BAD_DIR = $(OWN)/bad/models
 
 own-models-bad:
