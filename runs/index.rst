@@ -124,4 +124,7 @@ a record beside this page:
   check, on the reset synchronizers' complement storage, with size open,
 - ``models-d915a72.rst``: the own model check on the routed build of
   ``d915a72``, which fails at every corner (the models up to 76.9 ps
-  optimistic at SS, their arcs without derate), and its two bad inputs.
+  optimistic at SS, their arcs without derate), and its two bad inputs,
+- ``models-2.rst``: the model check with every port budget counted from the
+  edge at the block's clock pins and the top's 5% derate on the model cell,
+  which passes at every corner (within 3.7 ps), before and after.

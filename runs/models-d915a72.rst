@@ -65,3 +65,8 @@ Not checked: the shift mode, which has no model, the typical corner with a
 SPEF of its own (the kit has one set of extraction rules), and the models
 in a top whose own tree is built, where the result depends on the insertion
 that the top balances for. No model was rebuilt or changed.
+
+The second cause lay in the check rather than in the models. The check was
+changed to count every budget from the edge at the block's clock pins on
+both sides and to keep the top's derate on the model, and with that the
+models pass at every corner (Run models-2).
