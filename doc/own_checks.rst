@@ -77,6 +77,7 @@ variable                    names
 ``MODEL_SPEF``              for the corner in the SPEF's name
 ``MODEL_LIBS``              its models (``build/flow/handoff/ilf_top_%.lib``)
 ``MODEL_CORNERS``           its corners (``slow fast typical``)
+``MODEL_DERATE``            the derate on the model cell (``0.05``)
 ==========================  ========================================================
 
 ``make own-clock-cts`` runs the clock check on ``results/cts.odb`` with
@@ -414,32 +415,34 @@ the block and the model with the same constraints and compares them port by
 port. It runs two timing sessions a corner, slow, fast and typical, and the
 typical corner reads the slow SPEF, as the model of that corner does.
 
-The first session loads the corner's libraries, the final database, the
-corner's SPEF and the functional constraints with the tree counted as built,
-and propagates the clocks, as the session that writes the model does. For
-every input it takes the worst setup and hold slack of the paths that start
-there, and for every output the worst setup and hold slack of the paths that
-end there and the late and early arrival, counted from the edge at the clock
-port. It also prints the slew at each clock port and the earliest and latest
-clock arrival at the clock's registers.
+Both sessions count every port budget from the edge at the block's clock
+pins, because that is how the top gives its port delays to the model. The
+sign-off constraints count them from the mean clock arrival at the
+registers instead, through a reference register that only exists inside the
+block, so that form has no counterpart at the top and is kept out of this
+check. In practice both sessions read the functional constraints with the
+tree not counted as built, which gives each budget a plain ``-clock``.
+
+The first session loads the corner's libraries, the final database and the
+corner's SPEF, reads the constraints and propagates the clocks through the
+routed tree. For every input it takes the worst setup and hold slack of the
+paths that start there, and for every output the worst setup and hold slack
+of the paths that end there and the late and early arrival, counted from the
+edge at the clock port. It also prints the slew at each clock port and the
+earliest and latest clock arrival at the clock's registers.
 
 The second session loads the same libraries and the model, writes a small
 top (``ilf_top_model``) that instantiates the model cell with every port
-brought out under its own name, and reads the same constraints. Two things
-differ from the block:
+brought out under its own name, reads the same constraints and propagates
+the clocks, as the chip's top will. The model's arcs are nominal, and the top
+applies its own 5% OCV derate to every cell, the model cell included, so the
+session puts that derate on the model cell (``MODEL_DERATE=0.05``, and ``0``
+keeps the model out of it). It then takes the same figures as the first.
 
-- The model has no tree inside, but its arcs carry the tree, and its clock
-  pins carry it again as ``min_clock_tree_path`` and
-  ``max_clock_tree_path``. With ideal clocks the timer puts the model's clock
-  pin that much ahead of the edge, so the port budgets count from the
-  registers' edge as they do on the block. The slacks are therefore taken
-  with ideal clocks, with each clock's transition set to the slew of the
-  block's clock port. The arrivals are taken afterwards with the clocks
-  propagated, so that they count from the edge at the clock port as on the
-  block.
-- The model cell is kept out of the constraints' 5% derate, as the
-  integration notes advised the top when the check was written.
-  ``MODEL_DERATE=block`` keeps the derate on the model instead.
+Note that these slacks are not the block's sign-off slacks. Counted from the
+clock port, the budgets lose the tree's insertion delay (about 400 ps at SS),
+so many outputs show negative setup slack and many inputs negative hold
+slack, on both sides alike. Only their difference is judged.
 
 ``scripts/own_model_compare.py`` then subtracts the block's figure from the
 model's for every port, so a positive slack difference is slack that the
@@ -457,30 +460,24 @@ a model that is off by more than that would use up a third of the 28 ps of
 setup uncertainty that the top adds, and could hide a miss in the block's
 own hold margin of about 10 ps at FF.
 
-On the final layout of commit ``d915a72`` (run ``models-d915a72``) the check
-took 27 s for the three corners, and every corner failed:
+On the routed build of commit ``d915a72`` (run ``models-2``) the check took
+19 s for the three corners and passes at every corner, with all 527 timed
+ports within the bar (``scan_en`` is held at 0 and untimed):
 
-========  ==========================  ==========================
-corner    slack, model less block     worst port
-========  ==========================  ==========================
-SS        +5.7 to +76.9 ps            ``side_ready`` setup
-TT        +5.7 to +53.6 ps            ``rec_ready`` hold
-FF        +5.6 to +44.7 ps            ``scan_out[0]`` setup
-========  ==========================  ==========================
+========  ==========================  ======================  ==========================
+corner    slack, model less block     clock to output         worst port
+========  ==========================  ======================  ==========================
+SS        -3.2 to +2.7 ps             -0.5 to +1.3 ps         ``side_data[40]`` setup
+TT        -3.5 to +3.7 ps             -0.3 to +1.2 ps         ``side_data[40]`` hold
+FF        -3.7 to +3.5 ps             -0.3 to +1.2 ps         ``side_data[40]`` setup
+========  ==========================  ======================  ==========================
 
-All 527 timed ports miss the bar at SS and TT on at least one figure, and
-525 at FF (only ``reg_wdata[25]`` and ``reg_wdata[26]`` stay within it). The
-model is optimistic at every port and on both checks. The ``reg_clk`` ports
-are off the least (5.6 to 28.7 ps over the corners). Two causes show in the
-figures. The model's arcs carry no derate, since at SS the late
-clock-to-output times are 24 to 32 ps shorter than the block's and the early
-ones 24 to 30 ps longer, and with
-``MODEL_DERATE=block`` they agree within 1.3 ps at every corner. The rest,
-up to 59 ps at SS with the derate kept, comes from where the budgets count
-from. On the block they count from the arrival at one reference register,
-late for a launch and early for a capture, while on the model they count
-from the edge that the model's tree paths imply. The table by port group
-and corner is in the integration notes (section Models against the block).
+With ``MODEL_DERATE=0`` every one of the 236 outputs fails, by up to 32.0 ps
+at SS, while the inputs do not change, since a cell-delay derate does not act
+on setup and hold arcs. The first version of the check counted the block's
+budgets from the reference register and failed at every corner, by up to
+76.9 ps at SS (run ``models-d915a72``). The table by port group and corner
+is in the integration notes (section Models against the block).
 
 Decisions
 ---------
@@ -550,10 +547,10 @@ clock                  the final layout of the earlier netlist and the clock tre
 utilization            ``UTILIZATION_TOLERANCE=0.05``                                start 53.94% against 54%, exit 1
 utilization            no final layout                                               start passes, end fails naming
                                                                                      the missing file
-models                 the slow model with the clock-to-output arcs of               worst difference +361.5 ps on
-                       ``flt_valid`` scaled by 1.5                                   ``flt_valid`` hold, exit 2
+models                 the slow model with the clock-to-output arcs of               worst difference -317.2 ps on
+                       ``flt_valid`` scaled by 1.5                                   ``flt_valid`` setup, exit 2
 models                 the slow model without the setup arc of ``rec_valid``         ``rec_valid`` setup timed on the
-                                                                                     block (78.0 ps) and not in the
+                                                                                     block (492.0 ps) and not in the
                                                                                      model, exit 2
 models                 no built models or final layout in ``build/flow``             fails naming each missing file
 =====================  ============================================================  ==================================
@@ -580,7 +577,8 @@ The latency cases work on copies of the logs of ``own-latency`` under
 ``build/own/bad/``, so that target must have run first. The model cases are written by
 ``tests/own/bad_model.py`` from the slow model into ``build/own/bad/models/``,
 and ``own-models-bad`` runs the check on each and requires both the failure
-and a line that names the changed port, because the good models fail too.
+and a line that names the changed port, so that a failure for another
+reason does not count.
 
 For the reset case, point the input of the buffer that drives ``rec_ready`` in
 a copy of the netlist at a new undriven net, and run ``own-reset-placed`` with
