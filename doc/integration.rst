@@ -173,9 +173,9 @@ reg_clk    4 ns    657.5 ps,            447.3 ps,            329.9 ps,
 The least periods are the block's own checks, with its 5% derates and its
 28 ps of setup uncertainty, so 917.1 ps is the period less the 23.9 ps of
 setup slack at SS. The figures are those of the committed models (run
-``seq-1``). The models' arcs carry no derate (section Models against the
-block), so the top must keep its own derate on the ``ilf_top`` cell. The
-top's clock tree should treat the ``clk`` pin as a sink that adds
+``seq-1``). The models' arcs carry no derate, and the top applies its own
+derate to the ``ilf_top`` cell as to every other cell (section Models
+against the block). The top's clock tree should treat the ``clk`` pin as a sink that adds
 about 410 ps at SS, or the block's registers will run that much behind the
 top's.
 
@@ -192,10 +192,10 @@ Port budgets
 The constraints give each port group a share of the period outside the
 block. The share counts from the mean clock arrival at the block's
 registers, which comes the tree's insertion delay after the edge at the
-``clk`` pin. The models carry the tree in their arcs, but a timer that uses
-them counts the budgets from another edge than the block does (section
-Models against the block). Every minimum delay is 0, so the top must hold
-its data until that edge.
+``clk`` pin. A top that times the block with the models gives its port
+delays against its clock at the ``clk`` pin, and the tree's delay is then in
+the model's arcs (section Models against the block). Every minimum delay is
+0, so the top must hold its data until the mean arrival.
 
 ======================================  ========  ================
 ports                                   clock     outside, max
@@ -232,42 +232,46 @@ Models against the block
 
 The own model check (Own sign-off checks, section Hand-off models) times
 every port of the routed block with its extracted parasitics and every port
-of the corner's model in a small top, both with the functional constraints.
-For the model the clocks are ideal, so the timer puts the ``clk`` pin ahead
-of the edge by the model's clock tree paths, and the model is kept out of
-the 5% derate. The table gives the port slack of the model less that of the
-block, setup and hold together, from run ``models-d915a72`` (the final
-layout of ``d915a72``). The typical corner reads the slow SPEF. A positive
-figure is slack that the model promises and the block does not have.
+of the corner's model in a small top, both with the functional constraints
+and propagated clocks, as the chip's top will use the model. Every port
+budget counts from the edge at the block's clock pins on both sides, and the
+model cell takes the top's 5% derate. The table gives the port slack of the
+model less that of the block, setup and hold together, from run
+``models-2`` (the routed build of ``d915a72``). The typical corner reads the
+slow SPEF. A positive figure is slack that the model promises and the block
+does not have. The bar is 9.4 ps, and every corner passes.
 
 ================  ==================  ==================  ==================
 ports             SS                  TT                  FF
 ================  ==================  ==================  ==================
-``rec_*``         +54.2 to +76.0 ps   +38.4 to +53.6 ps   +31.6 to +40.4 ps
-``side_*``        +51.2 to +76.9 ps   +36.3 to +53.6 ps   +28.1 to +40.9 ps
-``flt_*``         +68.3 to +76.5 ps   +49.6 to +53.5 ps   +27.4 to +37.2 ps
-``wack_valid``    +54.2 to +56.6 ps   +38.6 to +39.5 ps   +31.6 to +32.1 ps
-``prog_*``        +69.1 to +76.0 ps   +50.0 to +53.1 ps   +27.7 to +34.9 ps
-``reg_*``         +5.7 to +28.7 ps    +5.7 to +19.6 ps    +5.6 to +14.8 ps
-``rst_n``         +54.3 to +56.5 ps   +38.4 to +39.8 ps   +31.8 to +31.9 ps
-``scan_*``        +5.7 to +74.1 ps    +5.7 to +52.0 ps    +5.9 to +44.7 ps
+``rec_*``         -0.4 to +0.1 ps     -0.4 to +0.1 ps     -0.4 to +0.1 ps
+``side_*``        -3.2 to +2.7 ps     -3.5 to +3.7 ps     -3.7 to +3.5 ps
+``flt_*``         -0.6 to +0.1 ps     -0.6 to +0.1 ps     -0.5 to +0.1 ps
+``wack_valid``    -0.2 to +0.1 ps     -0.2 to +0.1 ps     -0.2 to +0.2 ps
+``prog_*``        -0.7 to +0.2 ps     -0.5 to +0.1 ps     -0.5 to +0.1 ps
+``reg_*``         -1.3 to +1.1 ps     -1.2 to +1.0 ps     -1.2 to +1.0 ps
+``rst_n``         0.0 ps              -0.1 to 0.0 ps      -0.1 to 0.0 ps
+``scan_*``        -0.9 to +0.3 ps     -0.9 to +0.4 ps     -1.2 to +0.4 ps
 ================  ==================  ==================  ==================
 
-The late clock-to-output times of the model are 24 to 32 ps shorter than the
-block's at SS (16 to 24 ps at TT, 12 to 19 ps at FF) and the early ones about
-as much longer. With the block's derate kept on the model they agree within
-1.3 ps at every corner, and the slack differences shrink to -13.1 to +59.3 ps
-at SS, -11.7 to +42.2 ps at TT and -8.0 to +35.3 ps at FF. The check's bar is
-9.4 ps, so the models fail it at every corner either way. What is left with
-the derate kept comes from where the budgets count from. On the block they
-count from one reference register's clock arrival, late for a launch and
-early for a capture, and on the model from the edge that its tree paths
-imply.
+The clock-to-output times of the model agree with the block's within -0.5 to
++1.3 ps at every corner. They agree only because the top's derate is on the
+model cell. Without it the late times are up to 32 ps short at SS (23.5 ps at
+TT, 19.2 ps at FF), every output misses the bar, and the model is optimistic
+by as much. The model's setup and hold arcs are not affected by a cell
+derate, and the inputs agree either way.
+
+Note that a timer that counts the budgets from the block's mean clock arrival
+through a reference register, as the block's sign-off constraints do, cannot
+be used with the model, since the model has no registers. The first version
+of the check did so on the block side and found the models optimistic by up
+to 76.9 ps at SS (run ``models-d915a72``).
 
 The clock latency of the block is the range of clock arrival at its
 registers, with the 5% derates. That of the model is the range of its clock
 tree paths, over both edges, at the slew that the block's clock port had
-(the ``BUFx2`` of the constraints driving it).
+(the ``BUFx2`` of the constraints driving it). Runs ``models-d915a72`` and
+``models-2`` give the same figures.
 
 =========  ======  ===================  ===================  ===================
 clock      side    SS                   TT                   FF
@@ -337,7 +341,3 @@ These items of ``signoff/pending`` and the README change the views:
   committed views with the built ones have been run, and both pass.
 - The models are of the functional mode only. Scan shift at the top is timed
   with the netlist, the SPEF and ``ilf_top_shift.sdc``.
-- Models. The own model check fails at every corner, with the models up to
-  76.9 ps optimistic at SS (run ``models-d915a72``, section Models against
-  the block). Until the models pass it, we suggest that the top times the
-  block's ports with the netlist, the SPEF and ``ilf_top_func.sdc`` as well.
