@@ -173,9 +173,9 @@ reg_clk    4 ns    657.5 ps,            447.3 ps,            329.9 ps,
 The least periods are the block's own checks, with its 5% derates and its
 28 ps of setup uncertainty, so 917.1 ps is the period less the 23.9 ps of
 setup slack at SS. The figures are those of the committed models (run
-``seq-1``). The models were written with the block's derates in
-force, so we suggest that the top leaves the ``ilf_top`` cell out of its own
-derate. The top's clock tree should treat the ``clk`` pin as a sink that adds
+``seq-1``). The models' arcs carry no derate, and the top applies its own
+derate to the ``ilf_top`` cell as to every other cell (section Models
+against the block). The top's clock tree should treat the ``clk`` pin as a sink that adds
 about 410 ps at SS, or the block's registers will run that much behind the
 top's.
 
@@ -192,8 +192,10 @@ Port budgets
 The constraints give each port group a share of the period outside the
 block. The share counts from the mean clock arrival at the block's
 registers, which comes the tree's insertion delay after the edge at the
-``clk`` pin. The models take that into account. Every minimum delay is 0, so
-the top must hold its data until that edge.
+``clk`` pin. A top that times the block with the models gives its port
+delays against its clock at the ``clk`` pin, and the tree's delay is then in
+the model's arcs (section Models against the block). Every minimum delay is
+0, so the top must hold its data until the mean arrival.
 
 ======================================  ========  ================
 ports                                   clock     outside, max
@@ -224,6 +226,63 @@ either. The inputs take 299 to 320 ps of slew at most.
 Every output may drive 92 fF, except ``scan_out[0]`` and ``scan_out[10]``,
 which may drive 184 fF. In scan shift both clocks run at 10 ns and every
 port has 4.0 ns outside.
+
+Models against the block
+------------------------
+
+The own model check (Own sign-off checks, section Hand-off models) times
+every port of the routed block with its extracted parasitics and every port
+of the corner's model in a small top, both with the functional constraints
+and propagated clocks, as the chip's top will use the model. Every port
+budget counts from the edge at the block's clock pins on both sides, and the
+model cell takes the top's 5% derate. The table gives the port slack of the
+model less that of the block, setup and hold together, from run
+``models-2`` (the routed build of ``d915a72``). The typical corner reads the
+slow SPEF. A positive figure is slack that the model promises and the block
+does not have. The bar is 9.4 ps, and every corner passes.
+
+================  ==================  ==================  ==================
+ports             SS                  TT                  FF
+================  ==================  ==================  ==================
+``rec_*``         -0.4 to +0.1 ps     -0.4 to +0.1 ps     -0.4 to +0.1 ps
+``side_*``        -3.2 to +2.7 ps     -3.5 to +3.7 ps     -3.7 to +3.5 ps
+``flt_*``         -0.6 to +0.1 ps     -0.6 to +0.1 ps     -0.5 to +0.1 ps
+``wack_valid``    -0.2 to +0.1 ps     -0.2 to +0.1 ps     -0.2 to +0.2 ps
+``prog_*``        -0.7 to +0.2 ps     -0.5 to +0.1 ps     -0.5 to +0.1 ps
+``reg_*``         -1.3 to +1.1 ps     -1.2 to +1.0 ps     -1.2 to +1.0 ps
+``rst_n``         0.0 ps              -0.1 to 0.0 ps      -0.1 to 0.0 ps
+``scan_*``        -0.9 to +0.3 ps     -0.9 to +0.4 ps     -1.2 to +0.4 ps
+================  ==================  ==================  ==================
+
+The clock-to-output times of the model agree with the block's within -0.5 to
++1.3 ps at every corner. They agree only because the top's derate is on the
+model cell. Without it the late times are up to 32 ps short at SS (23.5 ps at
+TT, 19.2 ps at FF), every output misses the bar, and the model is optimistic
+by as much. The model's setup and hold arcs are not affected by a cell
+derate, and the inputs agree either way.
+
+Note that a timer that counts the budgets from the block's mean clock arrival
+through a reference register, as the block's sign-off constraints do, cannot
+be used with the model, since the model has no registers. The first version
+of the check did so on the block side and found the models optimistic by up
+to 76.9 ps at SS (run ``models-d915a72``).
+
+The clock latency of the block is the range of clock arrival at its
+registers, with the 5% derates. That of the model is the range of its clock
+tree paths, over both edges, at the slew that the block's clock port had
+(the ``BUFx2`` of the constraints driving it). Runs ``models-d915a72`` and
+``models-2`` give the same figures.
+
+=========  ======  ===================  ===================  ===================
+clock      side    SS                   TT                   FF
+=========  ======  ===================  ===================  ===================
+clk        block   336.9 to 439.0 ps    253.5 to 325.8 ps    207.3 to 264.3 ps
+clk        model   348.8 to 437.0 ps    262.6 to 317.5 ps    214.9 to 257.7 ps
+                   (24.6 ps slew)       (16.3 ps slew)       (12.3 ps slew)
+reg_clk    block   137.9 to 164.8 ps    103.8 to 123.6 ps    84.9 to 101.0 ps
+reg_clk    model   131.3 to 151.5 ps    100.3 to 114.1 ps    83.1 to 94.0 ps
+                   (43.4 ps slew)       (28.2 ps slew)       (20.6 ps slew)
+=========  ======  ===================  ===================  ===================
 
 Resets and scan
 ---------------

@@ -127,4 +127,10 @@ a record beside this page:
 - ``clock-root.rst``: the clock tree's leaf clusters at 64 sinks within 80 um,
   alone and with the SLVT clock cells, a trial that took the latest clock
   arrival at SS from 439.0 to 418.4 and 353.4 ps and was not taken into the
-  flow.
+  flow,
+- ``models-d915a72.rst``: the own model check on the routed build of
+  ``d915a72``, which fails at every corner (the models up to 76.9 ps
+  optimistic at SS, their arcs without derate), and its two bad inputs,
+- ``models-2.rst``: the model check with every port budget counted from the
+  edge at the block's clock pins and the top's 5% derate on the model cell,
+  which passes at every corner (within 3.7 ps), before and after.
