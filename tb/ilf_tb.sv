@@ -543,6 +543,8 @@ module ilf_tb;
                         fail($sformatf("flt_last pairs with unit %0d, expected unit %0d", unit, flt_unit));
                     unit_out_cycle[unit] = cycle;
                     if (!unit_malformed[unit]) begin
+                        $display("LATENCY unit %0d picture %0d row %0d column %0d cycles %0d",
+                                 unit, unit_picture[unit], unit_row[unit], unit_col[unit], latency);
                         if (latency_count == 0 || latency < latency_min)
                             latency_min = latency;
                         if (latency_count == 0 || latency > latency_max)
