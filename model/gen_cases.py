@@ -254,10 +254,18 @@ def case_workload(seed=21):
 
 ENABLE_NAMES = ("alf_luma", "alf_cb", "alf_cr", "ccalf_cb", "ccalf_cr")
 
-# Ten of the 32 enable patterns (bit 0 alf_luma to bit 4 ccalf_cr), all off and all on among them.
-# Any three of the five enables go through all eight of their combinations.
-MIXED_PATTERNS = (0b00000, 0b00011, 0b00101, 0b01001, 0b01110,
-                  0b10001, 0b10110, 0b11010, 0b11100, 0b11111)
+# The twelve CTBs of the mixed picture, each as (deblocking, luma SAO type, chroma SAO type, enable
+# pattern with bit 0 alf_luma to bit 4 ccalf_cr). All off and all on are among the patterns, and
+# any three of the five enables go through all eight of their combinations. Deblocking and the SAO
+# types were chosen so that, with the other cases of the runs, every state of luma (deblocking,
+# SAO, ALF) and of each chroma component (deblocking, SAO, ALF, CC-ALF) occurs in some CTB. Most
+# of those states were missing with deblocking off, hence the ten CTBs without it.
+MIXED_SETTINGS = (
+    (1, 1, 0, 0b00000), (0, 0, 1, 0b00011), (0, 2, 2, 0b00101), (0, 2, 2, 0b01001),
+    (0, 1, 0, 0b01110), (0, 1, 1, 0b10001), (0, 0, 2, 0b10110), (0, 1, 2, 0b11010),
+    (0, 2, 0, 0b11100), (1, 1, 0, 0b11111), (0, 1, 1, 0b01101), (0, 1, 0, 0b10011),
+)
+DEBLOCKING_BIT = len(ENABLE_NAMES)
 
 
 def covers_triples(patterns):
@@ -265,25 +273,37 @@ def covers_triples(patterns):
                for triple in combinations(range(len(ENABLE_NAMES)), 3))
 
 
-def turns_both_ways(grid):
-    """Every enable goes from on to off and from off to on across a column boundary and across a
+def turns_both_ways(grid, bits=len(ENABLE_NAMES)):
+    """Every bit goes from on to off and from off to on across a column boundary and across a
     row boundary of the grid of patterns."""
     pairs = {"column": [(row[c - 1], row[c]) for row in grid for c in range(1, len(row))],
              "row": [(above[c], below[c]) for above, below in zip(grid, grid[1:])
                      for c in range(len(below))]}
     return all({((a >> bit) & 1, (b >> bit) & 1) for a, b in pairs[kind]} >= {(0, 1), (1, 0)}
-               for kind in pairs for bit in range(len(ENABLE_NAMES)))
+               for kind in pairs for bit in range(bits))
+
+
+def clear_edges(frame, row, col):
+    """Set bs 0 on every edge segment whose Q side lies in CTB (row, col), so that the block
+    deblocks nothing there."""
+    frame.ver_luma[16 * row:16 * (row + 1), 16 * col:16 * (col + 1)] = 0
+    frame.hor_luma[16 * row:16 * (row + 1), 16 * col:16 * (col + 1)] = 0
+    frame.ver_chroma[:, 8 * row:8 * (row + 1), 8 * col:8 * (col + 1)] = 0
+    frame.hor_chroma[:, 8 * row:8 * (row + 1), 8 * col:8 * (col + 1)] = 0
 
 
 def case_ctb_mix(seed=31):
     rng = np.random.default_rng(seed)
     case = Case("ctb_mix", note="A 192x128 picture whose CTBs alternate between every filter on and every "
-                         "filter off, then a 320x128 picture whose 10 CTBs take ten ALF and CC-ALF "
-                         "enable patterns in random order, with random SAO types. Any three of the "
-                         "five enables go through all eight of their combinations, and every enable "
-                         "turns on and off across a CTU column boundary and across the CTU row "
-                         "boundary. The luma edges of CTU (1, 2) have QPs of 44 to 53 and the "
-                         "largest tC offset, so the luma tC index reaches 58 to 65")
+                         "filter off, then a 384x128 picture whose 12 CTBs take twelve settings of "
+                         "deblocking, SAO types and ALF and CC-ALF enables in random order. Any three "
+                         "of the five enables go through all eight of their combinations, and every "
+                         "enable and deblocking turn on and off across a CTU column boundary and "
+                         "across the CTU row boundary. Ten of the twelve CTBs have bs 0 on every edge "
+                         "segment whose Q side they hold. With the other cases, every state of luma "
+                         "(deblocking, SAO, ALF) and of each chroma component (deblocking, SAO, ALF, "
+                         "CC-ALF) occurs in some CTB. The luma edges of CTU (1, 2) have QPs of 44 to "
+                         "53 and the largest tC offset, so the luma tC index reaches 58 to 65")
     sets = fixed_and([0, 1], rng)
 
     checker = content.make_frame(rng, 192, 128)
@@ -297,22 +317,32 @@ def case_ctb_mix(seed=31):
     content.set_ctbs(rng, checker, sets, checkerboard)
     case.frames.append(checker)
 
-    if not covers_triples(MIXED_PATTERNS):
+    patterns = [pattern for *_, pattern in MIXED_SETTINGS]
+    if not covers_triples(patterns):
         raise ValueError(f"{case.name}: the enable patterns miss a combination of three enables")
-    mixed = content.make_frame(rng, 320, 128)
+    mixed = content.make_frame(rng, 384, 128)
+    columns = mixed.ctu_cols
     while True:
-        order = [int(p) for p in rng.permutation(MIXED_PATTERNS)]
-        grid = [order[r * mixed.ctu_cols:(r + 1) * mixed.ctu_cols] for r in range(mixed.ctu_rows)]
-        if turns_both_ways(grid):
+        order = [MIXED_SETTINGS[int(i)] for i in rng.permutation(len(MIXED_SETTINGS))]
+        grid = [order[r * columns:(r + 1) * columns] for r in range(mixed.ctu_rows)]
+        bits = [[pattern | (deblocking << DEBLOCKING_BIT) for deblocking, _, _, pattern in row]
+                for row in grid]
+
+        # the planted tC index needs the luma edges of CTU (1, 2)
+        if grid[1][2][0] and turns_both_ways(bits, DEBLOCKING_BIT + 1):
             break
 
-    def every_pattern(row, col):
-        pattern = grid[row][col]
+    def every_setting(row, col):
+        _, sao_luma, sao_chroma, pattern = grid[row][col]
         enables = {name: (pattern >> bit) & 1 for bit, name in enumerate(ENABLE_NAMES)}
-        enables.update(sao_luma=int(rng.integers(0, 3)), sao_chroma=int(rng.integers(0, 3)))
+        enables.update(sao_luma=sao_luma, sao_chroma=sao_chroma)
         return enables
 
-    content.set_ctbs(rng, mixed, sets, every_pattern)
+    content.set_ctbs(rng, mixed, sets, every_setting)
+    for row in range(mixed.ctu_rows):
+        for col in range(columns):
+            if not grid[row][col][0]:
+                clear_edges(mixed, row, col)
     plant_high_tc(mixed, 1, 2)
     case.frames.append(mixed)
 
