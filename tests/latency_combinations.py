@@ -214,7 +214,7 @@ def rst_table(header, rows):
     return "\n".join(lines + [rule])
 
 
-def class_table(driven, runs_of, latencies):
+def class_table(driven, latencies):
     """One row per SAO pair and ALF pattern, with the CC-ALF patterns reached with deblocking on and off."""
     order = {name: index for index, name in enumerate(RUN_ORDER)}
     rows = []
@@ -228,7 +228,7 @@ def class_table(driven, runs_of, latencies):
                     key = (deblocking, sao_luma, sao_chroma, *alf, *ccalf)
                     if key in driven:
                         found.append(ccalf_pattern(key))
-                        runs |= runs_of[key]
+                        runs |= driven[key]
                         values += latencies[key]
                 cells.append(" ".join(found))
             if not runs:
@@ -286,7 +286,6 @@ def main():
     cases = {}
     problems = []
     driven = defaultdict(set)
-    runs_of = defaultdict(set)
     latencies = defaultdict(list)
 
     for plusargs in runs:
@@ -306,8 +305,7 @@ def main():
                 continue
             key = unit["combination"]
             combinations.add(key)
-            driven[key].add(name)
-            runs_of[key].add(name.removeprefix("test="))
+            driven[key].add(name.removeprefix("test="))
             latencies[key] += measured.get(index, [])
         values = [cycles for entries in measured.values() for cycles in entries]
         timed = f"latency {min(values)} to {max(values)} over {len(values)} units" if values else "no latency read"
@@ -326,7 +324,7 @@ def main():
         for key in missing:
             print(f"not driven: {describe(key)}")
     if args.table:
-        print(class_table(driven, runs_of, latencies))
+        print(class_table(driven, latencies))
         print()
         print(coverage_matrix(driven))
 
