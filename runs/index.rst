@@ -122,3 +122,6 @@ a record beside this page:
 - ``signoff-f754161.rst``: ``make signoff`` from a clean checkout on the
   current RTL (the layout of ``seq-1`` again), which failed only the RTL
   check, on the reset synchronizers' complement storage, with size open.
+- ``combinations-1.rst``: the filter combinations of every CTB that the bench
+  runs drive (43 of 576, every component state) and their unit latencies,
+  all 1,001 cycles, after ctb_mix grew by two units.
