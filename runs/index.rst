@@ -133,4 +133,7 @@ a record beside this page:
   optimistic at SS, their arcs without derate), and its two bad inputs,
 - ``models-2.rst``: the model check with every port budget counted from the
   edge at the block's clock pins and the top's 5% derate on the model cell,
-  which passes at every corner (within 3.7 ps), before and after.
+  which passes at every corner (within 3.7 ps), before and after,
+- ``combinations-1.rst``: the filter combinations of every CTB that the bench
+  runs drive (43 of 576, every component state) and their unit latencies,
+  all 1,001 cycles, after ctb_mix grew by two units.
