@@ -71,6 +71,8 @@ export IO_PLACER_V = M5
 export PDN_PIN_LAYERS = M9
 export PDN_MESH_PITCH = 30.0
 export PDN_MESH_OFFSET = 15.0
+# one more pair in the middle of the 24 um band that the mesh leaves at the east edge
+export PDN_EAST_OFFSET = 509.54
 
 # taps
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R

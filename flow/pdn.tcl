@@ -19,6 +19,13 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PD
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset $::env(PDN_MESH_OFFSET)
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset $::env(PDN_MESH_OFFSET)
 
+# east edge pair
+# The mesh ends 24 um short of the east edge of the core, where the filter-set SRAM and the
+# output flops stand, and the supply there came sideways over the M6 straps. One more pair
+# of M7 bridges and M9 straps covers that band.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_MESH_PITCH) -offset $::env(PDN_EAST_OFFSET) -number_of_straps 1
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset $::env(PDN_EAST_OFFSET) -number_of_straps 1
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
