@@ -279,10 +279,15 @@ def main():
     parser.add_argument("--design", type=Path, default=ROOT / "design.json")
     parser.add_argument("--table", action="store_true", help="print the class table in reStructuredText")
     parser.add_argument("--missing", action="store_true", help="list every combination that no run drives")
+    parser.add_argument("--run", action="append", metavar="PLUSARGS",
+                        help="read this run instead of those of the design file, for example "
+                             "'+test=ctb_mix +case=enable_sweep' (repeatable)")
+    parser.add_argument("--all", action="store_true",
+                        help="fail unless every combination is driven and, with --logs, timed")
     args = parser.parse_args()
 
     latency = bench_latency()
-    runs = json.loads(args.design.read_text())["bench"]["plusargs"]
+    runs = args.run or json.loads(args.design.read_text())["bench"]["plusargs"]
     cases = {}
     problems = []
     driven = defaultdict(set)
@@ -327,6 +332,13 @@ def main():
         print(class_table(driven, latencies))
         print()
         print(coverage_matrix(driven))
+
+    if args.all:
+        timed = [key for key in FULL_PRODUCT if latencies[key]] if args.logs else list(driven)
+        if len(timed) < len(FULL_PRODUCT):
+            untimed = [key for key in FULL_PRODUCT if key not in timed]
+            problems.append(f"{len(timed)} of {len(FULL_PRODUCT)} combinations driven"
+                            f"{' and timed' if args.logs else ''}, first missing: {describe(untimed[0])}")
 
     for problem in problems:
         print(f"FAIL {problem}")
