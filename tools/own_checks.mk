@@ -18,8 +18,8 @@ FINAL_DB = $(OWN_FINAL)/$(DESIGN_NAME).odb
 FINAL_DEF = $(OWN_FINAL)/$(DESIGN_NAME).def
 FINAL_SPEF = $(OWN_FINAL)/$(DESIGN_NAME)_%.spef
 
-OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-clock own-utilization own-power \
-             own-models
+OWN_CHECKS = own-reset-rtl own-reset-placed own-scan-flush own-gating-vt own-latency own-latency-sweep own-clock \
+             own-utilization own-power own-models
 
 .PHONY: own-checks $(OWN_CHECKS) own-bench own-power-placed own-clock-cts own-models-bad
 
@@ -171,6 +171,38 @@ own-latency-bad:
 	    grep -E '^(FIGURE latency_margin_min|least margin|FAIL)' $(OWN)/bad/latency_$$kind.log; \
 	    echo "$$kind: exit $$status"; \
 	    test $$status -eq 1 || { echo "FAIL latency bad input ($$kind): exit $$status, not 1"; exit 1; }; \
+	done
+
+# every filter combination once, on a case that no sign-off run reads
+SWEEP_RUN = +test=ctb_mix +case=enable_sweep
+SWEEP_DIR = $(OWN)/sweep
+SWEEP_LOG = $(SWEEP_DIR)/run.test=ctb_mix,case=enable_sweep.log
+SWEEP_CHECK = python3 tests/latency_combinations.py --run '$(SWEEP_RUN)' --all --logs
+
+.PHONY: own-latency-sweep-bad
+
+own-latency-sweep:
+	@mkdir -p $(SWEEP_DIR) && rm -f $(SWEEP_DIR)/run.*.log
+	-period=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])'); \
+	$(POPPY) $(RTL_SOURCES) tb/ilf_tb.sv -Irtl -Itb --top ilf_tb $(SWEEP_RUN) +period_ns=$$period > '$(SWEEP_LOG)' 2>&1
+	@grep -E '^(SUMMARY|BENCH)' '$(SWEEP_LOG)' || echo "no verdict in $(SWEEP_LOG)"
+	$(SWEEP_CHECK) $(SWEEP_DIR)
+
+# bad input for the sweep: copies of its log with one unit two cycles late and with one unit's
+# line taken out, so that its combination goes untimed
+own-latency-sweep-bad:
+	@test -f '$(SWEEP_LOG)' || { echo "FAIL sweep bad input: no log in $(SWEEP_DIR)"; exit 1; }
+	@for kind in late untimed; do \
+	    mkdir -p $(OWN)/bad/sweep_$$kind; \
+	    case $$kind in \
+	        late) sed -E 's/^(LATENCY unit 287 .* cycles) 1001$$/\1 1003/' ;; \
+	        untimed) sed -E '/^LATENCY unit 100 /d' ;; \
+	    esac < '$(SWEEP_LOG)' > '$(OWN)/bad/sweep_'$$kind/'$(notdir $(SWEEP_LOG))'; \
+	    status=0; \
+	    $(SWEEP_CHECK) $(OWN)/bad/sweep_$$kind > $(OWN)/bad/sweep_$$kind.log || status=$$?; \
+	    grep -E '^(union|FAIL)' $(OWN)/bad/sweep_$$kind.log; \
+	    echo "$$kind: exit $$status"; \
+	    test $$status -eq 1 || { echo "FAIL sweep bad input ($$kind): exit $$status, not 1"; exit 1; }; \
 	done
 
 # power ratios on the final netlist, with extracted parasitics
