@@ -4,8 +4,8 @@ Own sign-off checks
 Sign-off judges timing, layout, equivalence and the bench, but some promises of
 the block are ours to prove: that the control outputs come out of reset clean in
 four-state simulation, that every scan chain shifts, that clock gating covers
-the flops, that few cells are SLVT, that the latency is one constant and no
-unit's last beat is late for it, that the clock tree is balanced and short, that the layout fills the core as planned,
+the flops, that few cells are SLVT, that the latency is one constant in every
+combination of filters and no unit's last beat is late for it, that the clock tree is balanced and short, that the layout fills the core as planned,
 that idle and half-load power stay well below full load, and that the hand-off
 timing models time the ports as the block does. Each of these has
 a short script that prints its figures, compares them with the bar and exits
@@ -31,28 +31,31 @@ run on four. On the final layout of run
 ``first-pass`` the whole set took 20 minutes, most of it in the power check,
 with seven checks passed and the clock check failed at the slow corner.
 
-====================  ==========================================  ===========================  ==================================
-target                measures                                    bar                          input
-====================  ==========================================  ===========================  ==================================
-``own-reset-rtl``     X or Z samples on a control output          0                            ``rtl/*.v``, ``tests/sim/``
-``own-reset-placed``  the same on the routed netlist              0                            ``final/ilf_top.v``
-``own-scan-flush``    wrong bits shifted out of each chain        0, on all 16 chains          ``final/ilf_top.v``
-``own-gating-vt``     flops behind a clock gate, SLVT cells       at least 90%, at most 25%    ``results/synth.v``,
-                                                                                               ``results/detail_place.v``
-``own-latency``       spread and maximum of the unit latency,     0 and 1,024 cycles, least    every bench run of ``design.json``
-                      least margin of a unit's last beat          margin 0
-``own-clock``         spread and latest clock arrival over the    a tenth and a third of the   ``final/ilf_top.odb``, ``.v``,
-                      register and SRAM clock pins, per clock     clock's period, every SRAM   ``final/ilf_top_slow.spef``,
-                      and corner, and the clock gate of each      on its gate of synthesis     ``final/ilf_top_fast.spef``,
-                      SRAM                                                                     ``results/synth.v``
-``own-utilization``   cells and macros over the core area, at     54% within 2 points at the   ``results/floorplan.odb``,
-                      the floorplan and on the final layout       floorplan                    ``final/ilf_top.odb``
-``own-power``         standard-cell power of idle and half load   15% and 55% of full load     ``final/ilf_top.v``, ``.def``,
-                      against full load                                                        ``final/ilf_top_slow.spef``
-``own-models``        setup and hold slack at every port and      9.4 ps, model less block     ``final/ilf_top.odb``,
-                      clock to output at every output, model                                   ``final/ilf_top_*.spef``,
-                      against block, per corner                                                ``handoff/ilf_top_*.lib``
-====================  ==========================================  ===========================  ==================================
+=====================  ==========================================  ===========================  ==================================
+target                 measures                                    bar                          input
+=====================  ==========================================  ===========================  ==================================
+``own-reset-rtl``      X or Z samples on a control output          0                            ``rtl/*.v``, ``tests/sim/``
+``own-reset-placed``   the same on the routed netlist              0                            ``final/ilf_top.v``
+``own-scan-flush``     wrong bits shifted out of each chain        0, on all 16 chains          ``final/ilf_top.v``
+``own-gating-vt``      flops behind a clock gate, SLVT cells       at least 90%, at most 25%    ``results/synth.v``,
+                                                                                                ``results/detail_place.v``
+``own-latency``        spread and maximum of the unit latency,     0 and 1,024 cycles, least    every bench run of ``design.json``
+                       least margin of a unit's last beat          margin 0
+``own-latency-sweep``  filter combinations of a CTB that are       all 576, every unit at       ``tests/cases/enable_sweep``
+                       driven and timed, latency of every unit,    1,001 cycles, bench passes
+                       bench verdict
+``own-clock``          spread and latest clock arrival over the    a tenth and a third of the   ``final/ilf_top.odb``, ``.v``,
+                       register and SRAM clock pins, per clock     clock's period, every SRAM   ``final/ilf_top_slow.spef``,
+                       and corner, and the clock gate of each      on its gate of synthesis     ``final/ilf_top_fast.spef``,
+                       SRAM                                                                     ``results/synth.v``
+``own-utilization``    cells and macros over the core area, at     54% within 2 points at the   ``results/floorplan.odb``,
+                       the floorplan and on the final layout       floorplan                    ``final/ilf_top.odb``
+``own-power``          standard-cell power of idle and half load   15% and 55% of full load     ``final/ilf_top.v``, ``.def``,
+                       against full load                                                        ``final/ilf_top_slow.spef``
+``own-models``         setup and hold slack at every port and      9.4 ps, model less block     ``final/ilf_top.odb``,
+                       clock to output at every output, model                                   ``final/ilf_top_*.spef``,
+                       against block, per corner                                                ``handoff/ilf_top_*.lib``
+=====================  ==========================================  ===========================  ==================================
 
 The folders in the last column are under ``build/flow/``. Other files can be
 given on make's command line:
@@ -347,6 +350,48 @@ margin of zero, but two cycles longer would miss ``L``. The tightest unit that
 is not bottom-right is the last-column unit above the bottom-right one in
 picture 1 of ``test=sizes``, with 140 cycles.
 
+Latency over every filter combination
+-------------------------------------
+
+A CTB can take 576 combinations of deblocking, SAO types and ALF and CC-ALF
+enables, and the latency must be the same in each (Verification document,
+section Latency across filter combinations). The twelve sign-off runs drive
+only 43 of them, and a case holding all 576 costs more than twice those
+runs together, so it runs here instead of in sign-off.
+
+The case ``enable_sweep`` has four 1024x576 pictures, 576 CTBs in all, and
+each CTB takes a different combination. The generator places deblocking on
+CTBs whose partition has a filtered segment and clears every segment of the
+others, and it fails unless the received pictures hold each combination
+exactly once. ``make own-latency-sweep`` runs the testbench on the RTL once
+with ``+test=ctb_mix +case=enable_sweep`` and ``+period_ns`` of the core
+clock, and writes ``build/own/sweep/run.test=ctb_mix,case=enable_sweep.log``.
+The bench compares every output beat with the model's, as in the sign-off
+runs. ``tests/latency_combinations.py`` then reads that log, with ``--run``
+naming the run and ``--all``. Besides the faults that it reports for the
+sign-off runs, it then fails when any combination has no CTB in the case or
+no latency line in the log.
+
+=================================  ========================================
+figure                             bar
+=================================  ========================================
+combinations driven and timed      576 of 576
+latency of every well-formed unit  1,001 cycles (``LATENCY`` of the bench)
+bench verdict                      ``BENCH PASS``
+=================================  ========================================
+
+Run ``sweep-1`` (commit ``d7480b8``) passed. The whole target took 7.6 s of
+wall time and 19.3 s of user CPU on three threads, for 1,538,728 cycles and
+221,184 output beats, all equal to the model's:
+
+.. code-block:: text
+
+   SUMMARY test ctb_mix case tests/cases/enable_sweep: 1538728 cycles, 221184 output beats, 576 units timed, 36 row-progress pulses, 340 register accesses, 0 errors
+   BENCH PASS
+   test=ctb_mix,case=enable_sweep case enable_sweep 576 combinations, latency 1001 to 1001 over 576 units
+   union: 576 of 576 combinations driven, 0 driven by no run
+   PASS latency over the combinations: 576 combinations, 576 unit latencies, all 1001 cycles
+
 Power ratios
 ------------
 
@@ -553,6 +598,11 @@ models                 the slow model without the setup arc of ``rec_valid``    
                                                                                      block (492.0 ps) and not in the
                                                                                      model, exit 2
 models                 no built models or final layout in ``build/flow``             fails naming each missing file
+latency sweep          a copy of the sweep log with unit 287 at 1,003 cycles         unit 287 named at 1,003 against
+                                                                                     1,001, the figures disagreeing
+                                                                                     with the lines, exit 1
+latency sweep          a copy of the sweep log without the line of unit 100          unit 100 without latency, 575 of
+                                                                                     576 combinations timed, exit 1
 =====================  ============================================================  ==================================
 
 To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
@@ -573,12 +623,18 @@ To repeat the new cases, with ``build/own/trial.v`` a routed netlist:
 
    make -f tools/own_checks.mk own-models-bad
 
+   make -f tools/own_checks.mk own-latency-sweep
+   make -f tools/own_checks.mk own-latency-sweep-bad
+
 The latency cases work on copies of the logs of ``own-latency`` under
 ``build/own/bad/``, so that target must have run first. The model cases are written by
 ``tests/own/bad_model.py`` from the slow model into ``build/own/bad/models/``,
 and ``own-models-bad`` runs the check on each and requires both the failure
 and a line that names the changed port, so that a failure for another
-reason does not count.
+reason does not count. The sweep cases are made by ``own-latency-sweep-bad``
+from the log of ``own-latency-sweep`` into ``build/own/bad/``, so that target
+must have run first, and both cases must end with exit 1. In run
+``sweep-1`` both did.
 
 For the reset case, point the input of the buffer that drives ``rec_ready`` in
 a copy of the netlist at a new undriven net, and run ``own-reset-placed`` with
