@@ -137,3 +137,6 @@ a record beside this page:
 - ``combinations-1.rst``: the filter combinations of every CTB that the bench
   runs drive (43 of 576, every component state) and their unit latencies,
   all 1,001 cycles, after ctb_mix grew by two units.
+- ``sweep-1.rst``: the own check ``own-latency-sweep``, which runs a case
+  with one CTB for each of the 576 filter combinations outside the sign-off
+  runs and passed with every unit at 1,001 cycles, and its two bad logs.
