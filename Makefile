@@ -156,7 +156,8 @@ HANDOFF_FINAL_FILES = $(DESIGN_NAME).gds $(DESIGN_NAME).v $(DESIGN_NAME).pwr.v $
 
 .PHONY: handoff
 handoff: $(HANDOFF)/$(DESIGN_NAME).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN_NAME)_$(corner).lib) \
-         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(addprefix $(HANDOFF)/,$(HANDOFF_FINAL_FILES))
+         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN_NAME)_$(mode).sdc) $(addprefix $(HANDOFF)/,$(HANDOFF_FINAL_FILES)) \
+         $(HANDOFF)/$(DESIGN_NAME).logic.v
 
 $(KEYS)/handoff.key: $(KEYS)/final.key FORCE
 	$(call write_key,$< flow/load.tcl flow/handoff.tcl $(MODE_SDC_shift),TYPICAL_LIB_FILES TYPICAL_SPEF_FILE $(LAYOUT_VARIABLES))
@@ -185,6 +186,12 @@ $(HANDOFF)/$(DESIGN_NAME)_%.sdc: $(KEYS)/handoff.key $(FINAL)/$(DESIGN_NAME).odb
 	@mkdir -p $(HANDOFF)
 	INPUT_DB=$(FINAL)/$(DESIGN_NAME).odb SDC_FILE=$(MODE_SDC_$*) CLOCK_TREE_BUILT=1 HANDOFF_VIEW=constraints HANDOFF_MODE=$* OUTPUT_FILE=$@ \
 	    $(RUN_LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_$*.log 2>&1 || { tail -n 25 $(LOGS)/handoff_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN_NAME).logic.v: $(KEYS)/handoff.key $(FINAL)/$(DESIGN_NAME).odb
+	@mkdir -p $(HANDOFF)
+	INPUT_DB=$(FINAL)/$(DESIGN_NAME).odb HANDOFF_VIEW=logical OUTPUT_FILE=$@ \
+	    $(RUN_LAYOUT) flow/handoff.tcl > $(LOGS)/handoff_logical.log 2>&1 || { tail -n 25 $(LOGS)/handoff_logical.log; exit 1; }
+	grep '^logical:' $(LOGS)/handoff_logical.log
 
 $(addprefix $(HANDOFF)/,$(HANDOFF_FINAL_FILES)): $(HANDOFF)/%: $(FINAL)/%
 	@mkdir -p $(HANDOFF)

@@ -409,6 +409,52 @@ switch $view {
         write_timing_model -corner $corner -library_name ${design}_$corner $output
         replace_header $output "/* $design timing model at the $corner corner, generated from the routed block by make handoff */"
     }
+    logical {
+        # The netlist without the cells that only the layout needs. The tie cells go too, and
+        # each net that one drove is assigned its constant, so that the netlist keeps its function.
+        set_thread_count $::env(NUM_CORES)
+        read_db $::env(INPUT_DB)
+        set physical {}
+        set constants {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+                dict set physical $master 1
+            } elseif {[regexp {^TIE(HI|LO)} $master -> level]} {
+                dict set physical $master 1
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        lappend constants [list [[$iterm getNet] getName] [expr {$level eq "HI" ? "1'b1" : "1'b0"}]]
+                    }
+                }
+            }
+        }
+        write_verilog -remove_cells [dict keys $physical] $output
+
+        # constants in place of the tie cells
+        set in [open $output]
+        set text [read -nonewline $in]
+        close $in
+        # The writer keeps the tie cells, since they drive nets, so their one-line statements go here.
+        set ties [regsub -all -line {^ *TIE(HI|LO)\S* [^\n]*;\n} $text "" text]
+        set end [string last "endmodule" $text]
+        set assigns {}
+        foreach constant $constants {
+            lassign $constant net value
+            if {![regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $net]} {
+                set net "\\$net "
+            }
+            lappend assigns " assign $net = $value;"
+        }
+        set out [open $output w]
+        puts $out "[string range $text 0 [expr {$end - 1}]][join $assigns \n]\n[string range $text $end end]"
+        close $out
+        replace_header $output "// $design netlist without taps, fill, decaps and tie cells, generated from the routed block by make handoff"
+        puts "logical: [dict size $physical] physical-only masters left out, $ties tie cells taken out, [llength $constants] tie nets assigned"
+        if {$ties != [llength $constants]} {
+            error "$ties tie cells taken out of the netlist, [llength $constants] in the layout"
+        }
+    }
     default {
         error "unknown view $view"
     }
