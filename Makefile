@@ -27,7 +27,7 @@ detail_route: $(RESULTS)/detail_route.odb
 final: $(FINAL)/$(DESIGN_NAME).def
 gds: $(FINAL)/$(DESIGN_NAME).gds
 report: $(KEYS)/report.done
-picture: $(REPORTS)/detail_place.png $(REPORTS)/cts.png $(REPORTS)/global_route.png $(REPORTS)/final.png
+picture: $(REPORTS)/detail_place.png $(REPORTS)/cts.png $(REPORTS)/global_route.png $(REPORTS)/final.png $(REPORTS)/final_small.png
 
 comma = ,
 
@@ -226,6 +226,11 @@ $(REPORTS)/%.png: $(RESULTS)/%.def flow/picture.tcl
 $(REPORTS)/final.png: $(FINAL)/$(DESIGN_NAME).def flow/picture.tcl
 	INPUT_DEF=$< OUTPUT_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture_final.log 2>&1
+
+# the routed block, small enough for the README
+$(REPORTS)/final_small.png: $(FINAL)/$(DESIGN_NAME).def flow/picture.tcl
+	INPUT_DEF=$< OUTPUT_IMAGE=$@ PICTURE_WIDTH=560 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_splash -exit -threads $(NUM_CORES) flow/picture.tcl > $(LOGS)/picture_final_small.log 2>&1
 
 # overflow of the global route over the die
 $(REPORTS)/global_route.png: $(RESULTS)/global_route.odb $(RESULTS)/cts.def flow/congestion_map.py

@@ -5,4 +5,8 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(INPUT_DEF)
 
-save_image -width 1600 $::env(OUTPUT_IMAGE)
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+    set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width $::env(OUTPUT_IMAGE)
