@@ -205,6 +205,14 @@ M8          horizontal  1.6 um    30 um      mesh
 M9          vertical    1.6 um    30 um      mesh, the block's supply pins
 ==========  ==========  ========  =========  ========================================
 
+The mesh has 17 pairs of straps from an offset of 15 um, which leaves a band
+of 24 um at the east edge of the core without straps above it. The
+filter-set SRAM and the output flops stand in that band and drew their
+supply sideways over M6, which made it the worst place of the static drop
+(12.4 mV of VDD, 1.77%, run ``grid-east``). One more pair of M7 bridges and
+M9 straps stands in the middle of the band (``PDN_EAST_OFFSET``), so the
+block has 18 supply straps of each net.
+
 Signals route on M1 to M7, and M8 and M9 carry power only. M6 and M8 both run
 horizontally, so the mesh reaches M6 through short M7 straps under the M9
 straps. They take about 3.6% of the M7 tracks. The vias above M6 use wider cut
