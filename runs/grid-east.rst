@@ -63,3 +63,27 @@ instances with fill                 683,787          682,860
 design area                         80,916 um2       80,719 um2
 M9 free over the block (abstract)   84.8%            83.9%
 ==================================  ===============  ===============
+
+Result
+------
+
+Sign-off's IR check in the whole run ``signoff-ddf7ef6`` (the same layout,
+rebuilt from a clean checkout) reads the drop after the change:
+
+.. code-block:: text
+
+   before (d915a72)   VDD worst 12.4 mV, 1.77%   VSS worst 12.0 mV, 1.72%   at u_alf_sets
+   after (ddf7ef6)    VDD worst  7.7 mV, 1.10%   VSS worst  7.1 mV, 1.02%
+
+.. image:: grid-east-after.png
+   :alt: static drop of VDD over the die after the change, no hot band at the east edge
+
+The east band is now below the columns west of it (largest drop 5.3 mV,
+mean 2.6 mV, against 12.4 and 5.5 mV), and the SRAM's supply pins read
+5.0 mV at most. The worst pin of VDD is now a clock leaf buffer near the
+south edge at x = 371 um, in the part of the strip that draws the most
+current, and the columns from 300 to 460 um are where the drop is largest
+(6.4 to 7.4 mV). A finer mesh pitch over that part is the next step if the
+margin is ever needed. Note that the two runs drew their activity from
+layouts that differ in routing, so the power maps are close but not the
+same.
