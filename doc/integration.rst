@@ -127,19 +127,32 @@ layout, while the edges do not.
 Power
 -----
 
-``VDD`` and ``VSS`` are pins on M9, 17 vertical straps each, 1.6 um wide and
+``VDD`` and ``VSS`` are pins on M9, 18 vertical straps each, 1.6 um wide and
 running from y = 2.151 to 264.069 um. ``VSS`` straps start at x = 16.36 + 30k
-and ``VDD`` straps at x = 19.56 + 30k, for k = 0 to 16. Under them the block
+and ``VDD`` straps at x = 19.56 + 30k, for k = 0 to 16, and one more pair
+stands near the east edge, ``VSS`` at x = 510.90 um and ``VDD`` at
+x = 514.10 um. Under them the block
 has its own M8 mesh at the same pitch, M5 and M6 straps, and the M1 and M2
 rails (Physical design, section Power grid).
 
 The top must connect every strap. It can run its own M9 straps over the
 block's pins, or drop V8 vias onto them from M8 straps that lie in the gaps of
-the block's M8 mesh (y = 21.16 + 30k to 46.36 + 30k). The power
-figures have not been measured on this layout. On the larger layout of
-``one-make`` the standard cells drew 67.9 mW at full load and the slow corner
-(own power check, run ``second-pass``), and the SRAMs about 4 mW more (run
-``first-pass``).
+the block's M8 mesh (y = 21.16 + 30k to 46.36 + 30k).
+
+The block draws 104.0 mW at TT over the full-load window of the workload,
+39.3 mW of it in the SRAMs (run ``signoff-ddf7ef6``). Its static drop was
+judged with its M9 pins as ideal supplies, each 256x256 SRAM at 4 mW and
+each smaller one at 1.5 mW, and reads 1.10% of VDD and 1.02% of VSS against
+2% per rail. The drops of the levels add, so the chip's grid down to these
+pins must stay within what the chip's budget leaves above the block's own
+drop.
+
+The kit has no layout for the ten SRAMs (``fakeram7_256x256``,
+``fakeram_256x64``, ``fakeram_256x128``), so the GDS leaves their cells
+empty, and the chip's merge must bring in their layout under those cell
+names. Their timing rests on a typical-only view, which stands in at every
+corner with a 10% derate, so every figure that involves them is an
+estimate.
 
 Routing over the block and the halo
 -----------------------------------
@@ -307,7 +320,7 @@ What the top must do
 
 - Place the block R0 and keep a 2 um placement halo around it.
 - Route over the block on M8 and M9 only, between the block's straps.
-- Connect all 34 supply straps on M9.
+- Connect all 36 supply straps on M9.
 - Reach each signal pin from outside its edge on its own layer.
 - Hold ``scan_en`` low in mission mode.
 - Balance the top's clock tree for the block's insertion delay.
@@ -316,28 +329,14 @@ What the top must do
 Open items
 ----------
 
-These items of ``signoff/pending`` and the README change the views:
-
-- Size. The sign-off size check counted 209,820 cells in the synthesis of
-  run ``size-1``, against about 50,000 planned, and the outline is sized from
-  them. It was not run on ``slots-1`` or ``seq-1``. Before buffers and ties
-  are set aside, the synthesis of ``seq-1`` has 210,039 cells and that of
-  ``size-1`` and ``slots-1`` 210,226. An RTL change that gives the
-  stages one shared lag store would shrink the outline and move every pin
-  (the document Stripe order with one lag store). The pin edges stay as they
-  are.
-- Clock insertion. At SS the tree reaches its last register after 406.5 ps
-  on the layout of run ``size-1``, against a bar of a third of the period
-  (313.7 ps). The figure comes from the timing session of the input hold
-  above, which had no driver on ``clk``, and not from the own clock check,
-  which puts a ``BUFx2`` there and gave 423.7 ps on that layout (run
-  ``checks-size-1``). The slow model of ``seq-1`` puts the last register
-  408 ps behind the ``clk`` pin at 20 ps of input slew. A shorter tree will
-  change the tree figures of the models.
-- No whole sign-off run has judged the layout of ``size-1``, ``slots-1`` or
-  ``seq-1``. On ``size-1`` the routing, electrical and slack checks were run
-  one group at a time and pass (see the README). On ``slots-1`` and on
-  ``seq-1`` only the flow's own checks and the sign-off comparison of the
-  committed views with the built ones have been run, and both pass.
-- The models are of the functional mode only. Scan shift at the top is timed
-  with the netlist, the SPEF and ``ilf_top_shift.sdc``.
+- Clock insertion. At SS the tree reaches the last register 451.0 ps after
+  the edge at the ``clk`` pin on the layout of ``ddf7ef6`` (406.1 ps the
+  first), against the bar of the project's own clock check (313.7 ps), and
+  at FF 244.4 to 268.5 ps (run ``signoff-ddf7ef6``). The chip's tree must
+  allow for it. A shorter tree would change the models' tree figures.
+- The release run has not been made. The committed abstract and models are
+  those of ``ddf7ef6``, which passed the whole sign-off run.
+- Not checked: the block inside a chip top (flat timing, the top's grid and
+  its drop added to the block's), the SRAMs' own layout and their timing
+  beyond the typical view that stands in at every corner, and the netlist
+  without physical-only cells against the others.

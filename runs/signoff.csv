@@ -9,18 +9,18 @@ ilf,bench_latency_max_cycles,1001
 ilf,bench_latency_min_cycles,1001
 ilf,bench_row_end_cycles,250
 ilf,bench_unit_cycles,2643
-ilf,cell_area_um2,56113.1
+ilf,cell_area_um2,55916.3
 ilf,core_area_um2,137042
 ilf,die_area_um2,140452
 ilf,excepted_endpoints,300
 ilf,exceptions,10
 ilf,fps_2160p,196.751
-ilf,hold_slack_ns,0.010319
+ilf,hold_slack_ns,0.004585
 ilf,latency_spread_cycles,0
 ilf,max_delays_ns,0.941
 ilf,period_ns,0.941
-ilf,power_mw,104.086
-ilf,setup_slack_ns,0.029366
+ilf,power_mw,104.025
+ilf,setup_slack_ns,0.023301
 ilf,synth_cells,210029
 ilf,timed_endpoints,425276
-ilf,wire_length_um,2.21076e+06
+ilf,wire_length_um,2.21461e+06
