@@ -252,7 +252,10 @@ model cell takes the top's 5% derate. The table gives the port slack of the
 model less that of the block, setup and hold together, from run
 ``models-2`` (the routed build of ``d915a72``). The typical corner reads the
 slow SPEF. A positive figure is slack that the model promises and the block
-does not have. The bar is 9.4 ps, and every corner passes.
+does not have. The bar is 9.4 ps, and every corner passes. On the layout of the
+committed views (run ``signoff-ddf7ef6``) the same check passes with 5.9 ps
+at worst (``side_data[40]``), and the block's ``clk`` reaches its registers
+406.1 to 451.0 ps after the edge at SS and 244.4 to 268.5 ps at FF.
 
 ================  ==================  ==================  ==================
 ports             SS                  TT                  FF

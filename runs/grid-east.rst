@@ -1,5 +1,5 @@
 Run grid-east: a strap pair over the east edge of the core
-=========================================================
+==========================================================
 
 The static drop had risen to 1.77% of VDD and 1.72% of VSS, against the
 limit of 2%, both at the filter-set SRAM in the north-east corner. We ran

@@ -47,6 +47,10 @@ seq-1          2026-12-22  ``00a5405``,        GDS           +23.9     0.0      
                            61497de77c6a
 clock-root     2026-12-22  ``d915a72``,        GDS           +8.4      0.0       +4.1    \-        0    685,997   80,454
                            61497de77c6a
+grid-east      2026-12-22  ``ddf7ef6``,        GDS           +16.3     0.0       +7.9    \-        0    682,860   80,719
+                           61497de77c6a
+signoff-       2026-12-22  ``ddf7ef6``,        sign-off      +23.3     0.0       +4.6    \-        0    682,860   80,719
+ddf7ef6                    61497de77c6a
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -134,6 +138,11 @@ a record beside this page:
 - ``models-2.rst``: the model check with every port budget counted from the
   edge at the block's clock pins and the top's 5% derate on the model cell,
   which passes at every corner (within 3.7 ps), before and after,
+- ``grid-east.rst``: the strap pair over the east edge of the core, with
+  the drop maps before and after (IR drop from 1.77% to 1.10%),
+- ``signoff-ddf7ef6.rst``: ``make signoff`` from a clean checkout of the
+  layout of ``grid-east``, SIGNOFF PASS, with the own clock check failing at
+  SS, and the hold margins of the flow and sign-off compared,
 - ``combinations-1.rst``: the filter combinations of every CTB that the bench
   runs drive (43 of 576, every component state) and their unit latencies,
   all 1,001 cycles, after ctb_mix grew by two units.
