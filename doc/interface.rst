@@ -288,8 +288,12 @@ on the one where it belongs, the matching STATUS bit is set. The sequencer
 then drops the rest of a unit that is too long up to its next last flag, and
 pads a unit that ends early with zero samples or words up to the expected
 count, so that the output and the latency are those of a well-formed unit.
+``L`` then counts from the beat at the expected count, which for a unit that
+ends early is the last padded beat and is not seen at the ports.
 ``rec_first`` or ``side_first`` on any beat but a picture's first sets its
-STATUS bit and is otherwise ignored.
+STATUS bit and is otherwise ignored. Side words between pictures without
+``side_first`` are taken while NEXT_VALID is 1 and discarded, and set no
+STATUS bit.
 
 Resets
 ------
@@ -312,14 +316,24 @@ event                         outcome
                               keeps its contents.
 after ``rst_n`` rises         Each input stream is discarded separately until its own
                               first flag: samples until ``rec_first``, side info until
-                              ``side_first``. The picture then starts as usual.
+                              ``side_first``. Leftover side words are taken while
+                              NEXT_VALID is 1, leftover sample beats once the next
+                              picture has started and its first band's side info is in.
+                              The picture then starts as usual. Each source may finish
+                              the picture it has begun, and both then resume at the
+                              same picture, the first whose ``side_first`` word was not
+                              taken before the reset.
 ``rst_n`` during a register   The access is not applied after the reset. A request that
-access                        is still high when the reset ends is acknowledged without
-                              effect (a read returns zero). The core judges this by its
-                              synchronized copy of ``reg_req``, so a request raised in
-                              the last ``reg_clk`` cycle before the reset ends may be
-                              applied as a new access. An access is never applied
-                              twice. The host reprograms the block after a core reset.
+access                        the front end has passed on before the reset ends is
+                              acknowledged without effect (a read returns zero). The
+                              core judges this by its synchronized copy of the front
+                              end's request, so a request that the front end passes on
+                              in the last ``reg_clk`` cycle before the reset ends may be
+                              applied as a new access. The front end passes a request
+                              on at its next ``reg_clk`` edge, or up to four ``reg_clk``
+                              cycles later right after another access. An access is
+                              never applied twice. The host reprograms the block after
+                              a core reset.
 ``reg_rst_n`` low             The register port's front end is cleared and ``reg_ack``
                               is low. The core keeps filtering with the registers it
                               has.
