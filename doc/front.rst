@@ -230,8 +230,7 @@ Block-owner decisions
   not an error. Between pictures, side words without ``side_first`` are discarded, as
   after a reset.
 * A chroma segment is filtered when ``bs`` is 2, or when ``bs`` is 1 and ``len_q`` is at
-  least 3, as the model and the standard's reference software do. The interface text
-  mentions ``bs`` 2 only.
+  least 3, as the model and the standard's reference software do.
 * At the CTU-row boundary the luma P length is limited to 3 and the chroma P length to
   1, whatever the side info says. Chroma edges off the 8-sample grid are never filtered.
 * Luma edges on the 4-grid but not the 8-grid are filtered with both lengths limited to 3.
