@@ -1364,6 +1364,37 @@ module ilf_tb;
         reg_rules = 1'b1;
     endtask
 
+    // Core resets with an input port open, so that the reset checker sees each ready high when rst_n falls. With
+    // both streams idle, NEXT_VALID alone raises side_ready. Then the side stream alone sends the first picture
+    // until its first band is in, which raises rec_ready with no beat offered.
+    task automatic core_reset_ports_open();
+        int waited = 0;
+
+        note("core reset with side_ready high");
+        host_writes(2, 0);
+        while (!side_ready && waited < 200) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (!side_ready)
+            fail("side_ready did not rise on NEXT_VALID before a core reset");
+        core_reset_pulse(8, 1'b0);
+
+        note("core reset with rec_ready high");
+        host_writes(2, 0);
+        side_plan_stop = side_pos;
+        side_plan_jump = picture_side_start[0];
+        side_plan_load = 1'b1;
+        waited = 0;
+        while (!rec_ready && waited < 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (!rec_ready || rec_valid)
+            fail("rec_ready did not rise with the sample stream idle before a core reset");
+        core_reset_pulse(8, 1'b0);
+    endtask
+
     // An access on the first reg_clk edge after the synchronized reset has ended must land normally.
     task automatic first_cycle_access();
         reg_start(1'b1, ADDR_NEXT_REACH, 32'h0000_0321);
@@ -1646,6 +1677,8 @@ module ilf_tb;
                 reg_expect(ADDR_PICTURES_DONE, pictures_sent & 32'hFFFF, "PICTURES_DONE after the resent pictures");
                 core_reset_handshakes();
                 port_reset_race();
+
+                core_reset_ports_open();
 
                 // reset in an input gap, with every stage idle, then the whole case again
                 note("core reset in an input gap");
