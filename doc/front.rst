@@ -221,7 +221,8 @@ still being filled counts as idle) and the back has shown ``back_settled``. The 
 horizontal stage and the luma emission are not waited for. Their work on the unit's last
 stripes and flush pass then overlaps the chroma tail and the next unit's input. Waiting for them as well held the input for about 280 cycles a unit.
 ``rec_ready`` and ``side_ready`` are registers computed from the next cycle's state, and
-``rec_ready`` drops for one cycle between units.
+``rec_ready`` drops for one cycle between units. Both are also gated by ``core_reset``
+itself, because the registers clear only at the edge after the reset arrives.
 
 Block-owner decisions
 ~~~~~~~~~~~~~~~~~~~~~

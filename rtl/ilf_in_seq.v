@@ -9,13 +9,13 @@ module ilf_in_seq (
     input  wire         scan_en,
 
     input  wire         rec_valid,
-    output reg          rec_ready,
+    output wire         rec_ready,
     input  wire         rec_first,
     input  wire         rec_last,
     input  wire [159:0] rec_data,
 
     input  wire         side_valid,
-    output reg          side_ready,
+    output wire         side_ready,
     input  wire         side_first,
     input  wire         side_last,
     input  wire [63:0]  side_data,
@@ -243,12 +243,18 @@ module ilf_in_seq (
         endcase
     end
 
+    // The synchronized reset gates the ready at once. The register alone would still be high in the
+    // reset's first cycle.
+    reg side_ready_q;
+
     always @(posedge clk) begin
         if (core_reset)
-            side_ready <= 1'b0;
+            side_ready_q <= 1'b0;
         else
-            side_ready <= side_ready_next;
+            side_ready_q <= side_ready_next;
     end
+
+    assign side_ready = side_ready_q & ~core_reset;
 
     // side path registers
     wire band_complete = side_word_taken && side_state == SIDE_BANDS && side_type == 2'd2
@@ -620,12 +626,16 @@ module ilf_in_seq (
         endcase
     end
 
+    reg rec_ready_q;
+
     always @(posedge clk) begin
         if (core_reset)
-            rec_ready <= 1'b0;
+            rec_ready_q <= 1'b0;
         else
-            rec_ready <= rec_ready_next;
+            rec_ready_q <= rec_ready_next;
     end
+
+    assign rec_ready = rec_ready_q & ~core_reset;
 
     // side fields of the beat being taken
     wire [55:0] even_head = even_fifo[even_read];
