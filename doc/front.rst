@@ -475,6 +475,6 @@ first_flags  plain                                             pass
 ===========  ================================================  ======
 
 A copy of basic with one expected chroma sample changed fails with one mismatch. The
-framing case shows the three STATUS pulses it is built for (two ``rec_last`` errors and
-one ``side_last`` error). The testbench does not check the error pulses themselves, nor
+framing case shows the five STATUS pulses it is built for (three ``rec_last`` errors and
+two ``side_last`` errors). The testbench does not check the error pulses themselves, nor
 the ``fin_*`` port, which it leaves idle.

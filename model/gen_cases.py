@@ -408,16 +408,26 @@ def case_sizes(seed=51):
 
 def case_framing(seed=61):
     rng = np.random.default_rng(seed)
-    case = Case("framing", note="A 128x128 picture in which unit 1 ends after 300 of its 384 beats, "
-                                "unit 2 carries 12 extra beats before its rec_last, and the side "
-                                "info of unit 3 ends after 150 of its 196 words. The block pads "
-                                "units 1 and 3 with zeros and drops the extra beats of unit 2")
+    case = Case("framing", note="Two 128x128 pictures. The first unit of the first picture is a "
+                                "single sample beat and a single side word, each carrying both its "
+                                "first and its last flag. In the second picture unit 1 ends after "
+                                "300 of its 384 beats, unit 2 carries 12 extra beats before its "
+                                "rec_last, and the side info of unit 3 ends after 150 of its 196 "
+                                "words. The block pads unit 0 of the first picture and units 1 "
+                                "and 3 of the second with zeros and drops the extra beats of unit 2")
     frame = content.make_frame(rng, 128, 128)
-    content.set_ctbs(rng, frame, fixed_and([0], rng), lambda r, c: content.ALL_ON)
+    sets = fixed_and([0], rng)
+    content.set_ctbs(rng, frame, sets, lambda r, c: content.ALL_ON)
     case.frames.append(frame)
-    case.framing = {"rec_early": (1, 300), "rec_late": (2, 12), "side_early": (3, 150)}
     program_luma_set(case, rng, 0)
     program_chroma(case, rng)
+
+    # drawn last, so that the second picture keeps its content
+    first = content.make_frame(rng, 128, 128)
+    content.set_ctbs(rng, first, sets, lambda r, c: content.ALL_ON)
+    case.frames.insert(0, first)
+    case.framing = {0: {"rec_early": (0, 1), "side_early": (0, 1)},
+                    1: {"rec_early": (1, 300), "rec_late": (2, 12), "side_early": (3, 150)}}
     program_pictures(case)
     return finish(case)
 
@@ -634,20 +644,20 @@ def frame_streams(case):
         rec_units, side_units = stream.encode_picture(frame)
         rec_flags = [[0, len(unit) - 1] for unit in rec_units]
         side_flags = [[0, len(unit) - 1] for unit in side_units]
-        if picture == 0:
-            if "rec_early" in case.framing:
-                unit, keep = case.framing["rec_early"]
-                rec_units[unit] = rec_units[unit][:keep]
-                rec_flags[unit] = [0, keep - 1]
-            if "rec_late" in case.framing:
-                unit, extra = case.framing["rec_late"]
-                junk = [int(v) for v in rng_junk(extra)]
-                rec_units[unit] = rec_units[unit] + junk
-                rec_flags[unit] = [0, len(rec_units[unit]) - 1]
-            if "side_early" in case.framing:
-                unit, keep = case.framing["side_early"]
-                side_units[unit] = side_units[unit][:keep]
-                side_flags[unit] = [0, keep - 1]
+        faults = case.framing.get(picture, {})
+        if "rec_early" in faults:
+            unit, keep = faults["rec_early"]
+            rec_units[unit] = rec_units[unit][:keep]
+            rec_flags[unit] = [0, keep - 1]
+        if "rec_late" in faults:
+            unit, extra = faults["rec_late"]
+            junk = [int(v) for v in rng_junk(extra)]
+            rec_units[unit] = rec_units[unit] + junk
+            rec_flags[unit] = [0, len(rec_units[unit]) - 1]
+        if "side_early" in faults:
+            unit, keep = faults["side_early"]
+            side_units[unit] = side_units[unit][:keep]
+            side_flags[unit] = [0, keep - 1]
         rec_picture = flag_stream(rec_units, rec_flags)
         side_picture = flag_stream(side_units, side_flags)
         # extra first flags, picture 0 only
