@@ -178,8 +178,10 @@ module ilf_in_seq (
         side_type_next  = side_type;
         case (side_state)
             SIDE_DISCARD, SIDE_START: begin
-                if (picture_begin)
+                if (picture_begin) begin
                     side_state_next = SIDE_HEADER;
+                    side_pad_next   = side_last;
+                end
             end
             SIDE_HEADER: begin
                 if (side_word_taken && side_index == 9'd3)
@@ -301,8 +303,8 @@ module ilf_in_seq (
                 header_word[0] <= side_data;
             end
 
-            if (side_take_port && in_picture_state) begin
-                if (side_first)
+            if (side_take_port && (in_picture_state || picture_begin)) begin
+                if (side_first && !picture_begin)
                     err_side_first <= 1'b1;
                 if (side_last != side_is_final)
                     err_side_last <= 1'b1;
@@ -717,7 +719,7 @@ module ilf_in_seq (
             err_rec_first   <= 1'b0;
             unit_last_taken <= rec_accept && rec_is_final;
 
-            if (rec_state == REC_RUN && rec_take_port) begin
+            if (rec_accept && rec_take_port) begin
                 if (rec_first && !rec_picture_first)
                     err_rec_first <= 1'b1;
                 if (rec_last != rec_is_final)
