@@ -85,4 +85,12 @@ commit       change                                          reason
              sequencer slot other than the newest, as every  lines, followed by another picture, got one
              other unit does                                 extra luma beat (case ``short_last_row``, and
                                                              the sizes run since ``00a5405``)
+``6081831``  ``rec_ready`` and ``side_ready`` gated by the   ``test=core_reset`` with a ready high when
+             synchronized core reset as well as cleared by   ``rst_n`` falls (``80aa7ce``) failed with
+             it                                              "side_ready high during core reset" and
+                                                             "rec_ready high during core reset"
+``47a35e6``  a picture's first side word and first sample    ``test=framing`` with a first unit of one beat
+             beat checked and padded on their last flag as   and one word (``c8ff3cf``) failed from its
+             any other                                       first output beat, 1,195 errors, and the
+                                                             last unit was never taken
 ===========  ==============================================  ==============================================
