@@ -221,7 +221,8 @@ still being filled counts as idle) and the back has shown ``back_settled``. The 
 horizontal stage and the luma emission are not waited for. Their work on the unit's last
 stripes and flush pass then overlaps the chroma tail and the next unit's input. Waiting for them as well held the input for about 280 cycles a unit.
 ``rec_ready`` and ``side_ready`` are registers computed from the next cycle's state, and
-``rec_ready`` drops for one cycle between units.
+``rec_ready`` drops for one cycle between units. Both are also gated by ``core_reset``
+itself, because the registers clear only at the edge after the reset arrives.
 
 Block-owner decisions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -473,6 +474,6 @@ first_flags  plain                                             pass
 ===========  ================================================  ======
 
 A copy of basic with one expected chroma sample changed fails with one mismatch. The
-framing case shows the three STATUS pulses it is built for (two ``rec_last`` errors and
-one ``side_last`` error). The testbench does not check the error pulses themselves, nor
+framing case shows the five STATUS pulses it is built for (three ``rec_last`` errors and
+two ``side_last`` errors). The testbench does not check the error pulses themselves, nor
 the ``fin_*`` port, which it leaves idle.
