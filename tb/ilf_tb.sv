@@ -621,6 +621,19 @@ module ilf_tb;
         end
     end
 
+    // stray acknowledges after the first picture start
+    // They come a few cycles after the side_first word is taken, so that the picture has surely reached the block,
+    // and long before its first beat can leave. Progress published early by them fails the row-progress check.
+    int stray_countdown = 0;
+    always @(posedge clk) begin
+        if (checking && side_valid && side_ready && side_first && flt_pos == 0 && wb_head == wb_tail)
+            stray_countdown = 12;
+        else if (stray_countdown > 0)
+            stray_countdown--;
+        if (stray_countdown >= 1 && stray_countdown <= 4)
+            spurious_wack = 1'b1;
+    end
+
     always @(posedge clk) begin
         if (!checking || !rst_n || core_in_reset) begin
             prog_rows_hold = '0;
