@@ -208,7 +208,20 @@ entries sit behind clock gates like the coefficient words. Counting always
 uses the entry at the head, and the head moves on with the last row of its
 picture. The write-back must therefore not fall more than three pictures
 behind. A picture start that finds the queue full is not recorded, and its
-rows are never published. A ``wack_valid`` with the queue empty is ignored.
+rows are never published.
+
+An acknowledge is counted only while write-back owes a beat, and a
+``wack_valid`` with no beat outstanding is ignored, whether or not a
+picture is queued. ``beats_owed`` goes up with every ``flt_valid`` and down
+with every counted acknowledge. A beat is owed from its own cycle, so
+write-back may acknowledge it in that cycle.
+
+The interface sets no limit on how many beats write-back may owe, but the
+queue does. Every owed beat belongs to a queued picture, because a picture
+leaves the queue only when its last beat is acknowledged. Four pictures of
+4096x4096 owe at most 4 x 1,572,864 = 6,291,456 beats, so ``beats_owed``
+has 23 bits. It sits behind its own clock gate, enabled by ``flt_valid``,
+``wack_valid`` or ``core_reset``.
 
 Verification
 ------------
@@ -238,9 +251,11 @@ unchanged.
 output-region table, runs five pictures of different sizes (up to 4096 wide
 and 4096 tall), four of them in flight at once with acknowledges starting
 well after the next pictures have started, random gaps and bursts, stray
-acknowledges with no picture in flight and a core reset in the middle of a
-picture. It checks the cycle of every pulse and that the values hold between
-pulses.
+acknowledges with no beat owed (with the queue empty and with a picture
+queued) and a core reset in the middle of a picture. Each picture's beats go
+out on ``flt_valid`` one per cycle, ahead of their acknowledges, and the
+first acknowledge comes in the cycle of the first beat. The bench checks the
+cycle of every pulse and that the values hold between pulses.
 
 Every named check was seen to fail on a broken copy of the RTL built in the
 build folder. The two phase-coverage checks were seen to fail on a bench whose

@@ -2,10 +2,10 @@
 //
 // Every picture start pushes the picture's size and reach into a queue of
 // four, because the acknowledges of one picture still arrive after the next
-// has started. We count wack_valid pulses of the picture at the head of the
-// queue in units of one block row (W/4 beats), and a CTU row is complete
-// after 22, 24 or, for the last CTU row, 3*Hu/8+2 block rows. Each complete
-// row is published two cycles later.
+// has started. We count the wack_valid pulses that meet an owed flt beat
+// against the picture at the head of the queue, in units of one block row
+// (W/4 beats), and a CTU row is complete after 22, 24 or, for the last CTU
+// row, 3*Hu/8+2 block rows. Each complete row is published two cycles later.
 module ilf_progress (
     input  wire        clk,
     input  wire        core_reset,
@@ -16,6 +16,7 @@ module ilf_progress (
     input  wire [12:0] cur_height,
     input  wire [9:0]  cur_reach,
 
+    input  wire        flt_valid,
     input  wire        wack_valid,
 
     output reg         prog_valid,
@@ -117,11 +118,15 @@ module ilf_progress (
     wire [4:0]  head_last_block_row = slot_last_block_row[5*head +: 5];
 
     // acknowledge counting
-    reg  [9:0] beat_count;
-    reg  [4:0] block_row_count;
-    reg  [5:0] ctu_row;
+    // An acknowledge counts only while a beat is owed and a picture is queued. The queue check
+    // keeps count from wrapping when a picture start was lost to a full queue.
+    reg  [22:0] beats_owed;
+    reg  [9:0]  beat_count;
+    reg  [4:0]  block_row_count;
+    reg  [5:0]  ctu_row;
 
-    wire       count_beat     = wack_valid & (count != 3'd0);
+    wire       beat_owed      = flt_valid | (beats_owed != 23'd0);
+    wire       count_beat     = wack_valid & beat_owed & (count != 3'd0);
     wire       beat_wrap      = (beat_count == head_last_beat);
     wire       last_row       = (ctu_row == head_last_ctu_row);
     wire [4:0] block_row_end  = last_row ? head_last_block_row :
@@ -131,6 +136,26 @@ module ilf_progress (
     wire       next_block_row = count_beat & beat_wrap;
     wire       row_done       = next_block_row & block_row_wrap;
     wire       pop            = row_done & last_row;
+
+    // beats owed by write-back
+    // Write-back owes at most the beats of the four queued pictures, 4 x 1,572,864 at 4096x4096,
+    // which fits in 23 bits. A beat is owed from its own cycle, so an acknowledge in that cycle counts.
+    wire owed_gated_clk;
+
+    ilf_clock_gate u_owed_gate (
+        .clk         (clk),
+        .enable      (flt_valid | wack_valid | core_reset),
+        .test_enable (scan_en),
+        .gated_clk   (owed_gated_clk)
+    );
+
+    always @(posedge owed_gated_clk) begin
+        if (core_reset) begin
+            beats_owed <= 23'd0;
+        end else begin
+            beats_owed <= beats_owed + {22'd0, flt_valid} - {22'd0, count_beat};
+        end
+    end
 
     always @(posedge clk) begin
         if (core_reset) begin

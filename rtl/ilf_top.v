@@ -246,6 +246,7 @@ module ilf_top (
         .cur_width          (cur_width),
         .cur_height         (cur_height),
         .cur_reach          (cur_reach),
+        .flt_valid          (flt_valid),
         .wack_valid         (wack_valid),
         .prog_valid         (prog_valid),
         .prog_rows_final    (prog_rows_final),

@@ -27,6 +27,7 @@ module tb_ilf_progress;
     reg  [12:0] cur_width = 13'd0;
     reg  [12:0] cur_height = 13'd0;
     reg  [9:0]  cur_reach = 10'd0;
+    reg         flt_valid = 1'b0;
     reg         wack_valid = 1'b0;
     wire        prog_valid;
     wire [12:0] prog_rows_final;
@@ -40,6 +41,7 @@ module tb_ilf_progress;
         .cur_width          (cur_width),
         .cur_height         (cur_height),
         .cur_reach          (cur_reach),
+        .flt_valid          (flt_valid),
         .wack_valid         (wack_valid),
         .prog_valid         (prog_valid),
         .prog_rows_final    (prog_rows_final),
@@ -162,6 +164,16 @@ module tb_ilf_progress;
         end
     endtask
 
+    // flt beats, one a cycle, never behind their acknowledges
+    integer beats_unsent = 0;
+
+    always @(posedge clk) begin
+        flt_valid <= (beats_unsent > 0);
+        if (beats_unsent > 0) begin
+            beats_unsent = beats_unsent - 1;
+        end
+    end
+
     // acknowledges of one picture, with random gaps and bursts
     integer row;
     integer beat;
@@ -174,6 +186,7 @@ module tb_ilf_progress;
     task acknowledge_picture;
         input integer index;
         begin
+            beats_unsent = beats_unsent + 3 * picture_width[index] * picture_height[index] / 32;
             rows = (picture_height[index] + 63) / 64;
             for (row = 0; row < rows; row = row + 1) begin
                 beats = row_beats(picture_width[index], picture_height[index], row);
@@ -243,7 +256,10 @@ module tb_ilf_progress;
                 start_picture(3);
             end
             begin
-                repeat (1000) @(posedge clk);
+                // ignored, a picture is queued but no beat is owed
+                repeat (100) @(posedge clk);
+                stray_acknowledges(4);
+                repeat (900) @(posedge clk);
                 acknowledge_picture(0);
                 acknowledge_picture(1);
                 acknowledge_picture(2);
