@@ -85,4 +85,10 @@ commit       change                                          reason
              sequencer slot other than the newest, as every  lines, followed by another picture, got one
              other unit does                                 extra luma beat (case ``short_last_row``, and
                                                              the sizes run since ``00a5405``)
+``a983296``  the row-progress publisher counts an            four acknowledges with no beat outstanding
+             acknowledge only while write-back owes a beat   after picture 0's start made every row final
+             (a 23-bit count of owed beats)                  early, and all twelve bench runs failed with
+                                                             "prog_valid with rows 56 start 0 before the
+                                                             row's last beat was acknowledged" (bench
+                                                             ``6fe1b44``)
 ===========  ==============================================  ==============================================
