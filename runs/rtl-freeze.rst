@@ -93,4 +93,10 @@ commit       change                                          reason
              beat checked and padded on their last flag as   and one word (``c8ff3cf``) failed from its
              any other                                       first output beat, 1,195 errors, and the
                                                              last unit was never taken
+``a983296``  the row-progress publisher counts an            four acknowledges with no beat outstanding
+             acknowledge only while write-back owes a beat   after picture 0's start made every row final
+             (a 23-bit count of owed beats)                  early, and all twelve bench runs failed with
+                                                             "prog_valid with rows 56 start 0 before the
+                                                             row's last beat was acknowledged" (bench
+                                                             ``6fe1b44``)
 ===========  ==============================================  ==============================================
