@@ -49,6 +49,7 @@
       "+test=ctb_mix",
       "+test=edges",
       "+test=sizes",
+      "+test=last_row_8",
       "+test=filters_off",
       "+test=framing",
       "+test=long_edge",

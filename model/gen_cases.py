@@ -522,6 +522,30 @@ def case_short_last_row(seed=91):
     return finish(case)
 
 
+# With a last CTU row of 8 lines the sequencer starts a unit while the one before it, of the same
+# width, has not yet placed its first chroma stripe. At 232 the last unit of CTU row 1 (28 chroma
+# columns) is also joined by the first of CTU row 2 (24).
+LAST_ROW_8_WIDTHS = (256, 176, 232)
+DEBLOCKING_ONLY = {"sao_luma": 0, "sao_chroma": 0, "alf_luma": 0, "alf_cb": 0, "alf_cr": 0,
+                   "ccalf_cb": 0, "ccalf_cr": 0}
+
+
+def case_last_row_8(seed=111):
+    rng = np.random.default_rng(seed)
+    case = Case("last_row_8", note="Pictures of 256x136, 176x136 and 232x136 with deblocking only, "
+                                   "each with a last CTU row of 8 lines. There a unit joins the one "
+                                   "before it while that unit has still to place its first chroma "
+                                   "stripe, whose top two rows come from the line buffer. In the "
+                                   "232x136 picture the first unit of CTU row 2 also joins the last "
+                                   "of CTU row 1, whose region is four chroma columns wider")
+    for width in LAST_ROW_8_WIDTHS:
+        frame = content.make_frame(rng, width, 136)
+        content.set_ctbs(rng, frame, [0], lambda r, c: DEBLOCKING_ONLY)
+        case.frames.append(frame)
+    program_pictures(case)
+    return finish(case)
+
+
 # Four pictures of 16x9 CTUs hold the 576 filter combinations, one CTB each.
 SWEEP_WIDTH = 1024
 SWEEP_HEIGHT = 576
@@ -621,6 +645,7 @@ BUILDERS = {
     "long_edge": case_long_edge,
     "first_flags": case_first_flags,
     "short_last_row": case_short_last_row,
+    "last_row_8": case_last_row_8,
     "enable_sweep": case_enable_sweep,
 }
 
