@@ -318,10 +318,19 @@ one of CTU row 0 takes 2,220 against 2,016. Both stay below the front's
 
 A unit of a later CTU row reads its top two chroma rows back at its start
 into two shift registers, which give up one column per tick while its first
-chroma stripe is placed. Reads go ahead of queued writes, and a read may
-follow an acknowledge in the same cycle. The ticks stop only when the write
-queue is full, or when the newest unit reaches tick row 12 before its reads
-are done.
+chroma stripe is placed. The column to be placed next sits at the entry given
+by the region's width in chroma columns. Reads go ahead of queued writes, and
+a read may follow an acknowledge in the same cycle. The ticks stop only when
+the write queue is full, or when the newest unit reaches tick row 12 before
+its reads are done.
+
+The two units in flight share these registers. In a last CTU row of 8 lines
+a unit has only 16 input tick rows, so the next unit of the same width starts
+before the first has placed its first chroma stripe. Reads issued at once
+would push the older unit's top rows out of the registers before they were
+placed. The new unit's reads therefore wait until the last Cr sample of that
+stripe is placed, and the entry of the next column follows the new unit's
+width only from the start of its reads (case ``last_row_8``).
 
 Storage
 -------
@@ -357,7 +366,8 @@ other registers                     output control, SAO       1,323
 total                                                         53,766
 ==================================  ========================  =======
 
-The synthesis count predates ``back_settled``, which adds one bit, and the
+The synthesis count predates ``back_settled`` and the two flags that hold
+a unit's top-row reads, which add three bits, and the
 input and write queues, whose rows give their declared bits after they were
 cut from 128, 256 and 32 entries (6,000 bits fewer). The library's flops
 have only an inverted output, so with the polarity of stored data kept,

@@ -239,14 +239,16 @@ module ilf_out #(
     // the oldest column sits at the region width in columns
     wire [5:0] region_columns = newest_geometry[50] ? 6'd24 : newest_geometry[43:38];
 
-    // registered, because the newest slot changes long before its first
-    // stripe is placed
+    // The head follows the unit whose reads fill the registers, not the
+    // newest one. It moves when those reads start, after the older unit's
+    // top rows are placed.
+    wire      reads_start;
     reg [5:0] head_index;
 
     always @(posedge clk) begin
         if (core_reset) begin
             head_index <= 6'd0;
-        end else begin
+        end else if (reads_start) begin
             head_index <= (region_columns > 6'd40) ? 6'd39 : region_columns - 6'd1;
         end
     end
@@ -481,12 +483,34 @@ module ilf_out #(
 
     // top-row reads of a new unit
     reg        reads_pending;
+    reg        reads_held;
+    reg        tops_owed;
     reg [5:0]  reads_left;
     reg [5:0]  reads_to_issue;
     reg [10:0] read_column;
 
     wire unit_begins = tick && newest_live && (column == 6'd0) && (newest_row == 7'd0)
                        && !newest_geometry[47];
+
+    // A unit can begin before the one ahead of it has placed its first
+    // chroma stripe (a last CTU row of 8 lines). Its reads then wait for the
+    // last Cr sample of that stripe, because both use the same registers.
+    wire tops_placed = cr_pop && (live_col == width_of_row - 6'd1);
+    wire hold_reads  = tops_owed && !tops_placed;
+    assign reads_start = (unit_begins && !hold_reads) || (tops_placed && reads_held);
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            tops_owed  <= 1'b0;
+            reads_held <= 1'b0;
+        end else if (unit_begins) begin
+            tops_owed  <= 1'b1;
+            reads_held <= hold_reads;
+        end else if (tops_placed) begin
+            tops_owed  <= reads_held;
+            reads_held <= 1'b0;
+        end
+    end
 
     wire signed [14:0] newest_left = newest_geometry[50] ? 15'sd0
                                      : $signed({3'b000, newest_geometry[37:32], 5'd0}) - 15'sd8;
@@ -495,8 +519,9 @@ module ilf_out #(
     // A read may follow an acknowledge at once. A write waits for an idle
     // port, so that the 40 data flops load from registers alone.
     wire port_free   = ~fin_req | fin_ack;
-    wire issue_read  = port_free & (reads_to_issue != 6'd0);
-    wire issue_write = ~fin_req & (reads_to_issue == 6'd0) & (write_count != {(WRITE_DEPTH_LOG2+1){1'b0}});
+    wire reads_ready = ~reads_held & (reads_to_issue != 6'd0);
+    wire issue_read  = port_free & reads_ready;
+    wire issue_write = ~fin_req & ~reads_ready & (write_count != {(WRITE_DEPTH_LOG2+1){1'b0}});
 
     always @(posedge clk) begin
         if (core_reset) begin
