@@ -85,4 +85,8 @@ commit       change                                          reason
              sequencer slot other than the newest, as every  lines, followed by another picture, got one
              other unit does                                 extra luma beat (case ``short_last_row``, and
                                                              the sizes run since ``00a5405``)
+``32e1602``  the output stage holds a unit's top-row reads   in a last CTU row of 8 lines the middle units
+             until the unit ahead has placed its first       sent wrong Cb and Cr rows 28 and 29 of the
+             chroma stripe, and its read head moves only     CTU row above (case ``last_row_8``, 93 wrong
+             when a unit's reads start                       beats from flt beat 3036)
 ===========  ==============================================  ==============================================
