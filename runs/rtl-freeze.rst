@@ -99,4 +99,8 @@ commit       change                                          reason
                                                              "prog_valid with rows 56 start 0 before the
                                                              row's last beat was acknowledged" (bench
                                                              ``6fe1b44``)
+``32e1602``  the output stage holds a unit's top-row reads   in a last CTU row of 8 lines the middle units
+             until the unit ahead has placed its first       sent wrong Cb and Cr rows 28 and 29 of the
+             chroma stripe, and its read head moves only     CTU row above (case ``last_row_8``, 93 wrong
+             when a unit's reads start                       beats from flt beat 3036)
 ===========  ==============================================  ==============================================
