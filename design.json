@@ -55,7 +55,8 @@
       "+test=first_flags",
       "+test=stalls +seed=1",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=slow_next"
     ]
   },
   "spec": "doc/specification.rst",

@@ -177,6 +177,7 @@ module ilf_tb;
     int unit_row [UNITS_DEPTH];
     int unit_col [UNITS_DEPTH];
     int unit_last_rec [UNITS_DEPTH];
+    int unit_last_side [UNITS_DEPTH];
     bit unit_malformed [UNITS_DEPTH];
     int unit_flt_first [UNITS_DEPTH];
     int unit_flt_end [UNITS_DEPTH];
@@ -263,6 +264,13 @@ module ilf_tb;
     int long_gap_unit = -1;
     int long_gap_cycles = 600;
 
+    // slow next unit
+    int slow_first_beat = -1;
+    int slow_beats = 150;
+    int slow_gap = 8;
+    int held_side_word = -1;
+    int held_side_cycles = 5000;
+
     // stream state, owned by the drivers
     int  rec_pos = 0;
     int  rec_stop = 0;
@@ -341,6 +349,8 @@ module ilf_tb;
             return 0;
         if (long_gap_unit >= 0 && index == unit_last_rec[long_gap_unit] && rec_recording)
             return long_gap_cycles;
+        if (slow_first_beat >= 0 && index >= slow_first_beat && index < slow_first_beat + slow_beats)
+            return slow_gap;
         paced = pace_wait(index);
         if (paced > 0)
             return paced;
@@ -360,6 +370,8 @@ module ilf_tb;
         int unsigned value;
         if (index >= side_total)
             return 0;
+        if (index == held_side_word)
+            return held_side_cycles;
         if (!random_stalls)
             return 0;
         value = xorshift(side_random) % 1000;
@@ -1003,6 +1015,7 @@ module ilf_tb;
                         side_index++;
                     end
 
+                    unit_last_side[unit] = side_index - 1;
                     unit_picture[unit] = p;
                     unit_row[unit] = r;
                     unit_col[unit] = c;
@@ -1561,6 +1574,7 @@ module ilf_tb;
         void'($value$plusargs("cases=%s", case_root));
         case (test_name)
             "stalls", "core_reset", "reg_reset": case_name = "basic";
+            "slow_next": case_name = "ctb_mix";
             default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -1585,6 +1599,14 @@ module ilf_tb;
                 long_gap_unit = seed % units_total;
                 while (unit_malformed[long_gap_unit])
                     long_gap_unit = (long_gap_unit + 1) % units_total;
+            end
+            "slow_next": begin
+                // In CTU row 1 of the 384x128 picture, the first beats of unit (1,2) come one every
+                // nine cycles and the side info of band 1 of unit (1,4) comes late, while (1,1) and (1,3) end.
+                int row;
+                row = picture_first_unit[1] + columns_of(picture_width[1]);
+                slow_first_beat = unit_last_rec[row + 1] + 1;
+                held_side_word = unit_last_side[row + 3] + 1 + 4 + 3 * 8;
             end
             default: ;
         endcase
