@@ -3,11 +3,10 @@
 // The back runs every unit on one grid of ticks: a tick row per deblocked
 // chroma row of either component (68 inside the picture), each of as many
 // ticks as the unit has luma pairs per row, so that a tick moves one luma pair
-// and one chroma sample through every stage. Two descriptor slots let the
-// rows of the next unit start while the filters finish the previous one. This
-// is done only between units of the same width, otherwise the next unit waits
-// until the previous one has drained. A tick is held while a sample that it
-// needs has not arrived.
+// and one chroma sample through every stage. A unit starts only once the one
+// before it has drained, so that the ticks of a unit's tail never wait for the
+// next unit's input. A tick is held while a sample that it needs has not
+// arrived.
 module ilf_back_seq (
     input  wire         clk,
     input  wire         core_reset,
@@ -180,7 +179,6 @@ module ilf_back_seq (
     wire [5:0] pending_ticks    = pending_geometry[43:38];
     wire [5:0] pending_pairs    = pending_geometry[49] ? pending_ticks - 6'd4 : pending_ticks;
     wire [6:0] pending_end      = pending_geometry[48] ? pending_unit_h + 7'd20 : 7'd80;
-    wire [6:0] pending_inputs   = pending_geometry[48] ? pending_unit_h + 7'd7 : 7'd67;
     wire [6:0] pending_luma     = pending_geometry[48] ? pending_unit_h + 7'd4 : 7'd65;
     wire [6:0] pending_chroma   = pending_geometry[48] ? pending_unit_h + 7'd5 : 7'd67;
 
@@ -188,15 +186,12 @@ module ilf_back_seq (
     reg [5:0]  last_column;
     reg [5:0]  input_pairs;
     reg        newest_first_row;
-    reg [6:0]  last_inputs;
     reg [6:0]  last_luma;
     reg [6:0]  last_chroma;
     reg [6:0]  newest_row;
     reg [6:0]  end_a;
     reg [6:0]  end_b;
 
-    wire        newest_live     = newest ? live_b : live_a;
-    wire        other_live      = newest ? live_a : live_b;
     wire        row_end         = (column == last_column);
 
     wire any_live = live_a | live_b;
@@ -205,22 +200,14 @@ module ilf_back_seq (
     assign pop_luma   = tick & need_luma;
     assign pop_chroma = tick & need_chroma;
 
-    // A new unit joins at a row end once the newest one has taken its last
-    // input row and the new unit's first samples are queued, or at once when
-    // nothing is running. Waiting for the samples keeps a unit that is still
-    // draining from being held up by a next unit whose input has not begun.
-    wire newest_inputs_done = ~newest_live | (newest_row >= last_inputs);
-    // Units of two CTU rows never overlap, even when a last column is as wide
-    // as a first one (Wu = 40), because the chroma order of the output and
-    // the lag depth depend on the row.
-    wire joinable = (pending_ticks - 6'd1 == last_column) & (pending_geometry[47] == newest_first_row);
-    wire join_running = pending & newest_live & ~other_live & newest_inputs_done & joinable
-                        & luma_ready & chroma_ready & tick & row_end;
-    wire join_idle = pending & ~any_live;
-    assign start_unit = join_running | join_idle;
-    // A unit that starts on an idle back also takes the other slot. The
-    // stages decode the ended unit's last position against its slot in the
-    // next tick, so that descriptor must stay until then.
+    // A new unit starts on an idle back only. Starting it beside a unit that
+    // is still draining would tie that unit's tail ticks to the new unit's
+    // input, and the region would miss its deadline whenever that input is
+    // slow.
+    assign start_unit = pending & ~any_live;
+    // The new unit takes the slot other than the newest. The stages decode
+    // the drained unit's last position against its slot in the next tick, so
+    // that descriptor must stay until then.
     wire into_b = start_unit & ~newest;
 
     // next state
@@ -288,7 +275,6 @@ module ilf_back_seq (
             last_column      <= 6'd0;
             input_pairs      <= 6'd0;
             newest_first_row <= 1'b0;
-            last_inputs      <= 7'd0;
             last_luma        <= 7'd0;
             last_chroma      <= 7'd0;
             end_a            <= 7'd0;
@@ -299,7 +285,6 @@ module ilf_back_seq (
                 last_column      <= pending_ticks - 6'd1;
                 input_pairs      <= pending_pairs;
                 newest_first_row <= pending_geometry[47];
-                last_inputs      <= pending_inputs;
                 last_luma        <= pending_luma;
                 last_chroma      <= pending_chroma;
                 if (into_b) begin
