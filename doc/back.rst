@@ -81,9 +81,10 @@ falls (every run of the block testbench peaks at five entries). After a pop
 the ready rises one cycle later and the next sample lands two cycles after
 that, so four entries below the limit keep a stream moving at one sample a
 cycle. A deeper queue only lets the front run further ahead of the ticks.
-With queues of 128 and 256 the block took 2,567 cycles per interior unit in
-the workload run, and with eight and eight it takes 2,643, well inside the
-4,096 that 120 frames a second at 3840x2160 allow.
+With queues of 128 and 256, and units that overlapped in the back, the block
+took 2,567 cycles per interior unit in the workload run. With eight and eight
+and no overlap it takes 2,976 (run ``tail-1``), well inside the 4,096 that
+120 frames a second at 3840x2160 allow.
 
 =====================  =====  ======================================================
 port                   width  meaning
@@ -113,10 +114,11 @@ arrives.
 The back runs slower than the front in three places. The output stage holds
 a region's last beat until its deadline and stops the ticks meanwhile (see
 Output stage), a unit of the last CTU column takes four ticks per row more
-than it has input pairs, and a unit that follows a unit of another width
-waits for it to drain. In each case the queues fill and the readies fall.
-In steady state inside a CTU row the back needs 2,176 cycles a unit against
-the front's 2,255, and in the last CTU row 2,304 against 2,272.
+than it has input pairs, and every unit waits for the one before it to
+drain. In each case the queues fill and the readies fall. An interior unit
+holds the back for 81 tick rows of 32 ticks (2,592 cycles), against the
+front's 2,255 cycles, and a unit of a last CTU row of 64 lines for 85 tick
+rows (2,720 cycles) against 2,272.
 
 Catching up before the last beat
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -143,22 +145,18 @@ Units in flight
 ---------------
 
 The filters and the output stage still work on a unit for up to 13 tick rows
-after its last input row. The sequencer keeps two descriptor slots, and two
-more places for units announced ahead. It starts the next unit's rows while
-the previous one finishes, provided both units have the same row width, lie
-in the same kind of CTU row (first or not) and the next unit's first samples
-are already queued. Every stage picks its slot from the position bus, one
-tick ahead, so a stage never mixes two units. Otherwise the next unit waits
-until the previous one has drained, and its samples wait in the input
-queues.
+after its last input row. The sequencer starts the next unit only once the
+previous one has drained, and the next unit's samples wait in the input
+queues meanwhile. The tail ticks of a unit take no input, so the tail is
+the same whatever input follows the unit's last beat. The slow_next run of the top-level testbench checks this with slow
+sample beats at the start of one unit and a side stream held back for
+5,000 cycles in another. The price is throughput. The 13 tail rows of an
+interior unit cost 416 cycles in which the back takes no input, and the
+block takes 2,976 cycles per interior unit back to back (run ``tail-1``).
 
-The CTU-row condition matters only for a picture whose last CTU column is 40
-samples wide (W = 64k + 40, for example 232), where the last unit of CTU row 0
-and the first unit of CTU row 1 both have 28 ticks per row. The chroma order
-of the output and the lag depth follow the newest unit, so those two units
-must not overlap.
-
-Whether it joins or starts on an idle back, a new unit goes into the slot
+The sequencer keeps two descriptor slots, and two more places for units
+announced ahead. Every stage picks its slot from the position bus, one tick
+ahead, so a stage never mixes two units. A new unit goes into the slot
 other than the newest. In the new unit's first tick the stages still decode
 the last position of the unit that has drained (its end row, last column)
 against that unit's slot, so that descriptor has to stay for one more tick. A
@@ -445,10 +443,6 @@ as they are in, and the beat is formed 998 cycles after the take in every
 case with a 64-wide last column. That leaves one cycle to ``LATENCY`` (see
 Open points).
 
-A unit that the next unit joins finishes with the next unit's first tick
-rows, so its tail holds only while the next unit's deblocked samples keep
-coming at the front's rate during those rows.
-
 Timing
 ------
 
@@ -525,9 +519,12 @@ Open points
   -50 ps), the descriptor decode and the SAO parameter select still miss the
   aim of 100 ps. Products split by coefficient halves were tried and gave
   no gain here, for 12 more flop bits per tap.
-* A unit's tail depends on the next unit's samples once that unit has
-  joined, as said above. If the input stops in the next unit's first rows,
-  the region's last beat comes late.
+* Throughput. Units do not overlap in the back, so an interior unit takes
+  2,976 cycles back to back and a 3840x2160 picture allows 174.6 frames a
+  second. Overlap would win back about 330 cycles a unit, but only with
+  stages that advance per unit, or with input queues deep enough to hold
+  the next unit's first 13 tick rows (416 pairs and 416 chroma samples)
+  before it joins.
 * Latency margin. The bottom-right unit of a picture with a 64-wide last
   CTU column forms its region's last beat one cycle before the deadline, so
   a change of a single cycle anywhere in its tail breaks it. Raising

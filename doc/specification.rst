@@ -25,8 +25,9 @@ Lanes and throughput
 --------------------
 
 ``LUMA_LANES`` is 2. Every stage moves two luma samples and one chroma sample
-a cycle. An interior unit runs 68 tick rows of 32 ticks in the back, and
-takes 2,643 cycles when the input comes back to back (run ``size-1``). With
+a cycle. An interior unit runs 68 tick rows of 32 ticks in the back, and 13
+more for its tail before the next unit starts. It takes 2,976 cycles when
+the input comes back to back (run ``tail-1``). With
 one lane every tick row would hold 64 ticks, so an interior unit would need
 4,352 ticks before any wait, more than the 4,096 cycles a unit that the
 4K120 rating allows. The tail after a unit's last beat would grow with the

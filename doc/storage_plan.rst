@@ -356,7 +356,7 @@ unit of a row has sweeps of 160 cycles and comes about 416 cycles later than
 an interior unit. A 3840x2160 picture (60 by 34 units) then takes about 34 x
 (60 x 2,625 + 416) = 5.37 million cycles, or 198 pictures a second. The 4K120
 rating needs 120, which allows about 4,340 cycles a unit. The present design
-takes 2,643 cycles a unit (run size-1).
+takes 2,976 cycles a unit (run tail-1).
 
 Timing
 ------

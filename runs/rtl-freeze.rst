@@ -85,4 +85,7 @@ commit       change                                          reason
              sequencer slot other than the newest, as every  lines, followed by another picture, got one
              other unit does                                 extra luma beat (case ``short_last_row``, and
                                                              the sizes run since ``00a5405``)
+``5787c0e``  the back sequencer starts a unit only on an     a unit's region came up to 5,356 cycles after
+             idle back, never beside a unit that is still    its last beat when the next unit's input was
+             draining                                        slow (run slow_next, record ``tail-1``)
 ===========  ==============================================  ==============================================
