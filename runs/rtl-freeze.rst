@@ -103,4 +103,7 @@ commit       change                                          reason
              until the unit ahead has placed its first       sent wrong Cb and Cr rows 28 and 29 of the
              chroma stripe, and its read head moves only     CTU row above (case ``last_row_8``, 93 wrong
              when a unit's reads start                       beats from flt beat 3036)
+``5787c0e``  the back sequencer starts a unit only on an     a unit's region came up to 5,356 cycles after
+             idle back, never beside a unit that is still    its last beat when the next unit's input was
+             draining                                        slow (run slow_next, record ``tail-1``)
 ===========  ==============================================  ==============================================
