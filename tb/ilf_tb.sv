@@ -319,11 +319,15 @@ module ilf_tb;
         if (unit >= picture_first_unit[picture + 1])
             return 0;
         if (unit == picture_first_unit[picture]) begin
-            // a paced picture starts once the slots of the paced picture before it are over
+            // A paced picture starts once the slots of a paced picture before it are over. After an unpaced
+            // picture, whose last beat is being taken, it waits out that picture's latency, last acknowledge
+            // (16 cycles) and row progress, so that its power window holds no other picture's work.
             due = cycle + 1;
             if (picture > 0 && pace_period[picture - 1] > 0)
                 due = pace_origin[picture - 1]
                     + (picture_first_unit[picture] - picture_first_unit[picture - 1]) * pace_period[picture - 1];
+            else if (picture > 0)
+                due = cycle + LATENCY_LIMIT + 16 + PROGRESS_WINDOW;
             if (due < cycle + 1)
                 due = cycle + 1;
             pace_origin[picture] = due;
