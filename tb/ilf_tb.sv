@@ -1475,6 +1475,40 @@ module ilf_tb;
     real idle_start_ns = 0.0;
     real idle_end_ns = 0.0;
 
+    // Output beat times, indexed like flt.hex. That holds in the workload only, which resends nothing.
+    real beat_ns [FLT_DEPTH];
+    int beat_count = 0;
+    always @(posedge clk)
+        if (checking && rst_n && !core_in_reset && flt_valid && beat_count < FLT_DEPTH) begin
+            beat_ns[beat_count] = $realtime;
+            beat_count++;
+        end
+
+    // A power window must hold every output beat of its own picture and none of another, because the
+    // power ratios divide by it. Picture -1 stands for none, as in the idle window.
+    task automatic window_beats(input string name, input real start_ns, input real end_ns, input int picture);
+        int first = 0;
+        int last = -1;
+        int own = 0;
+        int other = 0;
+
+        if (picture >= 0) begin
+            first = unit_flt_first[picture_first_unit[picture]];
+            last = unit_flt_end[picture_first_unit[picture + 1] - 1];
+        end
+        for (int beat = 0; beat < beat_count; beat++)
+            if (beat_ns[beat] >= start_ns && beat_ns[beat] < end_ns) begin
+                if (beat >= first && beat <= last)
+                    own++;
+                else
+                    other++;
+            end
+        note($sformatf("%s window: %0d of its %0d output beats, %0d of other pictures", name, own, last - first + 1, other));
+        if (own != last - first + 1 || other != 0)
+            fail($sformatf("the %s window holds %0d of its %0d output beats and %0d of other pictures",
+                           name, own, last - first + 1, other));
+    endtask
+
     task automatic workload_figures();
         int gap_sum = 0;
         int gap_count = 0;
@@ -1513,6 +1547,9 @@ module ilf_tb;
         full_end_ns = full_start_ns + 8.0 * FULL_LOAD_UNIT_CYCLES * period_ns;
         half_start_ns = pace_origin_ns[2];
         half_end_ns = half_start_ns + 8.0 * 2 * FULL_LOAD_UNIT_CYCLES * period_ns;
+        window_beats("full-load", full_start_ns, full_end_ns, 1);
+        window_beats("half-load", half_start_ns, half_end_ns, 2);
+        window_beats("idle", idle_start_ns, idle_end_ns, -1);
 
         $display("FIGURE unit_cycles %0d", unit_cycles);
         $display("FIGURE row_end_cycles %0d", row_end_cycles);
