@@ -206,7 +206,8 @@ own-latency-sweep-bad:
 	done
 
 # power ratios on the final netlist, with extracted parasitics
-# The workload's windows come from its RTL run, which clocks exactly as the netlist does.
+# The workload's windows come from its RTL run, which clocks exactly as the netlist does, so the
+# netlist run must print the same ones. A difference means stale RTL logs or a netlist that clocks otherwise.
 # The power libraries are the slow ones, so the slow corner's SPEF goes with them.
 POWER_NETLIST = $(FINAL_NETLIST)
 POWER_DEF = $(FINAL_DEF)
@@ -216,7 +217,7 @@ POWER_DIR = $(OWN)/power
 POWER_PROBE = --registers-only
 
 own-power: $(OWN)/cell_aliases.v
-	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/*.activity $(POWER_DIR)/*.saif $(POWER_DIR)/windows.args
+	@mkdir -p $(POWER_DIR) && rm -f $(POWER_DIR)/*.activity $(POWER_DIR)/*.saif $(POWER_DIR)/windows*.args
 	@for input in $(POWER_NETLIST) $(POWER_DEF) $(POWER_DB) $(POWER_SPEF); do \
 	    test -f $$input || { echo "FAIL power: no $$input (the check needs the routed layout)"; exit 1; }; \
 	    echo "input: $$input"; \
@@ -227,6 +228,9 @@ own-power: $(OWN)/cell_aliases.v
 	-$(POPPY) $(GATE_OPTIONS) $(POWER_NETLIST) $(GATE_MODELS) tb/ilf_tb.sv $(POWER_DIR)/power_probe.sv -Itb \
 	    --top ilf_tb --top power_probe +test=workload +period_ns=0.941 +activity_dir=$(POWER_DIR) \
 	    -f $(POWER_DIR)/windows.args > $(POWER_DIR)/workload.log 2>&1
+	python3 scripts/own_power_probe.py windows $(POWER_DIR)/workload.log $(POWER_DIR)/windows.netlist.args
+	@cmp -s $(POWER_DIR)/windows.args $(POWER_DIR)/windows.netlist.args \
+	    || { echo "FAIL power: the netlist run's windows differ from those of $(OWN)/bench/run.test=workload.log"; exit 1; }
 	python3 scripts/own_power_probe.py saif $(POWER_DIR)
 	INPUT_DB=$(POWER_DB) INPUT_DEF=$(if $(POWER_DB),,$(POWER_DEF)) SPEF_FILE=$(POWER_SPEF) NUM_CORES=$(OWN_THREADS) \
 	    ACTIVITY_DIR=$(POWER_DIR) REPORTS_DIR=$(POWER_DIR)/reports \
