@@ -396,13 +396,20 @@ Power ratios
 ------------
 
 The workload run (``+test=workload``) prints the start and end of three
-windows of eight units each: full load, half load and idle. They are taken from
+windows of eight units each: full load, half load and idle. The full-load
+picture starts only once the picture before it has left the block, and the
+bench fails unless each window holds exactly the output beats of its own
+picture (Verification document, section Checks). The windows are taken from
 the RTL run, because the netlist is simulated without delays and so runs cycle
 for cycle like the RTL. The netlist then runs the same workload with a probe
 module beside the bench, which counts the toggles and the high time of every
 probed net inside each window and writes them to ``build/own/power/``.
 ``scripts/own_power_probe.py saif`` turns them into one SAIF file a window,
 keyed by the driving cell and pin, since the timer annotates pins and not nets.
+The netlist run prints the windows again, and the check fails when they differ
+from those of the RTL run, as they do when the RTL logs are older than the
+bench. The sign-off power figure reads the same ``full_start_ns`` and
+``full_end_ns``.
 
 By default the probe watches the outputs of every flop and clock gate and the
 ports of the block, about 113,000 nets, and the timer propagates activity
@@ -446,7 +453,8 @@ idle        8.5 mW               4.15 mW    12.7% (15%)
 ==========  ===================  =========  ==============================
 
 Idle is above the 10% that the review table aims at (R10), and within the
-bar.
+bar. These figures were taken with a full-load window that also held the end
+of the picture before, which made both ratios read low.
 
 ``make own-power-placed`` runs the same steps on the placed database with
 estimated parasitics, as a trial while no routed layout exists.
@@ -575,6 +583,9 @@ latency                ``test=basic`` run with ``LATENCY`` set to 997 by a      
                                                                                      cycles and spread 3, exit 1
 power                  the same activity given for all three windows                 both ratios 100%, exit 1
 power                  no routed layout                                              fails naming the missing file
+power                  RTL logs from before the full-load picture waited for the     windows differ, fails naming the
+                       one before, and the present bench's workload log in place     RTL log, exit 1
+                       of the netlist run
 reset (routed)         the buffer at ``rec_ready`` given an undriven input in a      436 X samples, exit 1
                        copy of the routed trial netlist
 reset (routed)         no final netlist                                              fails naming the missing file
