@@ -49,15 +49,13 @@
       "+test=ctb_mix",
       "+test=edges",
       "+test=sizes",
-      "+test=last_row_8",
       "+test=filters_off",
       "+test=framing",
       "+test=long_edge",
       "+test=first_flags",
       "+test=stalls +seed=1",
       "+test=core_reset",
-      "+test=reg_reset",
-      "+test=slow_next"
+      "+test=reg_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -148,9 +148,9 @@ The filters and the output stage still work on a unit for up to 13 tick rows
 after its last input row. The sequencer starts the next unit only once the
 previous one has drained, and the next unit's samples wait in the input
 queues meanwhile. The tail ticks of a unit take no input, so the tail is
-the same whatever input follows the unit's last beat. The slow_next run of the top-level testbench checks this with slow
-sample beats at the start of one unit and a side stream held back for
-5,000 cycles in another. The price is throughput. The 13 tail rows of an
+the same whatever input follows the unit's last beat. The ctb_mix run of
+the top-level testbench checks this with slow sample beats at the start of
+one unit and a side stream held back for 5,000 cycles in another. The price is throughput. The 13 tail rows of an
 interior unit cost 416 cycles in which the back takes no input, and the
 block takes 2,976 cycles per interior unit back to back (run ``tail-1``).
 
@@ -322,13 +322,13 @@ a read may follow an acknowledge in the same cycle. The ticks stop only when
 the write queue is full, or when the newest unit reaches tick row 12 before
 its reads are done.
 
-The two units in flight share these registers. In a last CTU row of 8 lines
-a unit has only 16 input tick rows, so the next unit of the same width starts
-before the first has placed its first chroma stripe. Reads issued at once
-would push the older unit's top rows out of the registers before they were
-placed. The new unit's reads therefore wait until the last Cr sample of that
-stripe is placed, and the entry of the next column follows the new unit's
-width only from the start of its reads (case ``last_row_8``).
+The two units in flight share these registers. A new unit's reads wait
+while the unit ahead still has top rows to place (until the last Cr sample
+of its first chroma stripe), and the entry of the next column follows the
+new unit's width only from the start of its reads. Because a unit starts
+only on a drained back, the unit ahead has placed those rows by then. Case
+``sizes`` checks the output where this is closest, in last CTU rows of 8
+lines, whose units have only 16 input tick rows.
 
 Storage
 -------

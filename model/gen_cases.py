@@ -378,12 +378,22 @@ def case_edges(seed=41):
     return finish(case)
 
 
+LAST_ROW_8_WIDTHS = (256, 176, 232)
+DEBLOCKING_ONLY = {"sao_luma": 0, "sao_chroma": 0, "alf_luma": 0, "alf_cb": 0, "alf_cr": 0,
+                   "ccalf_cb": 0, "ccalf_cr": 0}
+
+
 def case_sizes(seed=51):
     rng = np.random.default_rng(seed)
     case = Case("sizes", note="Pictures of 136x128, 128x176 and 128x128 back to back, the second with a "
                        "last CTU row of 48 lines. Register set 2 is committed while the first picture "
                        "runs and is first used by the third, and set 5 is committed while the second "
-                       "picture runs and is never used")
+                       "picture runs and is never used. Then pictures of 256x136, 176x136 and 232x136 "
+                       "with deblocking only, each with a last CTU row of 8 lines. Its units have only "
+                       "16 input tick rows, so each starts soon after the one before it has placed its "
+                       "first chroma stripe, whose top two rows come from the line buffer. In the "
+                       "232x136 picture the first unit of CTU row 2 also follows the last of CTU row 1, "
+                       "whose region is four chroma columns wider")
     shapes = ((136, 128, [0, 1]), (128, 176, [0, 1]), (128, 128, [2]))
     for width, height, register_sets in shapes:
         frame = content.make_frame(rng, width, height, reach=int(rng.integers(16, 200)))
@@ -393,6 +403,12 @@ def case_sizes(seed=51):
         for column, set_index in enumerate(register_sets):
             frame.ctbs[0][column].alf_luma = 1
             frame.ctbs[0][column].alf_luma_set = FIXED_SETS + set_index
+        case.frames.append(frame)
+
+    # last CTU rows of 8 lines
+    for width in LAST_ROW_8_WIDTHS:
+        frame = content.make_frame(rng, width, 136)
+        content.set_ctbs(rng, frame, [0], lambda r, c: DEBLOCKING_ONLY)
         case.frames.append(frame)
 
     program_luma_set(case, rng, 0)
@@ -408,13 +424,15 @@ def case_sizes(seed=51):
 
 def case_framing(seed=61):
     rng = np.random.default_rng(seed)
-    case = Case("framing", note="Two 128x128 pictures. The first unit of the first picture is a "
-                                "single sample beat and a single side word, each carrying both its "
-                                "first and its last flag. In the second picture unit 1 ends after "
+    case = Case("framing", note="Three 128x128 pictures. The side info of the first unit of the "
+                                "first picture is a single word with side_first and side_last. The "
+                                "first unit of the second picture is a single sample beat and a "
+                                "single side word, each carrying both its first and its last flag. "
+                                "In the third picture unit 1 ends after "
                                 "300 of its 384 beats, unit 2 carries 12 extra beats before its "
                                 "rec_last, and the side info of unit 3 ends after 150 of its 196 "
-                                "words. The block pads unit 0 of the first picture and units 1 "
-                                "and 3 of the second with zeros and drops the extra beats of unit 2")
+                                "words. The block pads unit 0 of the first two pictures and units 1 "
+                                "and 3 of the third with zeros and drops the extra beats of unit 2")
     frame = content.make_frame(rng, 128, 128)
     sets = fixed_and([0], rng)
     content.set_ctbs(rng, frame, sets, lambda r, c: content.ALL_ON)
@@ -422,12 +440,14 @@ def case_framing(seed=61):
     program_luma_set(case, rng, 0)
     program_chroma(case, rng)
 
-    # drawn last, so that the second picture keeps its content
-    first = content.make_frame(rng, 128, 128)
-    content.set_ctbs(rng, first, sets, lambda r, c: content.ALL_ON)
-    case.frames.insert(0, first)
-    case.framing = {0: {"rec_early": (0, 1), "side_early": (0, 1)},
-                    1: {"rec_early": (1, 300), "rec_late": (2, 12), "side_early": (3, 150)}}
+    # drawn last, so that the last picture keeps its content
+    for _ in range(2):
+        first = content.make_frame(rng, 128, 128)
+        content.set_ctbs(rng, first, sets, lambda r, c: content.ALL_ON)
+        case.frames.insert(0, first)
+    case.framing = {0: {"side_early": (0, 1)},
+                    1: {"rec_early": (0, 1), "side_early": (0, 1)},
+                    2: {"rec_early": (1, 300), "rec_late": (2, 12), "side_early": (3, 150)}}
     program_pictures(case)
     return finish(case)
 
@@ -532,30 +552,6 @@ def case_short_last_row(seed=91):
     return finish(case)
 
 
-# With a last CTU row of 8 lines the sequencer starts a unit while the one before it, of the same
-# width, has not yet placed its first chroma stripe. At 232 the last unit of CTU row 1 (28 chroma
-# columns) is also joined by the first of CTU row 2 (24).
-LAST_ROW_8_WIDTHS = (256, 176, 232)
-DEBLOCKING_ONLY = {"sao_luma": 0, "sao_chroma": 0, "alf_luma": 0, "alf_cb": 0, "alf_cr": 0,
-                   "ccalf_cb": 0, "ccalf_cr": 0}
-
-
-def case_last_row_8(seed=111):
-    rng = np.random.default_rng(seed)
-    case = Case("last_row_8", note="Pictures of 256x136, 176x136 and 232x136 with deblocking only, "
-                                   "each with a last CTU row of 8 lines. There a unit joins the one "
-                                   "before it while that unit has still to place its first chroma "
-                                   "stripe, whose top two rows come from the line buffer. In the "
-                                   "232x136 picture the first unit of CTU row 2 also joins the last "
-                                   "of CTU row 1, whose region is four chroma columns wider")
-    for width in LAST_ROW_8_WIDTHS:
-        frame = content.make_frame(rng, width, 136)
-        content.set_ctbs(rng, frame, [0], lambda r, c: DEBLOCKING_ONLY)
-        case.frames.append(frame)
-    program_pictures(case)
-    return finish(case)
-
-
 # Four pictures of 16x9 CTUs hold the 576 filter combinations, one CTB each.
 SWEEP_WIDTH = 1024
 SWEEP_HEIGHT = 576
@@ -655,7 +651,6 @@ BUILDERS = {
     "long_edge": case_long_edge,
     "first_flags": case_first_flags,
     "short_last_row": case_short_last_row,
-    "last_row_8": case_last_row_8,
     "enable_sweep": case_enable_sweep,
 }
 
@@ -787,7 +782,7 @@ def simulate(case):
                 flt.append(stream.flt_line(comp, int(position == len(beats) - 1), data))
             _, last_index, rec_bad, _ = rec_taken[unit + offset]
             _, _, side_bad, _ = side_taken[unit + offset]
-            units.append((last_index, rec_bad or side_bad))
+            units.append((last_index, rec_bad))
         status.append(picture_status(rec_items, side_items, rec_taken, side_taken,
                                      rec_end, side_end, unit, unit + count))
         unit += count
@@ -841,7 +836,8 @@ flt.hex        41      expected output beat: bits 162:161 flt_comp, bit 160 flt_
                        bits 159:0 flt_data
 regs.hex       14      register write: bits 55:52 kind, 51:40 picture, 39:32 address, 31:0 data
 units.hex      8       one line per unit in input order: bits 23:0 index in rec.hex of the beat
-                       taken as the unit's last beat, bit 31 set for a malformed unit
+                       taken as the unit's last beat, bit 31 set when the unit's sample
+                       beats are malformed
 =============  ======  =========================================================================
 
 The terminators are ``8`` followed by zeros (bit 163 of rec.hex and flt.hex, bit 67 of side.hex,

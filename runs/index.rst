@@ -151,6 +151,7 @@ a record beside this page:
   runs and passed with every unit at 1,001 cycles, and its two bad logs.
 - ``tail-1.rst``: the bench runs with units that no longer overlap in the
   back, so that a unit's tail does not wait for the next unit's input (the
-  new run slow_next, 1,069 and 5,356 cycles before, 1,001 after), at 2,976
+  run slow_next, now part of the ctb_mix run, 1,069 and 5,356 cycles before,
+  1,001 after), at 2,976
   cycles per interior unit and 174.6 frames a second instead of 2,643 and
   196.8.

@@ -101,9 +101,10 @@ commit       change                                          reason
                                                              ``6fe1b44``)
 ``32e1602``  the output stage holds a unit's top-row reads   in a last CTU row of 8 lines the middle units
              until the unit ahead has placed its first       sent wrong Cb and Cr rows 28 and 29 of the
-             chroma stripe, and its read head moves only     CTU row above (case ``last_row_8``, 93 wrong
-             when a unit's reads start                       beats from flt beat 3036)
+             chroma stripe, and its read head moves only     CTU row above (``test=sizes``, pictures of
+             when a unit's reads start                       256x136, 176x136 and 232x136, wrong from flt
+                                                             beat 8316)
 ``5787c0e``  the back sequencer starts a unit only on an     a unit's region came up to 5,356 cycles after
              idle back, never beside a unit that is still    its last beat when the next unit's input was
-             draining                                        slow (run slow_next, record ``tail-1``)
+             draining                                        slow (``test=ctb_mix``, record ``tail-1``)
 ===========  ==============================================  ==============================================

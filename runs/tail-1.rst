@@ -73,3 +73,8 @@ simulator, and its log read by the combination script:
 
 That run grew from 1,538,728 to 1,796,752 cycles and now has 10% left to
 the testbench's limit of 2,000,000 cycles.
+
+Later change. The sign-off bench takes twelve runs at most, so the pacing of
+slow_next became part of the ctb_mix run (on the ctb_mix case only, so the
+sweep of the own check stays back to back). On the RTL of ``6a0847f`` that
+run fails with the same first line, unit 13 at 1,069 cycles.

@@ -1013,10 +1013,8 @@ module ilf_tb;
                             picture_status[p] |= 8;
                         if (word[64] || count == expected) begin
                             side_index++;
-                            if (!word[64] || count != expected) begin
+                            if (!word[64] || count != expected)
                                 picture_status[p] |= 2;
-                                malformed = 1'b1;
-                            end
                             if (!word[64]) begin
                                 while (side_index < side_total && !side_mem[side_index][64]) begin
                                     if (side_mem[side_index][65])
@@ -1659,7 +1657,6 @@ module ilf_tb;
         void'($value$plusargs("cases=%s", case_root));
         case (test_name)
             "stalls", "core_reset", "reg_reset": case_name = "basic";
-            "slow_next": case_name = "ctb_mix";
             default: case_name = test_name;
         endcase
         void'($value$plusargs("case=%s", case_name));
@@ -1685,7 +1682,7 @@ module ilf_tb;
                 while (unit_malformed[long_gap_unit])
                     long_gap_unit = (long_gap_unit + 1) % units_total;
             end
-            "slow_next": begin
+            "ctb_mix": if (case_name == "ctb_mix") begin
                 // In CTU row 1 of the 384x128 picture, the first beats of unit (1,2) come one every
                 // nine cycles and the side info of band 1 of unit (1,4) comes late, while (1,1) and (1,3) end.
                 int row;

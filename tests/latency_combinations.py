@@ -36,9 +36,9 @@ SUMMARY_LINE = re.compile(r"SUMMARY test (\S+) case (\S+): .* (\d+) units timed"
 FIGURE_LINE = re.compile(r"FIGURE (latency_m(?:in|ax)_cycles) (-?\d+)\s*$")
 
 # tests that the bench runs on another case unless +case= names one
-DEFAULT_CASE = {"stalls": "basic", "core_reset": "basic", "reg_reset": "basic", "slow_next": "ctb_mix"}
+DEFAULT_CASE = {"stalls": "basic", "core_reset": "basic", "reg_reset": "basic"}
 RUN_ORDER = ("workload", "basic", "ctb_mix", "edges", "sizes", "filters_off", "framing", "long_edge",
-             "first_flags", "stalls,seed=1", "core_reset", "reg_reset", "slow_next")
+             "first_flags", "stalls,seed=1", "core_reset", "reg_reset")
 
 
 def bench_latency(path=ROOT / "tb" / "ilf_tb.sv"):

@@ -262,7 +262,7 @@ def check_filters_off_identity():
 # STATUS bits per picture
 EXPECTED_STATUS = {
     "basic": [0],
-    "framing": [3, 3],
+    "framing": [2, 3, 3],
     "first_flags": [0xC, 0],
 }
 
