@@ -92,7 +92,10 @@ built, after the first synthesis, with two of them shown in simulation.
        is one position off. A side word could also carry a false start flag.
      - high
      - ``rec_first`` and ``side_first`` ports. After a core reset each
-       stream is discarded on its own until its own first flag.
+       stream is discarded on its own until its own first flag. The sources
+       must then resume at the same picture, the first whose ``side_first``
+       word was not taken before the reset (interface specification,
+       section Resets).
      - ``test=core_reset``.
    * - D2
      - Acknowledges outstanding at a core reset are counted for the next
