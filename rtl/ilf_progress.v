@@ -140,7 +140,10 @@ module ilf_progress (
     // beats owed by write-back
     // Write-back owes at most the beats of the four queued pictures, 4 x 1,572,864 at 4096x4096,
     // which fits in 23 bits. A beat is owed from its own cycle, so an acknowledge in that cycle counts.
-    wire owed_gated_clk;
+    // Both sums are formed ahead of wack_valid, which arrives late and only selects between them.
+    wire [22:0] owed_kept  = beats_owed + {22'd0, flt_valid};
+    wire [22:0] owed_taken = beats_owed - {22'd0, ~flt_valid};
+    wire        owed_gated_clk;
 
     ilf_clock_gate u_owed_gate (
         .clk         (clk),
@@ -153,7 +156,7 @@ module ilf_progress (
         if (core_reset) begin
             beats_owed <= 23'd0;
         end else begin
-            beats_owed <= beats_owed + {22'd0, flt_valid} - {22'd0, count_beat};
+            beats_owed <= count_beat ? owed_taken : owed_kept;
         end
     end
 
