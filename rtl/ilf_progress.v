@@ -120,10 +120,14 @@ module ilf_progress (
     // acknowledge counting
     // An acknowledge counts only while a beat is owed and a picture is queued. The queue check
     // keeps count from wrapping when a picture start was lost to a full queue.
-    reg  [22:0] beats_owed;
     reg  [9:0]  beat_count;
     reg  [4:0]  block_row_count;
     reg  [5:0]  ctu_row;
+    reg         beat_seen;
+    reg         ack_seen;
+    reg  [22:0] owed_base;
+
+    wire [22:0] beats_owed    = owed_base + {22'd0, beat_seen} - {22'd0, ack_seen};
 
     wire       beat_owed      = flt_valid | (beats_owed != 23'd0);
     wire       count_beat     = wack_valid & beat_owed & (count != 3'd0);
@@ -140,23 +144,32 @@ module ilf_progress (
     // beats owed by write-back
     // Write-back owes at most the beats of the four queued pictures, 4 x 1,572,864 at 4096x4096,
     // which fits in 23 bits. A beat is owed from its own cycle, so an acknowledge in that cycle counts.
-    // Both sums are formed ahead of wack_valid, which arrives late and only selects between them.
-    wire [22:0] owed_kept  = beats_owed + {22'd0, flt_valid};
-    wire [22:0] owed_taken = beats_owed - {22'd0, ~flt_valid};
+    // The count takes last cycle's beat and acknowledge from registers, so that wack_valid, which
+    // arrives late, reaches only the AND of count_beat and no adder.
     wire        owed_gated_clk;
+
+    always @(posedge clk) begin
+        if (core_reset) begin
+            beat_seen <= 1'b0;
+            ack_seen  <= 1'b0;
+        end else begin
+            beat_seen <= flt_valid;
+            ack_seen  <= count_beat;
+        end
+    end
 
     ilf_clock_gate u_owed_gate (
         .clk         (clk),
-        .enable      (flt_valid | wack_valid | core_reset),
+        .enable      (beat_seen | ack_seen | core_reset),
         .test_enable (scan_en),
         .gated_clk   (owed_gated_clk)
     );
 
     always @(posedge owed_gated_clk) begin
         if (core_reset) begin
-            beats_owed <= 23'd0;
+            owed_base <= 23'd0;
         end else begin
-            beats_owed <= count_beat ? owed_taken : owed_kept;
+            owed_base <= beats_owed;
         end
     end
 
