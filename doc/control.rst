@@ -220,8 +220,12 @@ The interface sets no limit on how many beats write-back may owe, but the
 queue does. Every owed beat belongs to a queued picture, because a picture
 leaves the queue only when its last beat is acknowledged. Four pictures of
 4096x4096 owe at most 4 x 1,572,864 = 6,291,456 beats, so ``beats_owed``
-has 23 bits. It sits behind its own clock gate, enabled by ``flt_valid``,
-``wack_valid`` or ``core_reset``.
+has 23 bits. ``wack_valid`` comes late in the cycle (470 ps of the 941 ps
+go to write-back), so it must not pass through the 23-bit sum. The register
+``owed_base`` therefore lags by a cycle, and ``beats_owed`` is formed from it
+and last cycle's beat and counted acknowledge, which two flops keep
+(``beat_seen``, ``ack_seen``). ``owed_base`` sits behind its own clock gate,
+enabled by either of them or ``core_reset``.
 
 Verification
 ------------

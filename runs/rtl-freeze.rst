@@ -107,8 +107,9 @@ commit       change                                          reason
 ``5787c0e``  the back sequencer starts a unit only on an     a unit's region came up to 5,356 cycles after
              idle back, never beside a unit that is still    its last beat when the next unit's input was
              draining                                        slow (``test=ctb_mix``, record ``tail-1``)
-``cb26aa6``  the count of owed beats forms both next         the layout of ``b90dbd4`` missed setup at
-             values ahead of ``wack_valid``, which only      global route by 29.1 ps at SS, from
-             selects between them                            ``wack_valid`` (470 ps input budget) through
-                                                             the 23-bit sum into ``beats_owed``
+``551b335``  the count of owed beats adds last cycle's       the layout of ``b90dbd4`` missed setup at
+             beat and acknowledge from two registers, so     global route by 29.1 ps at SS, from
+             ``wack_valid`` reaches only the AND that        ``wack_valid`` (470 ps input budget) through
+             counts an acknowledge (``cb26aa6`` first        the 23-bit sum into ``beats_owed``, and that
+             formed both sums ahead of it)                   of ``cb26aa6`` by 41.0 ps
 ===========  ==============================================  ==============================================
