@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts global_route detail_route final gds route-check report picture signoff signoff-memory \
+.PHONY: all synth floorplan place cts global_route detail_route eco final gds route-check report picture signoff signoff-memory \
         ci-flow ci-equivalence ci-floorplan-check clean FORCE
 
 all: report picture gds route-check
@@ -24,6 +24,7 @@ place: $(RESULTS)/detail_place.odb
 cts: $(RESULTS)/cts.odb
 global_route: $(RESULTS)/global_route.odb
 detail_route: $(RESULTS)/detail_route.odb
+eco: $(RESULTS)/eco.odb
 final: $(FINAL)/$(DESIGN_NAME).def
 gds: $(FINAL)/$(DESIGN_NAME).gds
 report: $(KEYS)/report.done
@@ -74,6 +75,7 @@ DETAIL_PLACE_VARIABLES = REPAIR_DESIGN_ARGS SETUP_SLACK_MARGIN
 CTS_VARIABLES = CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW CTS_CLUSTER_SIZE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 GLOBAL_ROUTE_VARIABLES = GLOBAL_ROUTE_ADJUSTMENT MIN_CLOCK_ROUTING_LAYER ROUTE_SETUP_SLACK_MARGIN REPAIR_DESIGN_ARGS ROUTE_SLEW_MARGIN
 DETAIL_ROUTE_VARIABLES = ANTENNA_MARGIN ROUTE_SEED DETAIL_ROUTE_ARGS
+ECO_VARIABLES = ECO_SETUP_MARGIN RCX_RULES
 FINAL_VARIABLES = FILL_CELLS RCX_RULES
 LAYOUT_VARIABLES = CORNERS SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE NUM_CORES MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYOUT_DONT_USE_CELLS
 
@@ -105,22 +107,23 @@ $(eval $(call layout_stage,cts,detail_place))
 $(eval $(call layout_stage,global_route,cts))
 
 $(eval $(call layout_stage,detail_route,global_route))
+$(eval $(call layout_stage,eco,detail_route))
 
 # Every stage after the tree loads the constraints with the tree built.
 # The settings are private, because make otherwise hands a target's own variables to
 # every prerequisite that it builds. In one make from an empty folder, placement then
 # ran with the clocks propagated through the unbuilt tree and saw misses of 65 ns.
-$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export CLOCK_TREE_BUILT = 1
-$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export RESULTS_DIR = $(RESULTS)
-$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(FINAL)/$(DESIGN_NAME).odb: private export REPORTS_DIR = $(REPORTS)
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(RESULTS)/eco.odb $(FINAL)/$(DESIGN_NAME).odb: private export CLOCK_TREE_BUILT = 1
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(RESULTS)/eco.odb $(FINAL)/$(DESIGN_NAME).odb: private export RESULTS_DIR = $(RESULTS)
+$(RESULTS)/global_route.odb $(RESULTS)/detail_route.odb $(RESULTS)/eco.odb $(FINAL)/$(DESIGN_NAME).odb: private export REPORTS_DIR = $(REPORTS)
 
 # fill, checks, extraction, timing at both corners and the final views
-$(KEYS)/final.key: $(KEYS)/detail_route.key FORCE
+$(KEYS)/final.key: $(KEYS)/eco.key FORCE
 	$(call write_key,$< flow/load.tcl flow/final.tcl,$(FINAL_VARIABLES) $(LAYOUT_VARIABLES))
 
-$(FINAL)/$(DESIGN_NAME).odb: $(KEYS)/final.key $(RESULTS)/detail_route.odb
+$(FINAL)/$(DESIGN_NAME).odb: $(KEYS)/final.key $(RESULTS)/eco.odb
 	@mkdir -p $(FINAL)
-	INPUT_DB=$(RESULTS)/detail_route.odb FINAL_DIR=$(FINAL) $(RUN_LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1
+	INPUT_DB=$(RESULTS)/eco.odb FINAL_DIR=$(FINAL) $(RUN_LAYOUT) flow/final.tcl > $(LOGS)/final.log 2>&1
 	cat $(REPORTS)/final_slack.txt $(REPORTS)/final_checks.txt
 
 $(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).v: $(FINAL)/$(DESIGN_NAME).odb

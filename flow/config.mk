@@ -118,6 +118,11 @@ export ANTENNA_MARGIN = 10
 export ROUTE_SEED = 0
 export DETAIL_ROUTE_ARGS =
 
+# ECO on the routed block
+# Paths still short of this margin on the extracted wires get LVT twins for their RVT
+# cells. Sign-off's slack at SS came within a few ps of the flow's, so 10 ps is in hand.
+export ECO_SETUP_MARGIN = 10
+
 # fill, in both flavors, so that every gap takes the implant of its neighbours
 FILL_CELL_NAMES = DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 export FILL_CELLS = $(foreach vt,$(THRESHOLD_FLAVORS),$(addsuffix _ASAP7_75t_$(vt),$(FILL_CELL_NAMES)))
