@@ -27,6 +27,8 @@ target                       stages                     result
 ``make global_route``        global routing, repair     ``results/global_route.odb``
 ``make detail_route``        antenna repair, detailed   ``results/detail_route.odb``
                              routing
+``make eco``                 threshold swaps on the     ``results/eco.odb``
+                             routed block
 ``make final``               fill, checks, extraction,  ``final/ilf_top.def``
                              timing at both corners
 ``make gds``                 GDS merge                  ``final/ilf_top.gds``
@@ -332,6 +334,17 @@ finds nothing, but it stays in the flow for a later rule deck. The router then
 routes M2 to M7 on the flow's six threads. It ends when an iteration leaves no
 marker, or after 64 iterations, and writes the markers that are left to
 ``reports/detail_route_drc.rpt``. It writes its database and a DEF.
+
+The routed block then gets one ECO (``flow/eco.tcl``). It extracts the wires
+as the final stage does, and every RVT cell on a path that is still short of
+10 ps at the slow corner (``ECO_SETUP_MARGIN``) takes its LVT twin. The twins
+have the same footprint and pins, so no wire moves and nothing is routed
+again. We need it because the deblocking filters add in chains of full
+adders, which the kit has in one size only, so the repair before routing can
+only buffer around them. On the layout of ``551b335`` the chroma edge
+filter's sums missed by 45.8 ps after routing, with 54 ps of clock skew
+against them, and 129 swaps brought the slow corner to +8.5 ps without
+changing hold. The stage lists each swap in ``reports/eco_swaps.txt``.
 
 The sign-off routing check runs OpenROAD's rule checker on the final DEF,
 strip by strip, once on tiles of about 17 um and once on tiles of about
