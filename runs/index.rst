@@ -152,6 +152,5 @@ a record beside this page:
 - ``tail-1.rst``: the bench runs with units that no longer overlap in the
   back, so that a unit's tail does not wait for the next unit's input (the
   run slow_next, now part of the ctb_mix run, 1,069 and 5,356 cycles before,
-  1,001 after), at 2,976
-  cycles per interior unit and 174.6 frames a second instead of 2,643 and
-  196.8.
+  1,001 after), at 2,976 cycles per interior unit and 174.6 frames a second
+  instead of 2,643 and 196.8.
