@@ -139,10 +139,10 @@ The top must connect every strap. It can run its own M9 straps over the
 block's pins, or drop V8 vias onto them from M8 straps that lie in the gaps of
 the block's M8 mesh (y = 21.16 + 30k to 46.36 + 30k).
 
-The block draws 104.0 mW at TT over the full-load window of the workload,
-39.3 mW of it in the SRAMs (run ``signoff-ddf7ef6``). Its static drop was
+The block draws 101.5 mW at TT over the full-load window of the workload,
+39.3 mW of it in the SRAMs (run ``signoff-7a9be52``). Its static drop was
 judged with its M9 pins as ideal supplies, each 256x256 SRAM at 4 mW and
-each smaller one at 1.5 mW, and reads 1.10% of VDD and 1.02% of VSS against
+each smaller one at 1.5 mW, and reads 1.00% of VDD and 0.90% of VSS against
 2% per rail. The drops of the levels add, so the chip's grid down to these
 pins must stay within what the chip's budget leaves above the block's own
 drop.
@@ -253,9 +253,10 @@ model less that of the block, setup and hold together, from run
 ``models-2`` (the routed build of ``d915a72``). The typical corner reads the
 slow SPEF. A positive figure is slack that the model promises and the block
 does not have. The bar is 9.4 ps, and every corner passes. On the layout of the
-committed views (run ``signoff-ddf7ef6``) the same check passes with 5.9 ps
-at worst (``side_data[40]``), and the block's ``clk`` reaches its registers
-406.1 to 451.0 ps after the edge at SS and 244.4 to 268.5 ps at FF.
+committed views (run ``signoff-7a9be52``) the same check passes with 2.6 ps
+at worst (``side_data[18]`` setup at FF), and the block's ``clk`` reaches
+its sinks 375.9 to 425.7 ps after the edge at SS and 229.6 to 258.6 ps at
+FF.
 
 ================  ==================  ==================  ==================
 ports             SS                  TT                  FF
@@ -332,13 +333,13 @@ What the top must do
 Open items
 ----------
 
-- Clock insertion. At SS the tree reaches the last register 451.0 ps after
-  the edge at the ``clk`` pin on the layout of ``ddf7ef6`` (406.1 ps the
+- Clock insertion. At SS the tree reaches the last sink 425.7 ps after the
+  edge at the ``clk`` pin on the layout of ``7a9be52`` (375.9 ps the
   first), against the bar of the project's own clock check (313.7 ps), and
-  at FF 244.4 to 268.5 ps (run ``signoff-ddf7ef6``). The chip's tree must
+  at FF 229.6 to 258.6 ps (run ``signoff-7a9be52``). The chip's tree must
   allow for it. A shorter tree would change the models' tree figures.
 - The release run has not been made. The committed abstract and models are
-  those of ``ddf7ef6``, which passed the whole sign-off run.
+  those of ``7a9be52``, which passed the whole sign-off run.
 - Not checked: the block inside a chip top (flat timing, the top's grid and
   its drop added to the block's), the SRAMs' own layout and their timing
   beyond the typical view that stands in at every corner, and the netlist
