@@ -455,7 +455,17 @@ idle        8.5 mW               4.15 mW    12.7% (15%)
 
 Idle is above the 10% that the review table aims at (R10), and within the
 bar. These figures were taken with a full-load window that also held the end
-of the picture before, which made both ratios read low.
+of the picture before, which made both ratios read low. On the layout of run
+``signoff-7a9be52``, with each window holding only its own picture's work,
+the check gave:
+
+==========  ===================  =========  ==============================
+window      standard cells       SRAMs      against full load (bar)
+==========  ===================  =========  ==============================
+full        62.1 mW              4.26 mW
+half        32.6 mW              4.20 mW    52.5% (55%)
+idle        7.1 mW               4.15 mW    11.4% (15%)
+==========  ===================  =========  ==============================
 
 ``make own-power-placed`` runs the same steps on the placed database with
 estimated parasitics, as a trial while no routed layout exists.

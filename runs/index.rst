@@ -51,6 +51,14 @@ grid-east      2026-12-22  ``ddf7ef6``,        GDS           +16.3     0.0      
                            61497de77c6a
 signoff-       2026-12-22  ``ddf7ef6``,        sign-off      +23.3     0.0       +4.6    \-        0    682,860   80,719
 ddf7ef6                    61497de77c6a
+ports-1        2026-12-23  ``b90dbd4``,        global route  -29.1     -392.5    +16.0   not kept  \-   not kept  not kept
+                           not kept
+ports-2        2026-12-23  ``cb26aa6``,        GDS           -18.5     -179.3    +7.4    \-        \-   not kept  not kept
+                           not kept
+eco-1          2026-12-23  ``551b335``,        GDS           +8.5      0.0       +6.1    \-        0    679,463   80,274
+                           bd28a29f8ccd
+signoff-       2026-12-23  ``7a9be52``,        sign-off      +6.6      0.0       +6.3    \-        0    679,463   80,274
+7a9be52                    bd28a29f8ccd
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -154,3 +162,9 @@ a record beside this page:
   run slow_next, now part of the ctb_mix run, 1,069 and 5,356 cycles before,
   1,001 after), at 2,976 cycles per interior unit and 174.6 frames a second
   instead of 2,643 and 196.8.
+- ``signoff-7a9be52.rst``: ``make signoff`` from a clean checkout of the
+  RTL with the five port repairs, SIGNOFF PASS, with the layouts on the way
+  (``ports-1`` and ``ports-2`` missed setup on the new count of owed beats,
+  ``eco-1`` is the layout of the run, -45.8 ps before its routed-block ECO
+  and +8.5 ps after), the own clock check failing at SS, and the power
+  ratios over the corrected full-load window.
