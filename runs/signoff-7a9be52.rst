@@ -14,7 +14,7 @@ The repairs
 -----------
 
 Each repair has a test in the sign-off runs of the testbench that fails on
-the RTL of ``6a0847f`` and passes here (runs/rtl-freeze.rst lists the
+the RTL of ``6a0847f`` and passes here (the freeze record lists the
 commits). On ``6a0847f`` every run also fails on the third item, so the
 lines below are each run's first error of its own kind.
 
