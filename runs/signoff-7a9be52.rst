@@ -192,4 +192,5 @@ Weak points and what was not checked
 * Overlapping units gave 2,643 cycles an interior unit against 2,976 now.
   Overlap that does not wait for the next unit's input would need stages
   that advance per unit or queues deep enough for 13 tick rows.
-* The landing checks (``bash .ci/run``) were not run here on this commit.
+* The landing checks (``bash .ci/run``) passed on ``f8331aa``, the commit
+  of this record, in 1,298 s from a fresh clone (6 passed, 0 failed).
