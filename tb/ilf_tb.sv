@@ -284,6 +284,10 @@ module ilf_tb;
     bit  rec_jump_pending = 1'b0;
     int  rec_jump_to = 0;
     int  rec_jump_unit = 0;
+    // a unit cut short: after the next jump the stream ends before rec_cut_end, and the beat at rec_cut_last
+    // goes out with rec_last high (-1: not in use)
+    int  rec_cut_end = -1;
+    int  rec_cut_last = -1;
 
     int  side_pos = 0;
     int  side_stop = 0;
@@ -425,7 +429,7 @@ module ilf_tb;
             if (rec_jump_pending && rec_pos >= rec_stop) begin
                 rec_jump_pending = 1'b0;
                 rec_pos = rec_jump_to;
-                rec_stop = rec_total;
+                rec_stop = rec_cut_end >= 0 ? rec_cut_end : rec_total;
                 rec_unit_next = rec_jump_unit;
                 rec_recording = 1'b1;
                 rec_wait = gap_before_rec(rec_pos);
@@ -436,6 +440,8 @@ module ilf_tb;
             end else if (rec_pos < rec_stop) begin
                 rec_valid <= 1'b1;
                 {rec_first, rec_last, rec_data} <= rec_mem[rec_pos][161:0];
+                if (rec_pos == rec_cut_last)
+                    rec_last <= 1'b1;
             end else begin
                 rec_valid <= 1'b0;
             end
@@ -1423,6 +1429,37 @@ module ilf_tb;
         core_reset_pulse(8, 1'b0);
     endtask
 
+    // A core reset while the block pads a unit that ended early. The first picture starts again as above, and its
+    // first sample beat goes out with rec_last high, so the block pads the other beats of unit 0 with zeros. In
+    // the basic case unit 0 is 64x64, 384 beats, and the block pads at most one beat a cycle, while rst_n falls
+    // two cycles after the short beat is taken and acts two cycles later. The whole case, sent again
+    // afterwards, must come out bit-exact, since the reset clears the padding with all other state in flight.
+    task automatic core_reset_padding();
+        int waited = 0;
+        int short_beat = picture_rec_start[0];
+
+        note("core reset while a unit that ended early is padded");
+        host_writes(2, 0);
+        side_plan_stop = side_pos;
+        side_plan_jump = picture_side_start[0];
+        side_plan_load = 1'b1;
+        rec_cut_end = short_beat + 1;
+        rec_cut_last = short_beat;
+        rec_plan_stop = rec_pos;
+        rec_plan_jump = short_beat;
+        rec_plan_unit = picture_first_unit[0];
+        rec_plan_load = 1'b1;
+        while ((rec_plan_load || rec_jump_pending || rec_pos <= short_beat) && waited < 2000) begin
+            @(negedge clk);
+            waited++;
+        end
+        if (rec_plan_load || rec_jump_pending || rec_pos <= short_beat)
+            fail("the short unit's only beat was not taken before a core reset");
+        core_reset_pulse(8, 1'b0);
+        rec_cut_end = -1;
+        rec_cut_last = -1;
+    endtask
+
     // An access on the first reg_clk edge after the synchronized reset has ended must land normally.
     task automatic first_cycle_access();
         reg_start(1'b1, ADDR_NEXT_REACH, 32'h0000_0321);
@@ -1752,6 +1789,7 @@ module ilf_tb;
                 port_reset_race();
 
                 core_reset_ports_open();
+                core_reset_padding();
 
                 // reset in an input gap, with every stage idle, then the whole case again
                 note("core reset in an input gap");
