@@ -59,6 +59,8 @@ eco-1          2026-12-23  ``551b335``,        GDS           +8.5      0.0      
                            bd28a29f8ccd
 signoff-       2026-12-23  ``7a9be52``,        sign-off      +6.6      0.0       +6.3    \-        0    679,463   80,274
 7a9be52                    bd28a29f8ccd
+signoff-       2026-12-24  ``cd866df``,        sign-off      +6.6      0.0       +6.3    \-        0    679,463   80,274
+cd866df                    bd28a29f8ccd
 =============  ==========  ==================  ============  ========  ========  ======  ========  ===  ========  ========
 
 The cell count is that of the last netlist of the run, taps included (and
@@ -168,3 +170,7 @@ a record beside this page:
   ``eco-1`` is the layout of the run, -45.8 ps before its routed-block ECO
   and +8.5 ps after), the own clock check failing at SS, and the power
   ratios over the corrected full-load window.
+- ``signoff-cd866df.rst``: ``make signoff`` from a clean checkout with the
+  bench's core reset while a unit is padded, SIGNOFF PASS on the layout of
+  ``signoff-7a9be52`` (every figure the same), with the own clock check
+  failing at SS as before.
